@@ -1,0 +1,816 @@
+Galop-OCU design plan
+=====================
+
+Galop-OCU checks every coherent request bound for one memory quadrant's eight
+home-node slices against page ownership and key-ID before the request is
+serialized. The processor carries four of these blocks, one per quadrant. We
+build the block as eight copies of one hardened partition, ``ocu_part``
+(instances ``u_part0`` to ``u_part7``, one per slice), under the top level
+``galop_ocu``. The top's own logic sits on a horizontal spine across the
+middle of the die.
+
+The kit is ASAP7, as shipped with OpenROAD-flow-scripts. The core clock runs
+at 1.2 GHz, locked 1:2 to the DDR5-4800 controllers, and the fabric clock at
+400 MHz, asynchronous to it. Setup is signed off at SS (0.63 V, 100 C) and
+hold at SS and FF, with 5% OCV. The block holds about 217,000 cells and 32
+SRAMs.
+
+RTL freeze has not been declared. Figures marked as estimates rest on the
+typical-only SRAM model or on cell counts from before synthesis, and will be
+replaced by measured ones.
+
+A page number (PPN) is bit 51 to 12 of the 52-bit physical address (4 KiB
+pages). The cache set is PPN[7:0] and the tag PPN[39:8]. Domains have 4 bits
+and key-IDs 6 bits. The ports, field layouts, register map and the outcome of
+every collision are specified in Galop-OCU interface.
+
+
+Partition
+---------
+
+A partition accepts one request per cycle on hits. It looks the page up in a
+four-way ownership cache held in four 256x64 SRAMs, corrects the entry,
+checks the requester's domain and key-ID against it and sends the flit east
+with an 8-bit verdict. A miss waits in the miss buffer while the top fetches
+the entry from the ownership-table walker.
+
+.. list-table:: Partition units
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Module
+     - Contents
+   * - ``ocu_part_reset``
+     - two entry registers on ``rst_n``
+   * - ``ocu_ingress``
+     - west port register, 8-flit ingress buffer with bypass, request credit
+       return
+   * - ``ocu_issue``
+     - issue priority, reservation counters, issue register with the SRAM
+       port fields
+   * - ``ocu_sram`` (four)
+     - ways W0 to W3, each a ``fakeram_256x64`` with its test observation
+       register
+   * - ``ocu_lookup``
+     - raw read register (4 x 64), SEC-DED correction per way, way compare,
+       hit select, domain and key-ID check
+   * - ``ocu_key_table``
+     - the partition's copy of the key-ID-to-domain table
+   * - ``ocu_decision``
+     - write-history compare, change compare, miss buffer compare, tracker
+       allocation, the SRAM write
+   * - ``ocu_miss_buffer``
+     - 14 flit slots with a page CAM and slot states, fill request queue
+       (2 credits)
+   * - ``ocu_tracker``
+     - ``TRACKER_ENTRIES`` entries of valid and page, with the change-page
+       compare
+   * - ``ocu_change_agent``
+     - change register, drain, flush, invalidate, acknowledge
+   * - ``ocu_fill_response``, ``ocu_scrub_queue``, ``ocu_report_queue``
+     - fill responses (2 deep), scrubs (2 deep), violation reports (4 deep)
+   * - ``ocu_egress``
+     - east port register, egress credit counter, flush port
+   * - ``ocu_mbist``
+     - March engine for the four SRAMs and the SRAM sweep
+
+Pipeline
+~~~~~~~~
+
+Edge 0 is the clock edge at which the west port register captures a flit.
+Edge 7 is the one at which the east port register captures it, when the
+flit is a hit and meets an empty ingress buffer.
+
+.. list-table:: Pipeline by edge
+   :header-rows: 1
+   :widths: 8 28 64
+
+   * - Edge
+     - Register
+     - Work in the cycle before the edge
+   * - 0
+     - west port register
+     - none
+   * - 1
+     - issue register
+     - pick an operation, a replay, the buffer head or the port register
+       (bypass when the buffer is empty), decode the set, reserve
+   * - 2
+     - SRAM address (inside the macro)
+     - issue register drives the address, data and enable pins of all four
+       SRAMs with no logic between
+   * - 3
+     - raw read register
+     - SRAM clock-to-output and the wire to the register
+   * - 4
+     - corrected entries
+     - SEC-DED syndrome and correction, four ways in parallel
+   * - 5
+     - hit and check result
+     - way compare, hit select, domain and key-ID check
+   * - 6
+     - decision register
+     - hazard, change and miss buffer compare, block decision, tracker
+       allocation, the SRAM write
+   * - 7
+     - east port register
+     - verdict into the flit, egress credit use
+
+The 128-bit payload travels west to east beside the lookup in plain pipeline
+registers. It is never changed, so ``chk_flit`` equals the accepted
+``req_flit``.
+
+Issue and reservation
+~~~~~~~~~~~~~~~~~~~~~
+
+Resources are reserved when a request issues, so nothing after the issue
+stage stalls. Each cycle the issue stage takes the first of:
+
+#. the pending SRAM write of the last decision (a bubble, nothing else issues),
+#. an operation, in the order fill (from the fill response queue),
+   invalidate (from the change agent), scrub (from the scrub queue),
+#. a replay, the oldest miss buffer slot in state READY,
+#. a new request, the ingress buffer head or the west port register.
+
+Nothing issues while the SRAM sweep or MBIST runs. A new request issues only
+if all three of these hold:
+
+- free egress credits exceed the requests (new or replay) in registers 1 to 6,
+- free tracker entries exceed the requests in registers 1 to 5,
+- free miss buffer slots exceed the new requests in registers 1 to 5.
+
+A replay needs the first two conditions and operations need none. The egress
+credit is spent at edge 7, so a request in the decision register still holds a
+claim on one. A tracker entry is taken at edge 6, so the decision register no
+longer counts there. A replay keeps the slot it already holds. The counters
+are registered values, not counts over the pipeline, to keep the issue stage
+shallow. When the tracker, the miss buffer or the egress credits run out,
+issue stops, the ingress buffer fills and no more credits return to the mesh.
+
+Decision stage
+~~~~~~~~~~~~~~
+
+A request at the decision stage takes the first outcome that applies:
+
+#. Its set equals the set of an SRAM write decided in any of the six previous
+   cycles. It replays (a new request takes a miss buffer slot in state READY,
+   a replay returns to its own slot).
+#. Its page is the registered change page. It waits in state BLOCKED.
+#. Its page matches an older live miss buffer slot. It joins behind it, in
+   WAIT if any such slot waits, else BLOCKED if any is blocked, else READY.
+   Hit or miss does not matter here.
+#. It misses. It takes a slot in WAIT, and that slot owns the page's fill.
+#. It hits and is allowed. It takes the lowest free tracker entry and leaves
+   east with the entry's index in the verdict.
+#. It hits and is denied. It leaves east with a deny verdict and sends a
+   report to the violation queue.
+
+For a replay, "older" means older than its own slot. A new request matches
+any live slot. A way with an uncorrectable error counts as no match, and an
+error in any way of the set queues a scrub.
+
+SRAM write point and hazard replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM write happens at the decision stage, at most one per cycle, and
+comes from an operation that went through the pipeline and read its set
+first:
+
+- a fill writes the way that already holds the page, else the first invalid
+  way (state 00 or uncorrectable), else the way named by a 2-bit replacement
+  counter, which then advances,
+- an invalidate clears the way that holds the page,
+- a scrub writes back the lowest way with a correctable error, else clears
+  the lowest way with an uncorrectable one.
+
+The SRAMs are single-ported and every SRAM input comes from the issue
+register. The write of an operation decided at edge d is loaded into the
+issue register at edge d+1 and reaches the macro at edge d+2. The issue stage
+inserts the bubble at d+1 for it.
+
+Six registers hold the sets written by the last six decisions. A request or
+operation whose set is among them writes nothing and replays, and an
+operation keeps its data for the next attempt. So no write rests on a stale
+read and no page sits in two ways. A scrub is queued as an operation instead
+of being written by the request that found the error, because a write-back
+from a stale read could restore an entry that an invalidate has just cleared.
+
+Miss buffer
+~~~~~~~~~~~
+
+The miss buffer has 14 slots that hold full flits, with a page CAM. Eight
+slots can wait for fills while six stay free for the requests between issue
+and decision, which keeps hits at full rate with four walks pending. One fill
+request goes north per page. A slot's age is the order in which it first
+entered the buffer.
+
+.. list-table:: Miss buffer slot states
+   :header-rows: 1
+   :widths: 18 82
+
+   * - State
+     - Meaning
+   * - FREE
+     - unused
+   * - WAIT
+     - waits for the page's fill
+   * - BLOCKED
+     - waits for the release of the active change
+   * - READY
+     - may replay
+   * - INFLIGHT
+     - its replay is between issue and decision
+
+The slots of page P that wait move together. When P's fill is written its
+WAIT and BLOCKED slots become READY. When P's fill is dropped they become
+READY, or BLOCKED if P is the change page. At the release of P the BLOCKED
+slots become READY. A slot in READY or INFLIGHT is left alone by these
+triggers, and an INFLIGHT slot changes only at its own replay's decision.
+Otherwise a fill that lands while a replay is in flight would make the slot
+issue twice. A slot is freed when its replay leaves east, so a page's entries
+stay until the last replay has passed the decision stage.
+
+Tracker
+~~~~~~~
+
+The tracker holds the pages of allowed requests between check and completion.
+It has ``TRACKER_ENTRIES`` entries (planned 32, accepted 16 to 48 after trial
+synthesis), which is the parameter that moves the partition's size most. An
+entry is allocated at the decision stage and freed by a completion
+(``chk_cpl_index``), which is registered at the east port first. Every cycle
+each valid entry's page is compared with the registered change page. The
+tracker index is 6 bits wide for every size. The completion latency that full
+rate allows is given in Galop-OCU interface, section Credits and latency.
+
+Change agent
+~~~~~~~~~~~~
+
+A block (``chg_valid`` with ``chg_release`` low) sets the change register to
+the page P. The decision stage compares with it from the next cycle. The agent
+then
+
+#. waits until no tracker entry holds P,
+#. sends one flush for P east and waits for ``flush_ack``,
+#. issues the invalidate operation and waits until its write has reached the
+   macro,
+#. waits until no fill request for P is still unsent inside the partition,
+#. pulses ``chg_ack``.
+
+A fill for P that arrives while P is blocked is dropped, and its waiting
+requests become BLOCKED. A release clears the register. The blocked requests
+then replay, miss and fetch the new entry.
+
+ECC and key-ID check
+~~~~~~~~~~~~~~~~~~~~
+
+Cache words carry a SEC-DED (64,57) extended Hamming code. A single-bit error
+is corrected before the compare, so the verdict uses the corrected entry, and
+a scrub writes it back. A double-bit error makes the way count as no match and
+the scrub clears it. Any request that is not replayed for a hazard queues a
+scrub of its set when a way holds an error, and a request that misses while
+a way of its set is uncorrectable also reports reason 3. Operations queue
+neither.
+
+Each partition holds a copy of the 64-entry key-ID-to-domain table, written by
+broadcast from the top and read at the check stage. A verdict therefore never
+depends on whether the page happened to be cached.
+
+SRAM sweep and MBIST
+~~~~~~~~~~~~~~~~~~~~
+
+``fakeram_256x64`` has no clear and powers up with random contents. After
+every core reset and every MBIST run the partition writes zero, which is the
+invalid codeword, to all 256 words of its four SRAMs, one word per cycle. It
+returns no request credits until the sweep ends.
+
+The MBIST engine runs a March C- test (w0 up, r0 w1 up, r1 w0 up, r0 w1 down,
+r1 w0 down, r0 down) over the four SRAMs in parallel at the core clock, with
+all-zero and all-one word backgrounds, and then the sweep. Issue stops while
+it runs, so it is meant for a partition that receives no traffic.
+
+SRAM wrapper and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ocu_sram`` holds the macro and a 64-bit observation register. In test mode
+the register captures a compacted XOR of the macro's inputs every cycle and
+drives the read data through a bypass mux, so the logic on both sides of each
+macro is covered by scan.
+
+Register groups with an enable are written as plain enables. Synthesis infers
+clock gates into ``ocu_clk_gate``, which holds ``ICGx1_ASAP7_75t_R`` with its
+test enable on ``scan_en``.
+
+
+Top
+---
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Module
+     - Contents
+   * - ``ocu_change_seq``
+     - one ownership change at a time (block, collect acknowledges, wait for
+       stale walks, hold, release)
+   * - ``ocu_fill_arbiter``
+     - per-partition fill request queues (2 deep), round-robin to the walker,
+       outstanding-walk FIFO of 16 IDs with stale flags, response routing
+   * - ``ocu_key_master``
+     - 64 x 5 master copy of the key table, broadcast of every write
+   * - ``ocu_vio_log``
+     - one input register per partition, round-robin, 8-entry FIFO, overflow
+       count
+   * - ``ocu_ahb_slave``
+     - AHB-Lite slave on ``clk_fab``, the fabric half of the register bridge
+   * - ``ocu_reg_file``
+     - core half of the bridge, control and status registers, ``irq``
+   * - ``ocu_clkgen``
+     - ``u_clkgen`` on ``clk_test``, four group gates, five clock muxes
+   * - ``ocu_reset_sync``
+     - one per domain
+   * - ``ocu_spine``
+     - one register each way on every north-edge signal of every partition,
+       and the partitions' reset register
+   * - ``ocu_round_robin``
+     - the arbiters of the fill queues and the log
+
+Ownership change
+~~~~~~~~~~~~~~~~
+
+Software writes the page to ``CHG_PAGE_LO`` and ``CHG_PAGE_HI`` and sets
+``CHG_CTRL.start``. The sequencer then
+
+#. broadcasts the block to all eight partitions in one cycle,
+#. marks stale every walk for the page that is queued or outstanding in the
+   arbiter, and every walk request for the page that reaches the arbiter from
+   then until the release,
+#. collects eight acknowledges and waits until no stale walk is queued or
+   outstanding,
+#. sets ``held``.
+
+Software updates the ownership table in memory while the sequencer is held
+and then sets ``CHG_CTRL.release``. The sequencer broadcasts the release and
+clears ``busy`` and ``held``. A new change waits for the release.
+
+Fill arbiter and walker
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition's fill requests enter a 2-deep queue at the top. A round-robin
+arbiter passes them to ``walk_req`` with an 8-bit request ID that names the
+partition and the miss buffer slot. The walker answers in request order, so
+a FIFO of at most 16 outstanding IDs with their stale flags routes each
+response back. The top holds ``walk_rsp_ready`` low while the target partition
+has no fill response credit.
+
+Key table, violation log and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The key table's master copy sits in the register file. Every write to it is
+broadcast through ``cfg_key_*`` to all eight partitions in the same cycle.
+
+The violation log takes one report per cycle from the eight partitions'
+input registers by round-robin. When it is full the record is dropped and the
+overflow count rises, as it does for every ``vio_drop`` pulse. A partition
+does not stall for the log.
+
+Core-side state is reached from the AHB-Lite port through one
+request/acknowledge bridge with held address and data. The slave inserts wait
+states until the acknowledge returns. Each half takes the other domain's
+reset through a synchronizer and clears, and neither half starts a transfer
+until it sees the other half idle.
+
+Spine registers
+~~~~~~~~~~~~~~~
+
+Every north-edge signal between a partition and the top's logic passes one
+spine register in each direction, so each crossing of the die takes one core
+cycle. The spine registers are top registers on the output of clock mux 0,
+so they belong to shift group 0 whatever partition they serve. The ``req_``,
+``chk_`` and ``flush_`` ports go straight from the top's ports to the
+partitions with no register on the top.
+
+
+Clocks and modes
+----------------
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``clk_core`` 833.3 ps, ``clk_fab`` 2.5 ns, asynchronous
+   * - shift
+     - 1
+     - 1
+     - ``clk_test`` 1.25 ns, ``clk_grp0`` to ``clk_grp3`` at 5 ns rising at 0,
+       1.25, 2.5 and 3.75 ns
+   * - capture
+     - 1
+     - 0
+     - ``clk_test`` 1.25 ns, ``clk_grp0`` to ``clk_grp3`` at 5 ns in phase
+
+The SDC period of ``clk_core`` is 833.3 ps, 1.2 GHz rounded down, because the
+sign-off period bound leaves no room for 833.33 ps.
+
+The clock generator ``u_clkgen`` sits on the spine. A one-hot four-state
+counter on ``clk_test`` enables four clock gates. In shift mode gate g opens
+in counter phase g, and in capture mode all four open in phase 0. The counter
+is cleared to phase 0 while ``test_mode`` is low. It and the two frame
+registers are kept out of the scan chains. The gates' test enables are tied
+low, because ``scan_en`` must not open all four groups together in shift.
+
+``scan_en`` is sampled only when the counter wraps from phase 3 to phase 0.
+Every gate closes as soon as ``scan_en`` differs from the sampled value, and
+when the sampled value changes every gate stays closed for the whole next
+frame of four test cycles. The first frame after ``test_mode`` rises is closed
+too, while the clock muxes settle. Without this, a change of ``scan_en`` in
+mid-frame lets some groups shift and others capture in the same frame. The
+tester must run ``clk_test`` for at least four cycles with ``test_mode`` low
+before raising it, and may then change ``scan_en`` in any test cycle.
+
+A gate enabled in phase g pulses at the next test clock edge. In shift mode
+group g rises at the edge that enters phase g+1 (group 3 at the wrap), and in
+capture mode every group rises at the edge that enters phase 1.
+
+.. list-table:: Clock muxes (``ocu_clk_mux``, select ``test_mode``)
+   :header-rows: 1
+   :widths: 10 24 24 42
+
+   * - Mux
+     - Functional clock
+     - Test clock
+     - Drives
+   * - 0
+     - ``clk_core``
+     - group 0
+     - ``u_part0``, ``u_part4``, the top's core registers
+   * - 1
+     - ``clk_core``
+     - group 1
+     - ``u_part1``, ``u_part5``
+   * - 2
+     - ``clk_core``
+     - group 2
+     - ``u_part2``, ``u_part6``
+   * - 3
+     - ``clk_core``
+     - group 3
+     - ``u_part3``, ``u_part7``
+   * - 4
+     - ``clk_fab``
+     - group 0
+     - the top's fabric registers
+
+ASAP7 has no clock mux cell, so ``ocu_clk_mux`` is built from an ``INVx1``
+and an ``AO22x1``.
+
+
+Scan
+----
+
+We use full scan with four chains per partition, stitched inside the
+partition after synthesis. The top's registers are spread evenly over the
+front of group 0's eight chains, so the chains of one group have equal length
+to one flop and no chain crosses a group.
+
+.. list-table:: Shift groups and chains
+   :header-rows: 1
+   :widths: 10 28 30 32
+
+   * - Group
+     - Members
+     - Chains (``scan_in``, ``scan_out`` bits)
+     - Group clock rises at
+   * - 0
+     - ``u_part0``, ``u_part4``, every top register
+     - 0 to 7
+     - 0 ns
+   * - 1
+     - ``u_part1``, ``u_part5``
+     - 8 to 15
+     - 1.25 ns
+   * - 2
+     - ``u_part2``, ``u_part6``
+     - 16 to 23
+     - 2.5 ns
+   * - 3
+     - ``u_part3``, ``u_part7``
+     - 24 to 31
+     - 3.75 ns
+
+In group g, bits 8g to 8g+3 go to ``u_part{g}`` chains 0 to 3 and bits 8g+4
+to 8g+7 to ``u_part{g+4}``. We estimate about 6,700 flops per partition and
+4,400 on the top, which gives chains of about 1,700 flops in groups 1 to 3
+and 2,250 in group 0 (estimates until synthesis).
+
+The synchronizer first stages, the reset synchronizers and the clock
+generator's counter are kept out of the chains. ``ocu_sram`` makes the logic
+at the SRAM pins controllable and observable.
+
+In shift mode a path crosses groups only where no scan mux blocks it, at clock
+gate enables and at the SRAM wrapper inputs. The edges of two groups are at
+least 1.25 ns apart in either direction, which is the hold window on these
+paths. Hold on them is fixed on the test side, never by delay on a functional
+path, because that delay would cost setup at 1.2 GHz.
+
+
+Resets
+------
+
+Each domain's reset (``rst_core_n``, ``rst_fab_n``) is asserted
+asynchronously and released through an ``ocu_reset_sync`` on the top. Every
+other register uses synchronous reset, because the ASAP7 scan flops have no
+asynchronous reset. Each partition's ``rst_n`` comes from the core reset
+through one spine register and is registered twice on entry for fan-out.
+Datapath registers that need no reset get none, but every control register
+and valid bit is reset.
+
+The egress credit counters reset to the slices' depth, so the slices need not
+grant credits after a reset. The minimum reset lengths and what each reset
+does at the ports are specified in Galop-OCU interface, section Resets.
+
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition area is set at 54% utilization, counted as standard cells, taps
+and macros over the core. We take about 25,000 cells at an average ASAP7 cell
+area of 0.145 um². That average comes from about 6,700 scan flops (an
+``SDFHx1`` is 1.35 x 0.27 um, 0.365 um²) among 25,000 cells, with the other
+cells near 0.065 um².
+
+.. list-table:: Partition area (estimate before synthesis)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um²)
+   * - 25,000 cells at 0.145 um²
+     - 3,625
+   * - taps (25 um spacing)
+     - 60
+   * - four macros of 16.72 x 42 um
+     - 2,809
+   * - total
+     - 6,494
+   * - core at 54%
+     - 12,026
+
+At 2:1 the core is about 155.2 x 77.5 um (287 rows of 0.27 um). The flow
+recomputes the outline from the synthesized area after the scan swap and keeps
+54% and 2:1.
+
+.. code-block:: text
+
+    north: fill_ chg_ vio_ bist_ cfg_, clk, rst_n, test ports
+    +------------------------------------------------------------------+
+    | req_  | ingress, | change agent, tracker CAM, miss buffer  | egr- | chk_
+    | west  | issue    | payload pipeline ---------------------> | ess  | flush_
+    |       |          | ECC, way compare, check, decision       |      | east
+    |       |          | [W0 MY]|pins|[W1 R0]  [W2 MY]|pins|[W3 R0]|      |
+    +------------------------------------------------------------------+
+    south: no pins
+
+- The four SRAMs stand upright in a row on the south core edge in two facing
+  pairs (W0 MY, W1 R0, W2 MY, W3 R0). Each pair's pin edges share one
+  channel, and the read data rises into the lookup logic above. The macros
+  take 66.9 um of the 155.2 um width and 42 um of the height. Halos and pin
+  channel widths come from the trial placement.
+- The SRAM pins need about 55 ps of hold (50 ps typical with the 10%
+  derate) and are driven straight from the issue register, so the pin
+  channels keep room for about five hold buffers per input.
+- The payload pipeline runs above the macros. West and east port registers
+  sit at their edges, north port registers along the north edge.
+- Routing uses M1 to M6, and the power pins are on M6 straps.
+
+.. list-table:: Partition pins by edge
+   :header-rows: 1
+   :widths: 14 50 12 24
+
+   * - Edge
+     - Ports
+     - Pins
+     - Edge length per pin
+   * - west
+     - ``req_``
+     - 130
+     - 0.60 um
+   * - east
+     - ``chk_``, ``flush_``
+     - 187
+     - 0.41 um
+   * - north
+     - ``fill_``, ``chg_``, ``vio_``, ``cfg_``, ``bist_``, clock, reset, test
+     - 246
+     - 0.63 um
+
+Top outline
+~~~~~~~~~~~
+
+The top is a single column of the eight partitions with the spine in the
+middle. Every partition spans the die from west to east, so flits enter and
+leave over short wires. The partitions above the spine are mirrored (MX) so
+that every north edge faces the spine.
+
+.. code-block:: text
+
+    west (mesh)                                         east (slices, walker)
+    +---------------------------------------------------+
+    | u_part0 (MX)                                      |
+    |    channel 10 um, repeaters                       |
+    | u_part1 (MX) ... u_part3 (MX)                     |
+    |== spine: sequencer, fill arbiter, key table,    ==| walk_
+    |== log, AHB, clock generator and muxes, resets   ==|
+    | u_part4 (R0) ... u_part7 (R0)                     |
+    +---------------------------------------------------+
+
+- Each partition block is about 157 x 79.5 um with the flow's core margin.
+  The top core is 160 um wide, which leaves 1.5 um on each side for the
+  port buffers.
+- The top's own 17,000 cells take about 2,500 um² at the same average. We
+  give the spine a 40 um band (about 40% full), which leaves room for the
+  spine registers' repeaters and the M7 vias coming down from the partitions.
+- Six plain channels of 10 um separate the partitions on each side of the
+  spine. The widest load is the channel next to the spine, which repeats the
+  north signals of three partitions (about 700 lines, 50 um² of buffers). The
+  2 um below the 12 um limit are left to the flow.
+- The height is 8 x 79.5 + 6 x 10 + 40 = 736 um, so the top is about
+  160 x 740 um with its margins.
+- Signals of partitions away from the spine run vertically on M7 over the
+  partitions nearer to it. The farthest (``u_part0``) runs about 290 um. At
+  the platform's M7 RC (12.5 ohm/um, 0.147 fF/um) the wire alone is about
+  60 ps, and with its repeaters about 0.2 ns (estimate). The 700 lines use
+  under a third of the M7 tracks over ``u_part3``.
+- ``req_`` pins sit on the west edge at each partition's row, ``chk_`` and
+  ``flush_`` on the east edge at each row. ``walk_`` sits at the east end of
+  the spine, and ``ahb_``, ``irq``, clocks, resets, test and scan ports at its
+  west end.
+- The top routes on M1 to M7.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The partitions carry rails on M1 and M2 and straps up to M6, with the macros
+connected to the M4 and M6 straps. The top joins the partitions' M6 pins with
+M7 straps over them. M8 and M9 form a mesh fed from a 50 um bump array with
+VDD and VSS alternating. On 160 x 740 um the array has 3 columns and 15 rows,
+23 VDD and 22 VSS bumps in a checkerboard, and their places are the power
+sources for the IR analysis.
+
+
+Budgets
+-------
+
+Stage delays
+~~~~~~~~~~~~
+
+A stage has 833.3 ps less 25 ps of setup uncertainty. The 5% OCV derates the
+data and launch clock late and the capture clock early. With about 60 ps of
+clock path that the two flops do not share, that costs about 6 ps more, and
+the data path then gets (808.3 - 6) / 1.05 = 764 ps. An ``SDFHx1`` at SS
+takes about 105 ps clock-to-output and 35 ps setup, which leaves 624 ps of
+logic and wire, or 12 to 14 gate levels. The SRAM has only a typical view, so
+its 218 ps clock-to-output and 50 ps setup carry a 10% derate.
+
+.. list-table:: Stage delays at SS (estimates before synthesis)
+   :header-rows: 1
+   :widths: 8 52 20 20
+
+   * - Edge
+     - Path
+     - Data path (ps)
+     - Slack (ps)
+   * - 1
+     - port register or buffer head, four-way select, reservation compare
+     - 440
+     - 324
+   * - 2
+     - issue register to the pins of four macros, hold buffers, SRAM setup
+       (55)
+     - 380
+     - 384
+   * - 3
+     - SRAM clock-to-output (240), bypass mux, wire to the raw read register
+     - 355
+     - 409
+   * - 4
+     - SEC-DED syndrome (6 XOR levels), decode and correct
+     - 590
+     - 174
+   * - 5
+     - 32-bit tag compare, hit select, domain and key-ID check
+     - 620
+     - 144
+   * - 6
+     - hazard, change and CAM compare, decision order, tracker allocation
+       (LVT cells)
+     - 740
+     - 24
+   * - 7
+     - verdict into the flit, credit count, wire to the east edge
+     - 390
+     - 374
+
+The decision stage is the tightest. The page compares with the change
+register and the miss buffer are made a stage earlier, and the decision stage
+only corrects for what changed in the last cycle.
+
+In shift mode a group clock has 5 ns less 3% (150 ps), and capture uses the
+same 3%. Hold uncertainty is 8 ps in every mode.
+
+Port budgets
+~~~~~~~~~~~~
+
+A port budget is the part of the cycle taken outside the block, counted from
+the mean clock arrival at the registers. The ``req_``, ``chk_`` and ``flush_``
+ports run from the top's port to the partition's pin through a port buffer
+and a short wire, which we allow 30 ps, so a partition budget is the top's
+plus 30 ps. The top's other ports (clocks, resets, test and scan) keep the
+default of 45% of the period for inputs and 40% for outputs. In shift and
+capture every top port takes these shares of its group clock, and the
+partition adds 30 ps for the ``req_``, ``chk_`` and ``flush_`` ports and
+400 ps of spine wire for the north and scan ports (2,280 ps in and 2,030 ps
+out, and 2,650 ps in and 2,400 ps out).
+
+The north ports run between the partition's north port registers and the
+spine registers. We give the top 500 ps of the cycle in both directions,
+because the wire from ``u_part0`` is long. That leaves the partition 308 ps
+between its registers and its pins, for paths that are a clock-to-output and
+a buffer. The top's side needs about 334 ps for the farthest partition.
+
+.. list-table:: Port budgets (input and output delay, ps)
+   :header-rows: 1
+   :widths: 30 18 18 17 17
+
+   * - Ports
+     - Top in
+     - Top out
+     - Partition in
+     - Partition out
+   * - ``req_``
+     - 375
+     - 375
+     - 405
+     - 405
+   * - ``chk_``
+     - 300
+     - 300
+     - 330
+     - 330
+   * - ``flush_``
+     - 335
+     - 335
+     - 365
+     - 365
+   * - ``walk_``
+     - 415
+     - 415
+     - none
+     - none
+   * - ``ahb_``, ``irq`` (``clk_fab``)
+     - 1,250
+     - 1,250
+     - none
+     - none
+   * - north (``fill_``, ``chg_``, ``vio_``, ``cfg_``, ``bist_``, ``rst_n``,
+       test and scan ports)
+     - none
+     - none
+     - 500
+     - 500
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% per rail at 1.25 times peak power, at SS. Static drop is
+linear in current, so at the workload's power it is 3% / 1.25 = 2.4% (15.1 mV
+at 0.63 V). The levels' drops add, so we split it. The partition gets 0.6%
+(3.8 mV) from its M6 pins down, and the top 1.8% (11.3 mV), since it carries
+the current of the whole die from the bumps through M9, M8 and M7.
+
+The functional peak is every partition hitting every cycle while an ownership
+change flushes. The shift peak is random patterns in all four groups. An SRAM
+counts 3 mW when it reads every cycle and 0.3 mW idle, so the 32 SRAMs add
+96 mW at the functional peak.
+
+Cells and throughput
+~~~~~~~~~~~~~~~~~~~~
+
+We plan about 25,000 cells per partition and 17,000 on the top, 217,000 in
+all. ``TRACKER_ENTRIES`` is set after the first synthesis to bring the
+partition nearest 25,000. SLVT cells stay at or below 28% of cells, and hold
+buffers below 8% of cell area.
+
+Eight partitions at one check per core cycle give 8 checks per cycle, which is
+9.6 G checks/s at 833.3 ps. The bench measures it over a steady all-hit window
+of at least 2,000 cycles and prints ``FIGURE checks_per_cycle N``.

@@ -1,0 +1,81 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# BUMP ARRAY
+# Bumps stand on a square array centred on the die, VDD and VSS alternating. Each M9 strap pair and each M8 strap pair is
+# centred on a bump column or row.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set width [expr {double([$die dx]) / $dbu}]
+set height [expr {double([$die dy]) / $dbu}]
+set columns [expr {int($width / $bump_pitch)}]
+set rows [expr {int($height / $bump_pitch)}]
+set x0 [expr {($width - ($columns - 1) * $bump_pitch) / 2}]
+set y0 [expr {($height - ($rows - 1) * $bump_pitch) / 2}]
+set strap_pitch [expr {$bump_pitch / 2}]
+set m9_offset [expr {fmod($x0 - double([$core xMin]) / $dbu - 2.4 + $bump_pitch, $strap_pitch)}]
+set m8_offset [expr {fmod($y0 - double([$core yMin]) / $dbu - 2.4 + $bump_pitch, $strap_pitch / 2)}]
+
+# CORE GRID
+# M7 straps cross the partitions and land on their M6 pins. M8 and M9 form the mesh under the bumps.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch [expr {$strap_pitch / 2}] -offset [format %.3f $m8_offset]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $strap_pitch -offset [format %.3f $m9_offset]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default via arrays between M6 and M7 and between M8 and M9 break the kit's cut spacing, so their pitch is set.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITION GRID
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells ocu_part -halo [list $part_halo $part_halo $part_halo $part_halo]
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# BUMP FEED POINTS
+# Each bump feeds the M9 strap of its net nearest to its centre. The points are written for the sign-off power sources.
+foreach net {VDD VSS} {
+    set straps($net) {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+                lappend straps($net) [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+            }
+        }
+    }
+}
+set sources [open $build/power_sources.toml w]
+puts $sources "\[power.sources\]"
+foreach net {VDD VSS} parity {0 1} {
+    set points {}
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            if {($column + $row) % 2 != $parity} {
+                continue
+            }
+            set x [expr {$x0 + $column * $bump_pitch}]
+            set nearest [lindex $straps($net) 0]
+            foreach strap $straps($net) {
+                if {abs($strap - $x) < abs($nearest - $x)} {
+                    set nearest $strap
+                }
+            }
+            lappend points [format {["M9", %.3f, %.3f]} $nearest [expr {$y0 + $row * $bump_pitch}]]
+        }
+    }
+    puts $sources "$net = \[[join $points {, }]\]"
+}
+close $sources

@@ -1,0 +1,28 @@
+set design galop_ocu
+set corners {SS}
+set block_lefs {build/ocu_part/ocu_part.lef}
+set block_libs {SS build/ocu_part/ocu_part_SS.lib FF build/ocu_part/ocu_part_FF.lib TT build/ocu_part/ocu_part_TT.lib}
+
+# SYNTHESIS
+set vt_list {LVT RVT}
+set abc_delay_target 833
+set hardened {ocu_part}
+set clock_gate_min_flops 4
+
+# FLOORPLAN
+set spine_utilization 0.50
+set repair_allowance 0.10      ;# cell area added by taps, ties, port buffers and repair
+set channel 10.8               ;# between partitions, at most 12
+set channel_limit 12.0
+set side_column 5.4            ;# port buffers west and east of the partitions
+set core_margin 1.08
+set part_halo 0.54
+set pin_layers_horizontal {M4 M6}
+set pin_layer_vertical M5
+set supply_pin_layer M9
+set bump_pitch 50.0
+
+# PLACEMENT
+set place_density 0.62
+set signal_layers M2-M7
+set clock_layers M4-M7

@@ -1,0 +1,24 @@
+source flow/lib/stage.tcl
+open_stage global func
+
+# PORT BUFFERS
+buffer_ports
+# buffer_ports leaves out inputs under case analysis, so the scan controls get theirs here.
+foreach port {test_mode scan_en} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_setup place
+
+save_stage place

@@ -1,0 +1,174 @@
+// AHB-Lite slave on the fabric clock, the fabric half of the register bridge.
+module ocu_ahb_slave
+  import ocu_reg_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // AHB-LITE
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+
+  // BRIDGE, HELD TOWARD THE CORE
+  output logic        request_toggle,
+  output logic [9:0]  bridge_addr,
+  output logic        bridge_write,
+  output logic [31:0] bridge_wdata,
+
+  // BRIDGE, FROM THE CORE DOMAIN
+  input  logic        core_rst_n,      // core domain's synchronized reset
+  input  logic        ack_toggle,
+  input  logic [31:0] response_data    // held until the next request
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LAUNCH,
+    WAIT,
+    ERROR_FIRST,
+    ERROR_LAST
+  } state_t;
+
+  localparam logic [2:0] SIZE_WORD    = 3'b010;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] TRANS_SEQ    = 2'b11;
+
+  state_t state;
+  logic   core_ready;
+  logic   ack_sync;
+  logic   handshake_idle;
+  logic   address_valid;
+  logic   address_error;
+
+  // CROSSINGS FROM THE CORE DOMAIN
+  // These synchronizers are never cleared, so that their outputs are already
+  // true in the first cycle after a fabric reset.
+  ocu_sync u_core_ready_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .data_in  (core_rst_n),
+    .data_out (core_ready)
+  );
+
+  ocu_sync u_ack_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .data_in  (ack_toggle),
+    .data_out (ack_sync)
+  );
+
+  assign handshake_idle = (ack_sync == request_toggle);
+
+  // ADDRESS PHASE
+  assign address_valid = ahb_hsel && ahb_hready &&
+                         ((ahb_htrans == TRANS_NONSEQ) || (ahb_htrans == TRANS_SEQ)) &&
+                         ((state == IDLE) || (state == ERROR_LAST));
+  assign address_error = (ahb_hsize != SIZE_WORD) ||
+                         (ahb_haddr[1:0] != 2'b00) ||
+                         !register_mapped(ahb_haddr[11:2]) ||
+                         !core_ready;
+
+  always_ff @(posedge clk) begin
+    if (address_valid) begin
+      bridge_addr  <= ahb_haddr[11:2];
+      bridge_write <= ahb_hwrite;
+    end
+  end
+
+  // DATA PHASE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahb_hrdata     <= '0;
+      request_toggle <= 1'b0;
+
+      // The master may not share this reset, or may leave it first, so a
+      // transfer in its data phase or starting during the reset is refused
+      // with ERROR instead of completing with reset data.
+      if ((state == LAUNCH) || (state == WAIT)) begin
+        state         <= ERROR_FIRST;
+        ahb_hreadyout <= 1'b0;
+        ahb_hresp     <= 1'b1;
+      end else if (state == ERROR_FIRST) begin
+        state         <= ERROR_LAST;
+        ahb_hreadyout <= 1'b1;
+        ahb_hresp     <= 1'b1;
+      end else if (address_valid) begin
+        state         <= ERROR_FIRST;
+        ahb_hreadyout <= 1'b0;
+        ahb_hresp     <= 1'b1;
+      end else begin
+        state         <= IDLE;
+        ahb_hreadyout <= 1'b1;
+        ahb_hresp     <= 1'b0;
+      end
+    end else begin
+      case (state)
+        IDLE,
+        ERROR_LAST: begin
+          if (address_valid && address_error) begin
+            state         <= ERROR_FIRST;
+            ahb_hreadyout <= 1'b0;
+            ahb_hresp     <= 1'b1;
+          end else if (address_valid) begin
+            state         <= LAUNCH;
+            ahb_hreadyout <= 1'b0;
+            ahb_hresp     <= 1'b0;
+          end else begin
+            state         <= IDLE;
+            ahb_hreadyout <= 1'b1;
+            ahb_hresp     <= 1'b0;
+          end
+        end
+        LAUNCH: begin
+          if (!core_ready) begin
+            state     <= ERROR_FIRST;
+            ahb_hresp <= 1'b1;
+          end else if (handshake_idle) begin
+            state          <= WAIT;
+            request_toggle <= !request_toggle;
+          end
+        end
+        WAIT: begin
+          if (!core_ready) begin
+            state     <= ERROR_FIRST;
+            ahb_hresp <= 1'b1;
+          end else if (handshake_idle) begin
+            state         <= IDLE;
+            ahb_hreadyout <= 1'b1;
+            ahb_hrdata    <= response_data;
+          end
+        end
+        ERROR_FIRST: begin
+          state         <= ERROR_LAST;
+          ahb_hreadyout <= 1'b1;
+        end
+        default: begin
+          state         <= IDLE;
+          ahb_hreadyout <= 1'b1;
+          ahb_hresp     <= 1'b0;
+        end
+      endcase
+
+      // A core reset abandons the handshake. The core half comes out of
+      // reset with its own toggle clear, so both sides restart from zero.
+      if (!core_ready) begin
+        request_toggle <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == LAUNCH) && core_ready && handshake_idle) begin
+      bridge_wdata <= ahb_hwdata;
+    end
+  end
+
+endmodule

@@ -1,0 +1,312 @@
+// Fill arbiter between the partitions' miss buffers and the ownership-table walker.
+module ocu_fill_arbiter
+  import ocu_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  // PARTITION SIDE
+  input  logic [PARTITIONS-1:0]                 fill_req_valid,
+  input  logic [PARTITIONS-1:0][PPN_WIDTH-1:0]  fill_req_ppn,
+  input  logic [PARTITIONS-1:0][SLOT_WIDTH-1:0] fill_req_slot,
+  output logic [PARTITIONS-1:0]                 fill_req_credit,
+  output logic [PARTITIONS-1:0]                 fill_rsp_valid,
+  output logic [SLOT_WIDTH-1:0]                 fill_rsp_slot,
+  output logic [WORD_WIDTH-1:0]                 fill_rsp_entry,
+  output logic                                  fill_rsp_stale,
+  input  logic [PARTITIONS-1:0]                 fill_rsp_credit,
+
+  // CHANGE IN PROGRESS
+  input  logic                                  change_active,
+  input  logic [PPN_WIDTH-1:0]                  change_ppn,
+  output logic                                  stale_pending,
+
+  // WALKER
+  output logic                                  walk_req_valid,
+  input  logic                                  walk_req_ready,
+  output logic [WALK_REQ_WIDTH-1:0]             walk_req_data,
+  input  logic                                  walk_rsp_valid,
+  output logic                                  walk_rsp_ready,
+  input  logic [WORD_WIDTH-1:0]                 walk_rsp_entry
+);
+
+  localparam int QUEUE_DEPTH   = FILL_REQ_CREDITS;
+  localparam int PART_WIDTH    = 3;
+  localparam int POINTER_WIDTH = 4;
+
+  // REQUEST QUEUES
+  logic [PARTITIONS-1:0][QUEUE_DEPTH-1:0][PPN_WIDTH-1:0]  queue_ppn;
+  logic [PARTITIONS-1:0][QUEUE_DEPTH-1:0][SLOT_WIDTH-1:0] queue_slot;
+  logic [PARTITIONS-1:0][QUEUE_DEPTH-1:0]                 queue_stale;
+  logic [PARTITIONS-1:0][QUEUE_DEPTH-1:0]                 queue_valid;
+  logic [PARTITIONS-1:0][QUEUE_DEPTH-1:0]                 queue_stale_now;
+
+  // ARBITRATION
+  logic [PARTITIONS-1:0]    queue_request;
+  logic [PARTITIONS-1:0]    grant;
+  logic [PARTITIONS-1:0]    take;
+  logic                     room;
+  logic                     advance;
+  logic [PART_WIDTH-1:0]    head_part;
+  logic [PPN_WIDTH-1:0]     head_ppn;
+  logic [SLOT_WIDTH-1:0]    head_slot;
+  logic                     head_stale;
+
+  // WALK REQUEST BUFFER
+  logic [1:0]                     out_valid;
+  logic [1:0][WALK_REQ_WIDTH-1:0] out_data;
+  logic [WALK_REQ_WIDTH-1:0]      new_request;
+  logic                           out_pop;
+
+  // OUTSTANDING WALKS
+  logic [WALK_OUTSTANDING-1:0][PPN_WIDTH-1:0]  walk_ppn;
+  logic [WALK_OUTSTANDING-1:0][PART_WIDTH-1:0] walk_part;
+  logic [WALK_OUTSTANDING-1:0][SLOT_WIDTH-1:0] walk_slot;
+  logic [WALK_OUTSTANDING-1:0]                 walk_stale;
+  logic [WALK_OUTSTANDING-1:0]                 walk_valid;
+  logic [POINTER_WIDTH-1:0]                    write_pointer;
+  logic [POINTER_WIDTH-1:0]                    read_pointer;
+  logic [POINTER_WIDTH-1:0]                    next_pointer;
+  logic [POINTER_WIDTH:0]                      walk_count;
+
+  // RESPONSES
+  logic                                  accept;
+  logic                                  hold_valid;
+  logic [PART_WIDTH-1:0]                 hold_part;
+  logic [SLOT_WIDTH-1:0]                 hold_slot;
+  logic                                  hold_stale;
+  logic [WORD_WIDTH-1:0]                 hold_entry;
+  logic [PARTITIONS-1:0][1:0]            rsp_credit;
+  logic [PARTITIONS-1:0][1:0]            credit_after;
+  logic [PART_WIDTH-1:0]                 first_part;
+  logic [PART_WIDTH-1:0]                 second_part;
+  logic [1:0]                            second_credit;
+  logic                                  ready_if_hold;
+  logic                                  ready_if_accept;
+
+  // STALE MARKING
+  // Every stored walk is compared with the change page in every cycle while
+  // a change is active, so walks queued before the block and walks that
+  // arrive before the release are both caught. Marks are sticky.
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        queue_stale_now[p][e] = queue_stale[p][e] ||
+                                (change_active && (queue_ppn[p][e] == change_ppn));
+      end
+    end
+  end
+
+  // REQUEST QUEUES
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      queue_request[p] = queue_valid[p][0];
+    end
+  end
+
+  assign take = grant & {PARTITIONS{advance}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+      queue_stale <= '0;
+    end else begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        queue_stale[p] <= queue_stale_now[p];
+        if (take[p]) begin
+          queue_ppn[p][0]   <= queue_valid[p][1] ? queue_ppn[p][1] : fill_req_ppn[p];
+          queue_slot[p][0]  <= queue_valid[p][1] ? queue_slot[p][1] : fill_req_slot[p];
+          queue_stale[p][0] <= queue_valid[p][1] && queue_stale_now[p][1];
+          queue_valid[p][0] <= queue_valid[p][1] || fill_req_valid[p];
+          queue_ppn[p][1]   <= fill_req_ppn[p];
+          queue_slot[p][1]  <= fill_req_slot[p];
+          queue_stale[p][1] <= 1'b0;
+          queue_valid[p][1] <= queue_valid[p][1] && fill_req_valid[p];
+        end else if (fill_req_valid[p]) begin
+          if (!queue_valid[p][0]) begin
+            queue_ppn[p][0]   <= fill_req_ppn[p];
+            queue_slot[p][0]  <= fill_req_slot[p];
+            queue_stale[p][0] <= 1'b0;
+            queue_valid[p][0] <= 1'b1;
+          end else begin
+            queue_ppn[p][1]   <= fill_req_ppn[p];
+            queue_slot[p][1]  <= fill_req_slot[p];
+            queue_stale[p][1] <= 1'b0;
+            queue_valid[p][1] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ARBITRATION
+  assign room    = !out_valid[1] && (walk_count != (POINTER_WIDTH+1)'(WALK_OUTSTANDING));
+  assign advance = room && (queue_request != '0);
+
+  ocu_round_robin #(
+    .WIDTH (PARTITIONS)
+  ) u_round_robin (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (queue_request),
+    .advance (advance),
+    .grant   (grant)
+  );
+
+  always_comb begin
+    head_part  = '0;
+    head_ppn   = '0;
+    head_slot  = '0;
+    head_stale = 1'b0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (grant[p]) begin
+        head_part  = PART_WIDTH'(p);
+        head_ppn   = head_ppn | queue_ppn[p][0];
+        head_slot  = head_slot | queue_slot[p][0];
+        head_stale = head_stale | queue_stale_now[p][0];
+      end
+    end
+  end
+
+  assign fill_req_credit = take;
+
+  // WALK REQUEST BUFFER
+  // Two entries, so that walk_req_ready only steers the buffer and never
+  // reaches the arbitration.
+  assign new_request    = {head_part, 1'b0, head_slot, head_ppn};
+  assign out_pop        = out_valid[0] && walk_req_ready;
+  assign walk_req_valid = out_valid[0];
+  assign walk_req_data  = out_data[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= '0;
+    end else if (out_pop) begin
+      out_valid[0] <= out_valid[1] || advance;
+      out_valid[1] <= out_valid[1] && advance;
+    end else if (!out_valid[0]) begin
+      out_valid[0] <= advance;
+    end else if (!out_valid[1]) begin
+      out_valid[1] <= advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_pop) begin
+      out_data[0] <= out_valid[1] ? out_data[1] : new_request;
+      out_data[1] <= new_request;
+    end else if (!out_valid[0]) begin
+      out_data[0] <= new_request;
+    end else if (!out_valid[1]) begin
+      out_data[1] <= new_request;
+    end
+  end
+
+  // OUTSTANDING WALKS
+  // A walk counts as outstanding from the cycle it enters the request buffer
+  // until its response is accepted. The read pointer plus one is kept in its
+  // own register, so the second entry's partition is read without an adder.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      next_pointer  <= POINTER_WIDTH'(1);
+      walk_count    <= '0;
+      walk_valid    <= '0;
+      walk_stale    <= '0;
+    end else begin
+      for (int i = 0; i < WALK_OUTSTANDING; i++) begin
+        walk_stale[i] <= walk_stale[i] ||
+                         (walk_valid[i] && change_active && (walk_ppn[i] == change_ppn));
+      end
+      if (accept) begin
+        walk_valid[read_pointer] <= 1'b0;
+        walk_stale[read_pointer] <= 1'b0;
+        read_pointer             <= next_pointer;
+        next_pointer             <= next_pointer + 1'b1;
+      end
+      if (advance) begin
+        walk_valid[write_pointer] <= 1'b1;
+        walk_stale[write_pointer] <= head_stale;
+        write_pointer             <= write_pointer + 1'b1;
+      end
+      walk_count <= walk_count + (POINTER_WIDTH+1)'(advance) - (POINTER_WIDTH+1)'(accept);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      walk_ppn[write_pointer]  <= head_ppn;
+      walk_part[write_pointer] <= head_part;
+      walk_slot[write_pointer] <= head_slot;
+    end
+  end
+
+  // RESPONSE ACCEPT
+  assign accept         = walk_rsp_valid && walk_rsp_ready;
+  assign first_part     = walk_part[read_pointer];
+  assign second_part    = walk_part[next_pointer];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= accept;
+    end
+  end
+
+  // The data side loads in every cycle to keep the late accept off 80 enables.
+  always_ff @(posedge clk) begin
+    hold_part  <= first_part;
+    hold_slot  <= walk_slot[read_pointer];
+    hold_stale <= walk_stale[read_pointer];
+    hold_entry <= walk_rsp_entry;
+  end
+
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      fill_rsp_valid[p] = hold_valid && (hold_part == PART_WIDTH'(p));
+    end
+  end
+
+  assign fill_rsp_slot  = hold_slot;
+  assign fill_rsp_entry = hold_entry;
+  assign fill_rsp_stale = hold_stale;
+
+  // RESPONSE CREDITS
+  // walk_rsp_ready is a register. Both of its next values are prepared from
+  // registered state, and the late walk_rsp_valid only picks one.
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      credit_after[p] = rsp_credit[p] + 2'(fill_rsp_credit[p]);
+    end
+  end
+
+  assign second_credit   = credit_after[second_part] - 2'(second_part == first_part);
+  assign ready_if_hold   = (walk_count != '0) && (credit_after[first_part] != '0);
+  assign ready_if_accept = (walk_count > (POINTER_WIDTH+1)'(1)) && (second_credit != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_rsp_ready <= 1'b0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        rsp_credit[p] <= 2'(FILL_RSP_CREDITS);
+      end
+    end else begin
+      walk_rsp_ready <= accept ? ready_if_accept : ready_if_hold;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        rsp_credit[p] <= credit_after[p] - 2'(accept && (first_part == PART_WIDTH'(p)));
+      end
+    end
+  end
+
+  // STALE WALKS PENDING
+  always_comb begin
+    stale_pending = hold_valid && hold_stale;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      stale_pending = stale_pending || ((queue_valid[p] & queue_stale[p]) != '0);
+    end
+    stale_pending = stale_pending || ((walk_valid & walk_stale) != '0);
+  end
+
+endmodule

@@ -1,0 +1,1635 @@
+`timescale 1ns/1ps
+
+module galop_ocu_tb;
+  import top_ref_pkg::*;
+
+  // CLOCKS, RESETS, TEST PINS
+  real period_ns;
+  string test_name;
+  int unsigned seed;
+  logic clk_core;
+  logic clk_fab;
+  logic clk_test;
+  logic core_sample;                            // just before each clk_core edge
+  logic core_drive;                             // just after each clk_core edge
+  logic fab_sample;
+  logic fab_drive;
+  bit core_clock_on;
+  bit fab_clock_on;
+  bit test_clock_on;
+  logic rst_core_n;
+  logic rst_fab_n;
+  logic test_mode;
+  logic scan_en;
+  logic [31:0] scan_in;
+  wire [31:0] scan_out;
+
+  // DUT PORTS
+  wire [7:0] req_valid;
+  wire [7:0][127:0] req_flit;
+  wire [7:0] req_credit;
+  wire [7:0] chk_valid;
+  wire [7:0][127:0] chk_flit;
+  wire [7:0][7:0] chk_verdict;
+  wire [7:0] chk_credit;
+  wire [7:0] chk_cpl_valid;
+  wire [7:0][5:0] chk_cpl_index;
+  wire [7:0] flush_valid;
+  wire [7:0][39:0] flush_ppn;
+  wire [7:0] flush_ack;
+  wire walk_req_valid;
+  wire walk_req_ready;
+  wire [47:0] walk_req_data;
+  wire walk_rsp_valid;
+  wire walk_rsp_ready;
+  wire [63:0] walk_rsp_entry;
+  wire ahb_hsel;
+  wire [11:0] ahb_haddr;
+  wire [1:0] ahb_htrans;
+  wire ahb_hwrite;
+  wire [2:0] ahb_hsize;
+  wire [31:0] ahb_hwdata;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+  wire irq;
+
+  // Single slave on the bus, so hready is its own hreadyout.
+  assign ahb_hready = ahb_hreadyout;
+
+  galop_ocu dut (
+    .clk_core       (clk_core),
+    .clk_fab        (clk_fab),
+    .clk_test       (clk_test),
+    .rst_core_n     (rst_core_n),
+    .rst_fab_n      (rst_fab_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .req_valid      (req_valid),
+    .req_flit       (req_flit),
+    .req_credit     (req_credit),
+    .chk_valid      (chk_valid),
+    .chk_flit       (chk_flit),
+    .chk_verdict    (chk_verdict),
+    .chk_credit     (chk_credit),
+    .chk_cpl_valid  (chk_cpl_valid),
+    .chk_cpl_index  (chk_cpl_index),
+    .flush_valid    (flush_valid),
+    .flush_ppn      (flush_ppn),
+    .flush_ack      (flush_ack),
+    .walk_req_valid (walk_req_valid),
+    .walk_req_ready (walk_req_ready),
+    .walk_req_data  (walk_req_data),
+    .walk_rsp_valid (walk_rsp_valid),
+    .walk_rsp_ready (walk_rsp_ready),
+    .walk_rsp_entry (walk_rsp_entry),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .ahb_hrdata     (ahb_hrdata),
+    .irq            (irq)
+  );
+
+  // MODELS
+  top_ahb_master u_ahb (
+    .sample    (fab_sample),
+    .drive     (fab_drive),
+    .rst_n     (rst_fab_n),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .hrdata    (ahb_hrdata)
+  );
+
+  top_walker_model u_walker (
+    .sample         (core_sample),
+    .drive          (core_drive),
+    .rst_n          (rst_core_n),
+    .walk_req_valid (walk_req_valid),
+    .walk_req_data  (walk_req_data),
+    .walk_req_ready (walk_req_ready),
+    .walk_rsp_valid (walk_rsp_valid),
+    .walk_rsp_entry (walk_rsp_entry),
+    .walk_rsp_ready (walk_rsp_ready)
+  );
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_part
+    top_mesh_sender #(.PART(p)) u_mesh (
+      .sample     (core_sample),
+      .drive      (core_drive),
+      .rst_n      (rst_core_n),
+      .req_credit (req_credit[p]),
+      .req_valid  (req_valid[p]),
+      .req_flit   (req_flit[p])
+    );
+
+    top_slice_model #(.PART(p)) u_slice (
+      .sample        (core_sample),
+      .drive         (core_drive),
+      .rst_n         (rst_core_n),
+      .chk_valid     (chk_valid[p]),
+      .chk_flit      (chk_flit[p]),
+      .chk_verdict   (chk_verdict[p]),
+      .flush_valid   (flush_valid[p]),
+      .flush_ppn     (flush_ppn[p]),
+      .chk_credit    (chk_credit[p]),
+      .chk_cpl_valid (chk_cpl_valid[p]),
+      .chk_cpl_index (chk_cpl_index[p]),
+      .flush_ack     (flush_ack[p])
+    );
+  end
+
+  // CLOCK GENERATION
+  // Each clock carries two strobes: the bench samples outputs 50 ps before the edge and drives
+  // inputs 100 ps after it, so no bench process races a DUT flop on the same edge.
+  initial begin
+    clk_core = 1'b0;
+    core_sample = 1'b0;
+    core_drive = 1'b0;
+    period_ns = 0.8333;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #0.213;
+    forever begin
+      if (core_clock_on) begin
+        clk_core = 1'b1;
+        #0.1;
+        core_drive = 1'b1;
+        #(period_ns / 2.0 - 0.1);
+        clk_core = 1'b0;
+        core_drive = 1'b0;
+        #(period_ns / 2.0 - 0.05);
+        core_sample = 1'b1;
+        #0.05;
+        core_sample = 1'b0;
+      end else begin
+        #(period_ns);
+      end
+    end
+  end
+
+  initial begin
+    clk_fab = 1'b0;
+    fab_sample = 1'b0;
+    fab_drive = 1'b0;
+    forever begin
+      if (fab_clock_on) begin
+        clk_fab = 1'b1;
+        #0.1;
+        fab_drive = 1'b1;
+        #1.15;
+        clk_fab = 1'b0;
+        fab_drive = 1'b0;
+        #1.2;
+        fab_sample = 1'b1;
+        #0.05;
+        fab_sample = 1'b0;
+      end else begin
+        #2.5;
+      end
+    end
+  end
+
+  initial begin
+    clk_test = 1'b0;
+    forever begin
+      if (test_clock_on) begin
+        clk_test = 1'b1;
+        #0.625;
+        clk_test = 1'b0;
+        #0.625;
+      end else begin
+        #1.25;
+      end
+    end
+  end
+
+  always @(posedge clk_core)
+    cyc <= cyc + 1;
+
+  always @(posedge clk_fab)
+    fab_cyc <= fab_cyc + 1;
+
+  // RESET BOOKKEEPING
+  longint core_reset_cycle;
+  longint core_release_cycle;
+  longint core_reset_fab;
+  bit quiet_check;
+
+  task automatic assert_core_reset();
+    rst_core_n = 1'b0;
+    core_reset_cycle = cyc;
+    core_reset_fab = fab_cyc;
+    for (int p = 0; p < PARTS; p++)
+      stream_on[p] = 1'b0;
+    clear_core_state();
+  endtask
+
+  task automatic release_core_reset();
+    rst_core_n = 1'b1;
+    core_release_cycle = cyc;
+  endtask
+
+  // Outputs must be quiet once a core reset has acted, and ingress credits wait for the SRAM sweep.
+  always @(posedge core_sample) begin
+    if (quiet_check && !rst_core_n && cyc - core_reset_cycle >= 8) begin
+      if (chk_valid != '0 || flush_valid != '0 || req_credit != '0 || walk_req_valid)
+        bench_fail($sformatf("outputs active %0d cycles into a core reset (chk %b flush %b credit %b walk %b)",
+                             cyc - core_reset_cycle, chk_valid, flush_valid, req_credit, walk_req_valid));
+    end
+    if (quiet_check && rst_core_n && req_credit != '0 && cyc - core_release_cycle < SWEEP_CYCLES)
+      bench_fail($sformatf("ingress credit %0d cycles after core reset, before the SRAM sweep could end",
+                           cyc - core_release_cycle));
+  end
+
+  // TRAFFIC STREAMS
+  bit stream_on [PARTS];
+  logic [39:0] stream_pages [PARTS][$];
+  int stream_deny_pct;
+  bit counting;
+  longint window_checks;
+  longint part_checks [PARTS];
+
+  always @(posedge core_sample) begin
+    if (rst_core_n) begin
+      for (int p = 0; p < PARTS; p++)
+        if (stream_on[p] && send_queue[p].size() < 2 && stream_pages[p].size() > 0)
+          send_queue[p].push_back(stream_flit(p));
+    end
+    if (counting && rst_core_n) begin
+      window_checks += $countones(chk_valid);
+      for (int p = 0; p < PARTS; p++)
+        part_checks[p] += chk_valid[p];
+    end
+  end
+
+  // FLITS AND PAGES
+  function automatic logic [127:0] make_flit(logic [39:0] ppn, logic [3:0] domain, logic [5:0] key,
+                                             bit write);
+    logic [127:0] flit;
+    flit = rnd128();
+    flit[51:0] = {ppn, 6'(rnd()), 6'd0};
+    flit[55:52] = domain;
+    flit[61:56] = key;
+    flit[62] = write;
+    flit[127:96] = serial_next;
+    serial_next++;
+    return flit;
+  endfunction
+
+  function automatic logic [127:0] allowed_flit(logic [39:0] ppn);
+    logic [63:0] entry;
+    entry = table_entry(ppn);
+    return make_flit(ppn, entry[35:32], entry[41:36], entry[43:42] == 2'b01 ? 1'(rnd()) : 1'b0);
+  endfunction
+
+  function automatic logic [127:0] denied_flit(logic [39:0] ppn);
+    logic [63:0] entry;
+    entry = table_entry(ppn);
+    return make_flit(ppn, entry[35:32] ^ 4'h9, entry[41:36], 1'b0);
+  endfunction
+
+  function automatic logic [127:0] stream_flit(int part);
+    logic [39:0] ppn;
+    ppn = stream_pages[part][rnd() % stream_pages[part].size()];
+    if (rnd_range(0, 99) < stream_deny_pct)
+      return denied_flit(ppn);
+    return allowed_flit(ppn);
+  endfunction
+
+  // Pages of partition p use sets {p, index}, so no set ever holds more than four bench pages.
+  function automatic logic [39:0] rw_page(int part, int index, int variant = 0);
+    logic [39:0] ppn;
+    for (int attempt = 0; attempt < 4096; attempt++) begin
+      ppn = {32'h0001_0000 + 32'(variant * 8192 + attempt), 3'(part), 5'(index)};
+      if (default_entry(ppn)[43:42] == 2'b01 && !owner_override.exists(ppn))
+        return ppn;
+    end
+    bench_fail("no read-write page found");
+    return '0;
+  endfunction
+
+  // New owner for a page: another key and its domain, so requests built for the old entry fail.
+  function automatic void rekey(logic [39:0] ppn);
+    logic [63:0] entry;
+    logic [5:0] key;
+    entry = table_entry(ppn);
+    key = 6'((entry[41:36] + 5) % 16);
+    set_entry(ppn, key_domain(key), key, 2'b01);
+  endfunction
+
+  task automatic send(int part, logic [127:0] flit);
+    send_queue[part].push_back(flit);
+  endtask
+
+  // WAITS
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge core_sample);
+  endtask
+
+  task automatic fab_wait(int cycles);
+    repeat (cycles) @(posedge fab_sample);
+  endtask
+
+  task automatic drain(int limit = 20000);
+    int waited;
+    bit busy;
+    waited = 0;
+    forever begin
+      busy = 1'b0;
+      for (int p = 0; p < PARTS; p++)
+        if (send_queue[p].size() > 0 || pending_count[p] > 0)
+          busy = 1'b1;
+      if (!busy)
+        break;
+      core_wait(1);
+      waited++;
+      if (waited > limit) begin
+        for (int p = 0; p < PARTS; p++)
+          if (send_queue[p].size() > 0 || pending_count[p] > 0)
+            bench_fail($sformatf("partition %0d never drained: %0d unsent, %0d outstanding, %0d credits",
+                                 p, send_queue[p].size(), pending_count[p], mesh_credits[p]));
+      end
+    end
+    core_wait(COMPLETION_DELAY + 8);
+  endtask
+
+  task automatic check_idle();
+    for (int p = 0; p < PARTS; p++) begin
+      if (mesh_credits[p] != REQ_CREDITS)
+        bench_fail($sformatf("partition %0d: mesh holds %0d ingress credits when idle, expected %0d",
+                             p, mesh_credits[p], REQ_CREDITS));
+      if (slice_occupancy[p] != 0)
+        bench_fail($sformatf("partition %0d: %0d egress credits not returned", p, slice_occupancy[p]));
+      if (flush_unacked[p] != 0)
+        bench_fail($sformatf("partition %0d: flush acknowledge pending when idle", p));
+    end
+    if (walk_outstanding.size() != 0)
+      bench_fail($sformatf("%0d walks outstanding when idle", walk_outstanding.size()));
+  endtask
+
+  function automatic int walks_of(int part, logic [39:0] ppn);
+    if (walk_seen.exists({3'(part), ppn}))
+      return walk_seen[{3'(part), ppn}];
+    return 0;
+  endfunction
+
+  task automatic wait_walk(int part, logic [39:0] ppn);
+    int waited;
+    waited = 0;
+    while (!walk_outstanding.exists({3'(part), ppn})) begin
+      core_wait(1);
+      waited++;
+      if (waited > 2000)
+        bench_fail($sformatf("partition %0d never walked page %h", part, ppn));
+    end
+  endtask
+
+  // REGISTER ACCESS
+  task automatic reg_access(logic [11:0] addr, bit write, logic [2:0] size, logic [31:0] wdata,
+                            output logic [31:0] rdata, output int status);
+    u_ahb.request_addr = addr;
+    u_ahb.request_write = write;
+    u_ahb.request_size = size;
+    u_ahb.request_wdata = wdata;
+    u_ahb.request = 1'b1;
+    wait (!u_ahb.request);
+    rdata = u_ahb.response_data;
+    status = u_ahb.response_status;
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    int status;
+    reg_access(addr, 1'b1, 3'd2, data, rdata, status);
+    if (status != AHB_OKAY)
+      bench_fail($sformatf("register write %h failed with status %0d", addr, status));
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    int status;
+    reg_access(addr, 1'b0, 3'd2, 32'd0, data, status);
+    if (status != AHB_OKAY)
+      bench_fail($sformatf("register read %h failed with status %0d", addr, status));
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] expected);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected)
+      bench_fail($sformatf("register %h reads %h, expected %h", addr, data, expected));
+  endtask
+
+  task automatic reg_expect_error(logic [11:0] addr, bit write, logic [2:0] size);
+    logic [31:0] data;
+    int status;
+    reg_access(addr, write, size, rnd(), data, status);
+    if (status != AHB_ERROR)
+      bench_fail($sformatf("%s of %h size %0d gave status %0d, expected ERROR",
+                           write ? "write" : "read", addr, size, status));
+  endtask
+
+  task automatic key_write(int index, logic [4:0] value);
+    reg_write(REG_KEY + 12'(4 * index), {27'd0, value});
+    key_table[index] = value;
+  endtask
+
+  task automatic load_keys();
+    for (int k = 0; k < 16; k++)
+      key_write(k, initial_key(k));
+    core_wait(16);
+  endtask
+
+  task automatic check_irq(bit expected);
+    fab_wait(16);
+    if (irq !== expected)
+      bench_fail($sformatf("irq is %0d, expected %0d", irq, expected));
+  endtask
+
+  // BRING-UP
+  task automatic wait_ready();
+    logic [31:0] data;
+    int status;
+    int polls;
+    polls = 0;
+    fab_wait(6);
+    forever begin
+      reg_access(REG_STATUS, 1'b0, 3'd2, 32'd0, data, status);
+      if (status != AHB_OKAY)
+        bench_fail($sformatf("STATUS read refused %0d cycles after core reset", cyc - core_release_cycle));
+      if (data[31:1] != '0)
+        bench_fail($sformatf("STATUS reads %h", data));
+      if (data[0])
+        break;
+      polls++;
+      if (polls > 400)
+        bench_fail("core domain never became ready");
+    end
+    if (cyc - core_release_cycle < SWEEP_CYCLES)
+      bench_fail($sformatf("STATUS ready %0d cycles after core reset, before the SRAM sweep could end",
+                           cyc - core_release_cycle));
+    core_wait(24);
+    for (int p = 0; p < PARTS; p++)
+      if (credits_since_reset[p] != REQ_CREDITS)
+        bench_fail($sformatf("partition %0d granted %0d ingress credits after reset, expected %0d",
+                             p, credits_since_reset[p], REQ_CREDITS));
+  endtask
+
+  task automatic power_on();
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    core_reset_cycle = 0;
+    core_reset_fab = 0;
+    clear_core_state();
+    core_clock_on = 1'b1;
+    fab_clock_on = 1'b1;
+    quiet_check = 1'b1;
+    #60.37;
+    rst_fab_n = 1'b1;
+    #3.29;
+    release_core_reset();
+    wait_ready();
+  endtask
+
+  task automatic finish_run();
+    for (int p = 0; p < PARTS; p++)
+      stream_on[p] = 1'b0;
+    drain();
+    check_idle();
+  endtask
+
+  // OWNERSHIP CHANGE
+  task automatic change_prepare(logic [39:0] ppn);
+    reg_write(REG_CHG_PAGE_LO, ppn[31:0]);
+    reg_write(REG_CHG_PAGE_HI, {24'd0, ppn[39:32]});
+    for (int p = 0; p < PARTS; p++)
+      flush_count[p] = 0;
+    chg_ppn = ppn;
+    chg_held = 1'b0;
+    chg_releasing = 1'b0;
+  endtask
+
+  task automatic change_go();
+    chg_active = 1'b1;
+    reg_write(REG_CHG_CTRL, 32'd1);
+  endtask
+
+  // Held must not be reported before every partition has flushed and no walk of the page is out.
+  task automatic wait_held(int limit = 3000);
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    forever begin
+      reg_read(REG_CHG_CTRL, data);
+      if (data[0] !== 1'b1 || data[31:2] != '0)
+        bench_fail($sformatf("CHG_CTRL reads %h during a change", data));
+      if (data[1])
+        break;
+      polls++;
+      if (polls > limit)
+        bench_fail($sformatf("change of page %h never held", chg_ppn));
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      if (flush_count[p] != 1)
+        bench_fail($sformatf("change held with %0d flushes from partition %0d", flush_count[p], p));
+      if (flush_unacked[p] != 0)
+        bench_fail($sformatf("change held before partition %0d had its flush acknowledged", p));
+      if (walk_outstanding.exists({3'(p), chg_ppn}))
+        bench_fail($sformatf("change held while a walk of page %h from partition %0d is out", chg_ppn, p));
+    end
+    chg_held = 1'b1;
+  endtask
+
+  task automatic change_release();
+    chg_held = 1'b0;
+    chg_releasing = 1'b1;
+    reg_write(REG_CHG_CTRL, 32'd2);
+    reg_expect(REG_CHG_CTRL, 32'd0);
+    chg_active = 1'b0;
+    chg_releasing = 1'b0;
+  endtask
+
+  task automatic change_page(logic [39:0] ppn);
+    change_prepare(ppn);
+    change_go();
+    wait_held();
+    rekey(ppn);
+    change_release();
+  endtask
+
+  // VIOLATION LOG
+  task automatic read_log_head(output logic [63:0] entry);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(REG_LOG_HEAD_LO, low);
+    reg_read(REG_LOG_HEAD_HI, high);
+    entry = {high, low};
+  endtask
+
+  task automatic expect_log_totals(int popped);
+    logic [31:0] data;
+    int entries;
+    int overflow;
+    entries = denial_total - popped;
+    if (entries > LOG_DEPTH)
+      entries = LOG_DEPTH;
+    overflow = denial_total - popped - entries;
+    if (overflow > 65535)
+      overflow = 65535;
+    reg_expect(REG_LOG_STATUS, {16'(overflow), 12'd0, 4'(entries)});
+  endtask
+
+  task automatic empty_log();
+    logic [31:0] data;
+    reg_read(REG_LOG_STATUS, data);
+    repeat (data[3:0])
+      reg_write(REG_LOG_POP, 32'd0);
+    reg_write(REG_LOG_STATUS, 32'd0);
+    reg_expect(REG_LOG_STATUS, 32'd0);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // WORKLOAD
+  // R4: hits keep full rate; the figure window has no change and no write bubbles in it.
+  task automatic run_workload();
+    logic [39:0] shared;
+    real figure;
+    power_on();
+    load_keys();
+    shared = rw_page(7, 31);
+    for (int p = 0; p < PARTS; p++)
+      for (int i = 0; i < 16; i++)
+        stream_pages[p].push_back(rw_page(p, i));
+
+    // warm every cache twice, so that the window starts with no fill or scrub pending
+    repeat (2) begin
+      for (int p = 0; p < PARTS; p++) begin
+        foreach (stream_pages[p][i])
+          send(p, allowed_flit(stream_pages[p][i]));
+        if (p < 4)
+          send(p, allowed_flit(shared));
+      end
+      drain();
+    end
+    check_idle();
+
+    // steady all-hit window
+    stream_deny_pct = 3;
+    for (int p = 0; p < PARTS; p++)
+      stream_on[p] = 1'b1;
+    core_wait(64);
+    timing_window = 1'b1;
+    window_checks = 0;
+    counting = 1'b1;
+    core_wait(2400);
+    counting = 1'b0;
+    timing_window = 1'b0;
+    figure = real'(window_checks) / 2400.0;
+    $display("FIGURE checks_per_cycle %0.3f", figure);
+    if (window_checks != 8 * 2400)
+      bench_fail($sformatf("%0d checks in 2400 all-hit cycles, expected %0d", window_checks, 8 * 2400));
+
+    // functional peak: full traffic while a page held by four partitions changes owner
+    $display("FIGURE peak_from_ns %0.1f", $realtime);
+    for (int p = 0; p < PARTS; p++)
+      send(p, allowed_flit(shared));
+    core_wait(30);
+    change_prepare(shared);
+    change_go();
+    for (int p = 0; p < PARTS; p++)
+      send(p, allowed_flit(shared));
+    wait_held();
+    rekey(shared);
+    change_release();
+    for (int p = 0; p < PARTS; p++)
+      send(p, allowed_flit(shared));
+    core_wait(200);
+    $display("FIGURE peak_to_ns %0.1f", $realtime);
+    finish_run();
+    expect_log_totals(0);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // CHANGE PROTOCOL
+  task automatic run_change();
+    logic [39:0] first;
+    logic [39:0] outlasting;
+    logic [39:0] racing;
+    logic [31:0] data;
+    power_on();
+    load_keys();
+    first = rw_page(0, 20);
+    for (int p = 0; p < PARTS; p++)
+      for (int i = 0; i < 4; i++)
+        stream_pages[p].push_back(rw_page(p, i));
+    for (int p = 0; p < PARTS; p++) begin
+      foreach (stream_pages[p][i])
+        send(p, allowed_flit(stream_pages[p][i]));
+      if (p < 6)
+        send(p, allowed_flit(first));
+    end
+    drain();
+
+    // S1: start, eight acks, held, table update, release; early release and second start ignored
+    reg_write(REG_IRQ_EN, 32'd2);
+    check_irq(1'b0);
+    flush_ack_delay = 150;
+    for (int p = 0; p < PARTS; p++)
+      stream_on[p] = 1'b1;
+    for (int p = 0; p < PARTS; p++)
+      send(p, allowed_flit(first));
+    change_prepare(first);
+    change_go();
+    reg_expect(REG_CHG_CTRL, 32'd1);
+    reg_write(REG_CHG_CTRL, 32'd2);
+    reg_write(REG_CHG_CTRL, 32'd1);
+    reg_expect(REG_CHG_CTRL, 32'd1);
+    for (int p = 0; p < PARTS; p++)
+      send(p, allowed_flit(first));
+    wait_held();
+    check_irq(1'b1);
+    rekey(first);
+    change_release();
+    check_irq(1'b0);
+    for (int p = 0; p < PARTS; p++)
+      send(p, allowed_flit(first));
+    flush_ack_delay = 5;
+    for (int p = 0; p < PARTS; p++)
+      stream_on[p] = 1'b0;
+    drain();
+    for (int p = 0; p < 6; p++)
+      if (walks_of(p, first) != 2)
+        bench_fail($sformatf("partition %0d walked page %h %0d times, expected a new walk after release",
+                             p, first, walks_of(p, first)));
+
+    // R2: a walk that outlasts the change holds back held, and its stale entry is dropped
+    outlasting = rw_page(6, 21);
+    walk_hold[outlasting] = 1'b1;
+    send(6, allowed_flit(outlasting));
+    wait_walk(6, outlasting);
+    for (int p = 0; p < PARTS; p++)
+      stream_on[p] = 1'b1;
+    change_prepare(outlasting);
+    change_go();
+    core_wait(400);
+    reg_expect(REG_CHG_CTRL, 32'd1);
+    for (int p = 0; p < PARTS; p++)
+      if (flush_count[p] != 1 || flush_unacked[p] != 0)
+        bench_fail($sformatf("partition %0d did not finish its flush while a walk was held", p));
+    walk_hold.delete(outlasting);
+    wait_held();
+    rekey(outlasting);
+    change_release();
+    send(6, allowed_flit(outlasting));
+    for (int p = 0; p < PARTS; p++)
+      stream_on[p] = 1'b0;
+    drain();
+    if (walks_of(6, outlasting) != 2)
+      bench_fail($sformatf("page %h walked %0d times by partition 6, expected a new walk after release",
+                           outlasting, walks_of(6, outlasting)));
+
+    // S3: a miss whose fill request is on its way to the arbiter when the change starts
+    for (int k = 0; k < 24; k++) begin
+      racing = rw_page(k % 8, 22 + k / 8);
+      change_prepare(racing);
+      fork
+        change_go();
+        begin
+          wait (ahb_htrans == 2'b10);
+          core_wait(k);
+          send(k % 8, allowed_flit(racing));
+        end
+      join
+      wait_held();
+      rekey(racing);
+      change_release();
+      send(k % 8, allowed_flit(racing));
+      drain();
+    end
+    reg_read(REG_CHG_PAGE_LO, data);
+    if (data !== racing[31:0])
+      bench_fail($sformatf("CHG_PAGE_LO reads %h, expected %h", data, racing[31:0]));
+    reg_expect(REG_CHG_PAGE_HI, {24'd0, racing[39:32]});
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // KEY REMAP
+  // R5: one page cached in partition 0 only; every partition must give the same verdict.
+  task automatic run_keyremap();
+    logic [39:0] page;
+    logic [4:0] steps [6];
+    power_on();
+    load_keys();
+    page = rw_page(0, 9);
+    set_entry(page, 4'd3, 6'd9, 2'b01);
+    key_write(9, {1'b1, 4'd3});
+    core_wait(16);
+    send(0, make_flit(page, 4'd3, 6'd9, 1'b1));
+    drain();
+    if (walks_of(0, page) != 1)
+      bench_fail("page not cached in partition 0");
+
+    steps[0] = {1'b1, 4'd5};
+    steps[1] = {1'b0, 4'd3};
+    steps[2] = {1'b1, 4'd3};
+    steps[3] = {1'b0, 4'd5};
+    steps[4] = {1'b1, 4'd5};
+    steps[5] = {1'b1, 4'd3};
+    foreach (steps[s]) begin
+      key_write(9, steps[s]);
+      core_wait(16);
+      reg_expect(REG_KEY + 12'(4 * 9), {27'd0, steps[s]});
+      for (int p = 0; p < PARTS; p++) begin
+        send(p, make_flit(page, 4'd3, 6'd9, 1'b0));
+        send(p, make_flit(page, 4'd5, 6'd9, 1'b1));
+        send(p, make_flit(page, 4'd3, 6'd4, 1'b0));
+      end
+      drain();
+    end
+
+    // every key entry reaches every copy
+    for (int k = 16; k < 64; k++)
+      key_write(k, 5'(rnd()));
+    core_wait(16);
+    for (int k = 16; k < 64; k++) begin
+      page = rw_page(k % 8, 10 + k / 8);
+      set_entry(page, key_table[k][3:0], 6'(k), 2'b01);
+      for (int p = 0; p < PARTS; p++)
+        send(p, make_flit(page, key_table[k][3:0], 6'(k), 1'b1));
+    end
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // VIOLATION LOG
+  task automatic run_vlog();
+    int order [6];
+    logic [63:0] expected [$];
+    logic [63:0] entry;
+    int position [PARTS];
+    int found;
+    power_on();
+    load_keys();
+    reg_write(REG_IRQ_EN, 32'd0);
+
+    // denials one at a time, so the log order is their order
+    order = '{3, 1, 6, 0, 7, 2};
+    foreach (order[i]) begin
+      send(order[i], denied_flit(rw_page(order[i], i)));
+      drain();
+      core_wait(20);
+      expected.push_back(denial_log[order[i]][denial_log[order[i]].size() - 1]);
+    end
+    expect_log_totals(0);
+    check_irq(1'b0);
+    reg_write(REG_IRQ_EN, 32'd1);
+    check_irq(1'b1);
+    foreach (expected[i]) begin
+      read_log_head(entry);
+      if (entry !== expected[i])
+        bench_fail($sformatf("log entry %0d is %h, expected %h", i, entry, expected[i]));
+      reg_write(REG_LOG_POP, 32'd0);
+    end
+    reg_expect(REG_LOG_STATUS, 32'd0);
+    check_irq(1'b0);
+
+    // burst from all partitions: the log fills and the rest is counted
+    for (int p = 0; p < PARTS; p++) begin
+      denial_log[p].delete();
+      for (int i = 0; i < 5; i++)
+        send(p, allowed_flit(rw_page(p, 8 + i)));
+    end
+    drain();
+    denial_total = 0;
+    for (int p = 0; p < PARTS; p++)
+      for (int i = 0; i < 5; i++)
+        send(p, denied_flit(rw_page(p, 8 + i)));
+    drain();
+    core_wait(40);
+    expect_log_totals(0);
+    check_irq(1'b1);
+    for (int p = 0; p < PARTS; p++)
+      position[p] = 0;
+    for (int i = 0; i < LOG_DEPTH; i++) begin
+      read_log_head(entry);
+      found = -1;
+      for (int j = position[entry[54:52]]; j < denial_log[entry[54:52]].size(); j++)
+        if (found < 0 && denial_log[entry[54:52]][j] === entry)
+          found = j;
+      if (found < 0)
+        bench_fail($sformatf("log entry %h is not the next denial of partition %0d", entry, entry[54:52]));
+      position[entry[54:52]] = found + 1;
+      reg_write(REG_LOG_POP, 32'd0);
+    end
+    reg_expect(REG_LOG_STATUS, {16'(denial_total - LOG_DEPTH), 16'd0});
+    check_irq(1'b0);
+    reg_write(REG_LOG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_LOG_STATUS, 32'd0);
+
+    // pops interleaved with new denials, and irq masked again
+    denial_total = 0;
+    send(5, denied_flit(rw_page(5, 8)));
+    drain();
+    core_wait(20);
+    send(4, denied_flit(rw_page(4, 9)));
+    drain();
+    core_wait(20);
+    expect_log_totals(0);
+    read_log_head(entry);
+    if (entry !== denial_log[5][denial_log[5].size() - 1])
+      bench_fail($sformatf("log head %h, expected the denial from partition 5", entry));
+    reg_write(REG_LOG_POP, 32'd0);
+    expect_log_totals(1);
+    read_log_head(entry);
+    if (entry !== denial_log[4][denial_log[4].size() - 1])
+      bench_fail($sformatf("log head %h, expected the denial from partition 4", entry));
+    reg_write(REG_IRQ_EN, 32'd0);
+    check_irq(1'b0);
+    reg_write(REG_IRQ_EN, 32'd1);
+    check_irq(1'b1);
+    reg_write(REG_LOG_POP, 32'd0);
+    expect_log_totals(2);
+    check_irq(1'b0);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // REGISTER PORT
+  task automatic run_regs();
+    logic [11:0] unmapped [12];
+    logic [4:0] value;
+    logic [31:0] data;
+    power_on();
+
+    // reset values
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, 32'd1);
+    reg_expect(REG_CHG_PAGE_LO, 32'd0);
+    reg_expect(REG_CHG_PAGE_HI, 32'd0);
+    reg_expect(REG_CHG_CTRL, 32'd0);
+    reg_expect(REG_LOG_STATUS, 32'd0);
+    reg_expect(REG_LOG_POP, 32'd0);
+    reg_expect(REG_IRQ_EN, 32'd0);
+    reg_expect(REG_BIST_CTRL, 32'd0);
+    reg_expect(REG_BIST_STATUS, 32'd0);
+    for (int k = 0; k < 64; k++)
+      reg_expect(REG_KEY + 12'(4 * k), 32'd0);
+    check_irq(1'b0);
+
+    // read-write fields
+    reg_write(REG_CHG_PAGE_LO, 32'hA5A5_5A5A);
+    reg_expect(REG_CHG_PAGE_LO, 32'hA5A5_5A5A);
+    reg_write(REG_CHG_PAGE_LO, 32'h5A5A_A5A5);
+    reg_expect(REG_CHG_PAGE_LO, 32'h5A5A_A5A5);
+    reg_write(REG_CHG_PAGE_HI, 32'hFFFF_FFFF);
+    reg_expect(REG_CHG_PAGE_HI, 32'h0000_00FF);
+    reg_write(REG_CHG_PAGE_HI, 32'h1234_56C3);
+    reg_expect(REG_CHG_PAGE_HI, 32'h0000_00C3);
+    reg_expect(REG_CHG_PAGE_LO, 32'h5A5A_A5A5);
+    reg_write(REG_IRQ_EN, 32'hFFFF_FFFF);
+    reg_expect(REG_IRQ_EN, 32'd3);
+    check_irq(1'b0);
+    reg_write(REG_IRQ_EN, 32'd2);
+    reg_expect(REG_IRQ_EN, 32'd2);
+    reg_write(REG_IRQ_EN, 32'd0);
+    reg_expect(REG_IRQ_EN, 32'd0);
+    reg_write(REG_LOG_POP, 32'hFFFF_FFFF);
+    reg_expect(REG_LOG_STATUS, 32'd0);
+    for (int k = 0; k < 64; k++) begin
+      value = 5'(k * 7 + 21);
+      reg_write(REG_KEY + 12'(4 * k), {27'h7FF_FFFF, value});
+      key_table[k] = value;
+    end
+    for (int k = 0; k < 64; k++)
+      reg_expect(REG_KEY + 12'(4 * k), {27'd0, key_table[k]});
+
+    // wrong sizes and unmapped offsets
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      reg_expect_error(REG_ID, 1'b0, 3'(size));
+      reg_expect_error(REG_KEY + 12'(4 * 3), 1'b1, 3'(size));
+      reg_expect_error(REG_CHG_PAGE_LO, 1'b1, 3'(size));
+    end
+    reg_expect(REG_KEY + 12'(4 * 3), {27'd0, key_table[3]});
+    reg_expect(REG_CHG_PAGE_LO, 32'h5A5A_A5A5);
+    unmapped = '{12'h008, 12'h00C, 12'h01C, 12'h034, 12'h038, 12'h03C, 12'h048, 12'h080, 12'h0FC,
+                 12'h200, 12'h400, 12'hFFC};
+    foreach (unmapped[i]) begin
+      reg_expect_error(unmapped[i], 1'b0, 3'd2);
+      reg_expect_error(unmapped[i], 1'b1, 3'd2);
+    end
+    reg_expect(REG_ID, ID_VALUE);
+
+    // a fabric reset alone keeps every register
+    reg_write(REG_IRQ_EN, 32'd1);
+    reg_write(REG_CHG_PAGE_LO, 32'h0BAD_F00D);
+    rst_fab_n = 1'b0;
+    #40.0;
+    rst_fab_n = 1'b1;
+    fab_wait(6);
+    reg_expect(REG_IRQ_EN, 32'd1);
+    reg_expect(REG_CHG_PAGE_LO, 32'h0BAD_F00D);
+    reg_expect(REG_CHG_PAGE_HI, 32'h0000_00C3);
+    for (int k = 0; k < 64; k++)
+      reg_expect(REG_KEY + 12'(4 * k), {27'd0, key_table[k]});
+
+    // every access while the core domain is in reset ends with ERROR
+    assert_core_reset();
+    fab_wait(4);
+    reg_expect_error(REG_ID, 1'b0, 3'd2);
+    reg_expect_error(REG_STATUS, 1'b0, 3'd2);
+    reg_expect_error(REG_KEY + 12'(4 * 1), 1'b1, 3'd2);
+    reg_expect_error(REG_IRQ_EN, 1'b0, 3'd2);
+    fab_wait(4);
+    release_core_reset();
+    wait_ready();
+    reg_expect(REG_IRQ_EN, 32'd0);
+    reg_expect(REG_CHG_PAGE_LO, 32'd0);
+    reg_expect(REG_CHG_PAGE_HI, 32'd0);
+    for (int k = 0; k < 64; k++)
+      reg_expect(REG_KEY + 12'(4 * k), 32'd0);
+
+    // the partitions' key copies follow the master copy
+    load_keys();
+    for (int p = 0; p < PARTS; p++)
+      for (int i = 0; i < 3; i++) begin
+        send(p, allowed_flit(rw_page(p, i)));
+        send(p, denied_flit(rw_page(p, i)));
+      end
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // CORE RESET
+  // R6: reset in mid-traffic and mid-change. R8: every port poked in the first cycle after reset.
+  // S2: the mesh, slice and walker models drop their side of every link with the reset.
+  task automatic run_core_reset();
+    logic [39:0] page;
+    logic [31:0] data;
+    int status;
+    power_on();
+    load_keys();
+    page = rw_page(0, 30);
+    for (int p = 0; p < PARTS; p++) begin
+      for (int i = 0; i < 8; i++)
+        stream_pages[p].push_back(rw_page(p, i));
+      foreach (stream_pages[p][i])
+        send(p, allowed_flit(stream_pages[p][i]));
+      send(p, allowed_flit(page));
+    end
+    drain();
+
+    // mid-traffic, with misses and walks in flight
+    stream_deny_pct = 5;
+    for (int p = 0; p < PARTS; p++)
+      stream_on[p] = 1'b1;
+    core_wait(rnd_range(200, 260));
+    for (int p = 0; p < PARTS; p++)
+      send(p, allowed_flit(rw_page(p, 20)));
+    core_wait(rnd_range(5, 25));
+    poke_after_reset = 1'b1;
+    assert_core_reset();
+    fab_wait(4);
+    reg_expect_error(REG_ID, 1'b0, 3'd2);
+    #30.0;
+    release_core_reset();
+    fork
+      begin
+        reg_access(REG_STATUS, 1'b0, 3'd2, 32'd0, data, status);
+        if (status == AHB_OKAY && data !== 32'd0)
+          bench_fail($sformatf("STATUS reads %h right after core reset", data));
+      end
+      begin
+        slice_stall[2] = 1'b1;
+        for (int i = 0; i < 24; i++)
+          send(2, make_flit(rw_page(2, i % 3), 4'd0, 6'd0, 1'b0));
+        for (int p = 0; p < PARTS; p++)
+          if (p != 2)
+            send(p, make_flit(rw_page(p, 0), 4'd0, 6'd0, 1'b0));
+      end
+    join
+    wait_ready();
+    poke_after_reset = 1'b0;
+
+    // egress credits start at exactly the slice depth, so exactly 16 flits leave into a stalled slice
+    for (int waited = 0; slice_occupancy[2] < CHK_CREDITS; waited++) begin
+      core_wait(1);
+      if (waited > 3000)
+        bench_fail($sformatf("partition 2 sent only %0d flits into a stalled slice", slice_occupancy[2]));
+    end
+    core_wait(80);
+    if (slice_occupancy[2] != CHK_CREDITS || pending_count[2] != 24 - CHK_CREDITS)
+      bench_fail($sformatf("partition 2 sent %0d flits on %0d egress credits",
+                           24 - pending_count[2], CHK_CREDITS));
+    slice_stall[2] = 1'b0;
+    drain();
+    for (int k = 0; k < 16; k++)
+      reg_expect(REG_KEY + 12'(4 * k), 32'd0);
+    load_keys();
+    reg_expect(REG_CHG_CTRL, 32'd0);
+
+    // mid-change: no partition has invalidated yet, and the owner changes while the core is held
+    for (int p = 0; p < PARTS; p++) begin
+      send(p, allowed_flit(page));
+      foreach (stream_pages[p][i])
+        send(p, allowed_flit(stream_pages[p][i]));
+    end
+    drain();
+    flush_ack_delay = 200;
+    for (int p = 0; p < PARTS; p++)
+      stream_on[p] = 1'b1;
+    change_prepare(page);
+    change_go();
+    core_wait(60);
+    assert_core_reset();
+    flush_ack_delay = 5;
+    rekey(page);
+    #45.0;
+    release_core_reset();
+    wait_ready();
+    reg_expect(REG_CHG_CTRL, 32'd0);
+    load_keys();
+    for (int p = 0; p < PARTS; p++) begin
+      send(p, allowed_flit(page));
+      send(p, make_flit(page, flit_domain(allowed_flit(page)) ^ 4'h1, flit_key(allowed_flit(page)), 1'b0));
+    end
+    drain();
+    for (int p = 0; p < PARTS; p++)
+      if (walks_of(p, page) != 1)
+        bench_fail($sformatf("partition %0d walked page %h %0d times after reset, expected 1 (SRAM sweep)",
+                             p, page, walks_of(p, page)));
+
+    // a second mid-traffic reset, then normal work
+    for (int p = 0; p < PARTS; p++)
+      stream_on[p] = 1'b1;
+    core_wait(rnd_range(100, 200));
+    assert_core_reset();
+    #40.0;
+    release_core_reset();
+    wait_ready();
+    load_keys();
+    for (int p = 0; p < PARTS; p++)
+      foreach (stream_pages[p][i])
+        send(p, allowed_flit(stream_pages[p][i]));
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // RESETS DURING A REGISTER TRANSFER
+  // R7: each reset alone, asserted in each core cycle of a transfer between the clocks.
+  task automatic run_reset_xfer();
+    logic [31:0] data;
+    logic [31:0] first_read;
+    logic [4:0] old_value;
+    logic [4:0] new_value;
+    int status;
+    int first_status;
+    int index;
+    longint done_fab;
+    power_on();
+    load_keys();
+    for (int p = 0; p < PARTS; p++) begin
+      for (int i = 0; i < 4; i++)
+        stream_pages[p].push_back(rw_page(p, i));
+      stream_on[p] = 1'b1;
+    end
+
+    // fabric reset: the write lands whole or not at all, and the next transfers are clean
+    for (int k = 0; k < 24; k++) begin
+      index = 48 + k % 16;
+      old_value = key_table[index];
+      new_value = old_value ^ 5'(1 + rnd() % 31);
+      fork
+        reg_access(REG_KEY + 12'(4 * index), 1'b1, 3'd2, {27'd0, new_value}, data, status);
+        begin
+          wait (ahb_htrans == 2'b10);
+          core_wait(k);
+          #(0.1 * real'(rnd() % 7));
+          rst_fab_n = 1'b0;
+        end
+      join
+      #40.0;
+      rst_fab_n = 1'b1;
+      reg_access(REG_KEY + 12'(4 * index), 1'b0, 3'd2, 32'd0, first_read, first_status);
+      reg_read(REG_KEY + 12'(4 * index), data);
+      if (status == AHB_OKAY && data[4:0] !== new_value)
+        bench_fail($sformatf("key %0d write completed before the fabric reset but reads %h", index, data));
+      if (data[31:5] != '0 || (data[4:0] !== old_value && data[4:0] !== new_value))
+        bench_fail($sformatf("key %0d reads %h after a fabric reset, expected %h or %h",
+                             index, data, old_value, new_value));
+      if (first_status == AHB_OKAY && first_read !== data)
+        bench_fail($sformatf("first read after fabric reset gave %h, then %h", first_read, data));
+      key_table[index] = data[4:0];
+      new_value = 5'(rnd());
+      key_write(index, new_value);
+      reg_expect(REG_KEY + 12'(4 * index), {27'd0, new_value});
+      reg_expect(REG_ID, ID_VALUE);
+    end
+    core_wait(16);
+
+    // the partitions saw the same key writes as the master copy
+    for (int p = 0; p < PARTS; p++)
+      stream_on[p] = 1'b0;
+    drain();
+    for (int k = 48; k < 64; k++) begin
+      logic [39:0] page;
+      page = rw_page(k % 8, 8 + k / 8);
+      set_entry(page, key_table[k][3:0], 6'(k), 2'b01);
+      send(k % 8, make_flit(page, key_table[k][3:0], 6'(k), 1'b1));
+      send((k + 3) % 8, make_flit(page, key_table[k][3:0], 6'(k), 1'b0));
+    end
+    drain();
+
+    // core reset: a transfer caught by it ends with ERROR, and the bridge is clean afterwards
+    for (int k = 0; k < 24; k++) begin
+      fork
+        begin
+          reg_access(REG_CHG_PAGE_LO, 1'b1, 3'd2, 32'hC0DE_0000 + k, data, status);
+          done_fab = fab_cyc;
+        end
+        begin
+          wait (ahb_htrans == 2'b10);
+          core_wait(k);
+          #(0.1 * real'(rnd() % 7));
+          assert_core_reset();
+        end
+      join
+      if (status == AHB_ABORTED)
+        bench_fail("register transfer aborted by a core reset");
+      if (k == 0 && status != AHB_ERROR)
+        bench_fail("transfer started in core reset did not end with ERROR");
+      if (status == AHB_OKAY && done_fab > core_reset_fab + 3)
+        bench_fail($sformatf("transfer completed OKAY %0d fabric cycles after the core reset",
+                             done_fab - core_reset_fab));
+      #40.0;
+      release_core_reset();
+      reg_access(REG_CHG_PAGE_LO, 1'b0, 3'd2, 32'd0, data, status);
+      if (status == AHB_OKAY && data !== 32'd0)
+        bench_fail($sformatf("CHG_PAGE_LO reads %h right after core reset", data));
+      wait_ready();
+      reg_expect(REG_CHG_PAGE_LO, 32'd0);
+      reg_write(REG_CHG_PAGE_LO, 32'h1357_0000 + k);
+      reg_expect(REG_CHG_PAGE_LO, 32'h1357_0000 + k);
+    end
+    load_keys();
+    for (int p = 0; p < PARTS; p++)
+      send(p, allowed_flit(rw_page(p, 0)));
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // MINIMUM RESETS
+  // R7 and R6 at the stated minimum of 16 clk_fab cycles, alone and together, from random state.
+  task automatic apply_resets(int pattern);
+    case (pattern)
+      0: begin
+        assert_core_reset();
+        #40.0;
+        release_core_reset();
+      end
+      1: begin
+        rst_fab_n = 1'b0;
+        #40.0;
+        rst_fab_n = 1'b1;
+      end
+      2: begin
+        rst_fab_n = 1'b0;
+        assert_core_reset();
+        #40.0;
+        rst_fab_n = 1'b1;
+        release_core_reset();
+      end
+      3: begin
+        assert_core_reset();
+        #(13.7 + 0.1 * real'(rnd() % 20));
+        rst_fab_n = 1'b0;
+        #(40.0 - 13.7);
+        release_core_reset();
+        #13.7;
+        rst_fab_n = 1'b1;
+      end
+      default: begin
+        rst_fab_n = 1'b0;
+        #(7.9 + 0.1 * real'(rnd() % 20));
+        assert_core_reset();
+        #40.0;
+        rst_fab_n = 1'b1;
+        #3.1;
+        release_core_reset();
+      end
+    endcase
+  endtask
+
+  // Random traffic and register reads, with the resets applied at a random point in them.
+  task automatic reset_in_activity(int pattern);
+    logic [31:0] data;
+    int status;
+    stream_deny_pct = 10;
+    for (int p = 0; p < PARTS; p++)
+      stream_on[p] = 1'b1;
+    for (int p = 0; p < PARTS; p++)
+      if (rnd_range(0, 1) == 1)
+        send(p, allowed_flit(rw_page(p, rnd_range(16, 31), rnd_range(1, 3))));
+    fork
+      begin
+        repeat (rnd_range(1, 8))
+          reg_access(REG_KEY + 12'(4 * rnd_range(32, 63)), 1'b0, 3'd2, 32'd0, data, status);
+      end
+      begin
+        core_wait(rnd_range(60, 400));
+        apply_resets(pattern);
+      end
+    join
+  endtask
+
+  task automatic recover_core();
+    wait_ready();
+    reg_expect(REG_IRQ_EN, 32'd0);
+    reg_expect(REG_CHG_CTRL, 32'd0);
+    reg_expect(REG_LOG_STATUS, 32'd0);
+    load_keys();
+  endtask
+
+  task automatic prove_traffic();
+    for (int p = 0; p < PARTS; p++) begin
+      stream_on[p] = 1'b0;
+      send(p, allowed_flit(rw_page(p, 1)));
+      send(p, denied_flit(rw_page(p, 2)));
+    end
+    drain();
+    check_idle();
+    reg_expect(REG_ID, ID_VALUE);
+  endtask
+
+  task automatic run_reset_min();
+    power_on();
+    load_keys();
+    for (int p = 0; p < PARTS; p++)
+      for (int i = 0; i < 6; i++)
+        stream_pages[p].push_back(rw_page(p, i));
+
+    // core alone
+    reg_write(REG_IRQ_EN, 32'd3);
+    reset_in_activity(0);
+    recover_core();
+    prove_traffic();
+
+    // fabric alone: the core domain keeps working and keeps its registers
+    reg_write(REG_IRQ_EN, 32'd2);
+    reset_in_activity(1);
+    fab_wait(4);
+    reg_expect(REG_IRQ_EN, 32'd2);
+    prove_traffic();
+
+    // both at once, then overlapping in either order
+    for (int pattern = 2; pattern < 5; pattern++) begin
+      reg_write(REG_IRQ_EN, 32'd1);
+      reset_in_activity(pattern);
+      recover_core();
+      prove_traffic();
+    end
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // MBIST
+  task automatic wait_bist(logic [7:0] expected_done);
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    forever begin
+      reg_read(REG_BIST_STATUS, data);
+      if (data[31:16] != '0 || data[15:8] != '0)
+        bench_fail($sformatf("BIST_STATUS reads %h", data));
+      if ((data[7:0] & ~expected_done) != '0)
+        bench_fail($sformatf("BIST done %b in partitions never started", data[7:0]));
+      if (data[7:0] == expected_done)
+        break;
+      polls++;
+      if (polls > 3000)
+        bench_fail($sformatf("MBIST never finished, done %b", data[7:0]));
+    end
+  endtask
+
+  task automatic run_mbist();
+    logic [31:0] data;
+    power_on();
+    load_keys();
+    for (int p = 0; p < PARTS; p++) begin
+      for (int i = 0; i < 4; i++)
+        stream_pages[p].push_back(rw_page(p, i));
+      foreach (stream_pages[p][i])
+        send(p, allowed_flit(stream_pages[p][i]));
+    end
+    drain();
+    reg_expect(REG_BIST_STATUS, 32'd0);
+
+    // half the partitions test their SRAMs while the others keep checking
+    for (int p = 0; p < PARTS; p++)
+      stream_on[p] = !(8'h5A >> p & 8'h1);
+    reg_write(REG_BIST_CTRL, 32'h0000_005A);
+    reg_expect(REG_BIST_STATUS, 32'd0);
+    wait_bist(8'h5A);
+    for (int p = 0; p < PARTS; p++)
+      stream_on[p] = 1'b0;
+    drain();
+    reg_expect(REG_BIST_CTRL, 32'd0);
+
+    // the tested partitions lost their cache to the sweep, the others kept theirs
+    for (int p = 0; p < PARTS; p++)
+      foreach (stream_pages[p][i])
+        send(p, allowed_flit(stream_pages[p][i]));
+    drain();
+    for (int p = 0; p < PARTS; p++)
+      foreach (stream_pages[p][i])
+        if (walks_of(p, stream_pages[p][i]) != ((8'h5A >> p & 8'h1) ? 2 : 1))
+          bench_fail($sformatf("partition %0d walked page %h %0d times around MBIST", p,
+                               stream_pages[p][i], walks_of(p, stream_pages[p][i])));
+
+    // the other half, then a restart that clears its own done bit
+    for (int p = 0; p < PARTS; p++)
+      stream_on[p] = (8'h5A >> p & 8'h1);
+    reg_write(REG_BIST_CTRL, 32'h0000_00A5);
+    reg_expect(REG_BIST_STATUS, 32'h0000_005A);
+    wait_bist(8'hFF);
+    reg_write(REG_BIST_CTRL, 32'h0000_0001);
+    reg_read(REG_BIST_STATUS, data);
+    if (data !== 32'h0000_00FE)
+      bench_fail($sformatf("BIST_STATUS reads %h after a restart of partition 0", data));
+    wait_bist(8'hFF);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // SCAN SHIFT
+  // S4: clk_test runs four cycles with test_mode low before it rises. Functional clocks stay quiet.
+  task automatic run_shift();
+    rst_core_n = 1'b1;
+    rst_fab_n = 1'b1;
+    test_clock_on = 1'b1;
+    repeat (8) @(negedge clk_test);
+    test_mode = 1'b1;
+    repeat (8) @(negedge clk_test);
+    scan_en = 1'b1;
+    repeat (8) @(negedge clk_test);
+    $display("FIGURE shift_from_ns %0.1f", $realtime);
+    repeat (3200) begin
+      @(negedge clk_test);
+      scan_in = rnd();
+    end
+    $display("FIGURE shift_to_ns %0.1f", $realtime);
+    repeat (4) @(negedge clk_test);
+    scan_en = 1'b0;
+    repeat (8) @(negedge clk_test);
+    test_mode = 1'b0;
+    repeat (4) @(negedge clk_test);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // RACES
+  // R1: fills land while requests to the same page and set stand in every pipeline stage.
+  // R3: a single-bit error on a page whose change starts as its fill lands.
+  // R4: four walks pending in one partition while its hits keep full rate; walker limit of 16.
+  task automatic run_races();
+    logic [39:0] page;
+    logic [39:0] neighbour;
+    logic [63:0] entry;
+    logic [31:0] data;
+    int found;
+    power_on();
+    load_keys();
+    walk_ready_pct = 70;
+
+    // R1: a missing page and a cached page of the same set, interleaved back to back
+    for (int i = 0; i < 16; i++) begin
+      page = rw_page(i % 8, 16 + i / 8, 1);
+      neighbour = rw_page(i % 8, 16 + i / 8, 2);
+      send(i % 8, allowed_flit(neighbour));
+      drain();
+      for (int j = 0; j < 14; j++)
+        send(i % 8, (j % 2 == 0) ? allowed_flit(page) : ((j % 5 == 0) ? denied_flit(neighbour)
+                                                                       : allowed_flit(neighbour)));
+    end
+    drain();
+    empty_log();
+
+    // R3: the change reaches the partition around the time the corrected fill is written
+    walk_single_flip_pct = 100;
+    for (int k = 0; k < 16; k++) begin
+      page = rw_page(k % 8, 18 + k / 8, 1);
+      walk_hold[page] = 1'b1;
+      send(k % 8, allowed_flit(page));
+      wait_walk(k % 8, page);
+      change_prepare(page);
+      fork
+        change_go();
+        begin
+          core_wait(k);
+          walk_hold.delete(page);
+        end
+        begin
+          for (int j = 0; j < 6; j++) begin
+            core_wait(3);
+            send(k % 8, allowed_flit(page));
+          end
+        end
+      join
+      wait_held();
+      rekey(page);
+      change_release();
+      send(k % 8, allowed_flit(page));
+      send(k % 8, allowed_flit(page));
+      drain();
+    end
+    walk_single_flip_pct = 0;
+
+    // uncorrectable entry from the walker: logged with reason 3, then fetched again
+    page = rw_page(5, 20, 1);
+    walk_double_flip[page] = 1'b1;
+    send(5, allowed_flit(page));
+    drain();
+    if (walks_of(5, page) != 2)
+      bench_fail($sformatf("page %h with an uncorrectable entry walked %0d times, expected 2",
+                           page, walks_of(5, page)));
+    reg_read(REG_LOG_STATUS, data);
+    found = 0;
+    repeat (data[3:0]) begin
+      read_log_head(entry);
+      if (entry[51:50] == 2'd3) begin
+        if (entry[39:0] !== page || entry[54:52] != 3'd5 || entry[63:55] != '0)
+          bench_fail($sformatf("ECC log entry %h, expected page %h from partition 5", entry, page));
+        found++;
+      end
+      reg_write(REG_LOG_POP, 32'd0);
+    end
+    if (found == 0)
+      bench_fail("uncorrectable entry not logged");
+
+    // R4: four walks held in partition 4, its hits measured; other partitions pile up walks
+    for (int p = 0; p < PARTS; p++)
+      for (int i = 0; i < 6; i++)
+        stream_pages[p].push_back(rw_page(p, i));
+    for (int p = 0; p < PARTS; p++)
+      foreach (stream_pages[p][i])
+        send(p, allowed_flit(stream_pages[p][i]));
+    drain();
+    walk_ready_pct = 100;
+    for (int i = 0; i < 4; i++) begin
+      page = rw_page(4, 24 + i, 1);
+      walk_hold[page] = 1'b1;
+      send(4, allowed_flit(page));
+    end
+    for (int i = 0; i < 4; i++)
+      wait_walk(4, rw_page(4, 24 + i, 1));
+    for (int p = 0; p < PARTS; p++)
+      if (p != 4)
+        for (int i = 0; i < 3; i++)
+          send(p, allowed_flit(rw_page(p, 28 + i, 1)));
+    stream_deny_pct = 0;
+    for (int p = 0; p < PARTS; p++)
+      stream_on[p] = 1'b1;
+    core_wait(60);
+    if (walk_outstanding.size() != WALK_LIMIT)
+      bench_fail($sformatf("%0d walks outstanding with more waiting, expected the limit %0d",
+                           walk_outstanding.size(), WALK_LIMIT));
+    part_checks[4] = 0;
+    counting = 1'b1;
+    core_wait(400);
+    counting = 1'b0;
+    if (part_checks[4] != 400)
+      bench_fail($sformatf("partition 4 checked %0d requests in 400 cycles with four walks pending",
+                           part_checks[4]));
+    walk_hold.delete();
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // WATCHDOG AND MAIN
+  initial begin
+    #400000.0;
+    bench_fail("watchdog: run did not finish in 400 us");
+  end
+
+  initial begin
+    cyc = 0;
+    fab_cyc = 0;
+    failed = 1'b0;
+    core_clock_on = 1'b0;
+    fab_clock_on = 1'b0;
+    test_clock_on = 1'b0;
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    quiet_check = 1'b0;
+    core_reset_cycle = 0;
+    core_release_cycle = 0;
+    core_reset_fab = 0;
+    stream_deny_pct = 0;
+    counting = 1'b0;
+    window_checks = 0;
+    timing_window = 1'b0;
+    out_count = 0;
+    serial_next = 1;
+    walk_total = 0;
+    walk_single_flip_pct = 0;
+    walk_ready_pct = 100;
+    flush_ack_delay = 5;
+    poke_after_reset = 1'b0;
+    walk_seen.delete();
+    walk_hold.delete();
+    walk_double_flip.delete();
+    owner_override.delete();
+    for (int p = 0; p < PARTS; p++) begin
+      stream_on[p] = 1'b0;
+      part_checks[p] = 0;
+      mesh_credits[p] = 0;
+      mesh_pause[p] = 1'b0;
+      slice_occupancy[p] = 0;
+      slice_stall[p] = 1'b0;
+    end
+    clear_core_state();
+
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (rng_state == 0)
+      rng_state = 1;
+
+    case (test_name)
+      "workload":    run_workload();
+      "change":      run_change();
+      "keyremap":    run_keyremap();
+      "vlog":        run_vlog();
+      "regs":        run_regs();
+      "core_reset":  run_core_reset();
+      "reset_xfer":  run_reset_xfer();
+      "reset_min":   run_reset_min();
+      "mbist":       run_mbist();
+      "shift":       run_shift();
+      "races":       run_races();
+      default:       bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
