@@ -182,8 +182,9 @@ Protocol models
 ---------------
 
 The message model of the change protocol (``model/change.m``) found no fault.
-The pipeline model (``model/pipeline.m``) found the case below in the rules as
-first written. Galop-OCU protocol models describes what each model holds and
+The pipeline model (``model/pipeline.m``) found the three cases below in the
+rules as first written, one after the other, and passes with all three
+fixes. Galop-OCU protocol models describes what each model holds and
 leaves out.
 
 .. list-table::
@@ -206,3 +207,22 @@ leaves out.
        BLOCKED. An INFLIGHT slot changes only at its own replay's decision,
        which replays it once more because its read came before the fill.
      - ``model/pipeline.m``, ``part/inflight_trigger``
+   * - M2
+     - high
+     - A request to P misses and its walk is marked stale. The dropped fill
+       is decided in the cycle in which the release of P takes effect, so its
+       slot is written BLOCKED after the release has turned the BLOCKED slots
+       READY. The slot is never released, and every later request to P joins
+       behind it.
+     - A release also turns READY every slot of P that the decision stage
+       writes BLOCKED at the same edge.
+     - ``model/pipeline.m``
+   * - M3
+     - high
+     - A fill of P answered before the block carries the old entry and is not
+       stale. It meets a hazard on a scrub, then another on a second fill to
+       its set, and reaches the decision stage after the release, where it
+       writes the old owner into the cache.
+     - When the block is sampled, every fill response for P held in the
+       partition is marked stale and dropped at the decision stage.
+     - ``model/pipeline.m``

@@ -12,7 +12,10 @@ Every port on the core side is synchronous to the core clock and every
 ``ahb_`` port and ``irq`` to the fabric clock. An edge below is a rising edge of the
 port's clock. A pulse is high for one cycle. A transfer on a credit link
 happens in every cycle in which its valid is high, and the sender must hold a
-credit for it.
+credit for it. Outside reset, the data outputs of the credit links
+(``chk_flit``, ``chk_verdict``, ``flush_ppn``, ``fill_req_ppn``,
+``fill_req_slot``, ``vio_record``) hold their last value while their valid is
+low.
 
 
 Top ports
@@ -678,9 +681,13 @@ correct and a testbench must accept both.
        between read and decision
      - the request replays, with its order kept behind older requests to its
        page
-   * - a fill for a page under change
+   * - a fill for a page under change, including one that the partition
+       holds when the block is sampled
      - the fill is dropped, its waiting requests stay blocked until the
        release, then miss and fetch the new entry
+   * - a request to the change page blocked in the cycle in which the
+       release takes effect
+     - released with the others, it replays and leaves
    * - a stale fill (walk started before the change)
      - dropped, its waiting requests replay and send a new fill request
    * - a request to the change page

@@ -224,8 +224,9 @@ entered the buffer.
 The slots of page P that wait move together. When P's fill is written its
 WAIT and BLOCKED slots become READY. When P's fill is dropped they become
 READY, or BLOCKED if P is the change page. At the release of P the BLOCKED
-slots become READY. A slot in READY or INFLIGHT is left alone by these
-triggers, and an INFLIGHT slot changes only at its own replay's decision.
+slots become READY, and so does a slot that the decision stage writes BLOCKED
+at the same edge, which would otherwise never be released. A slot in READY or
+INFLIGHT is left alone by these triggers, and an INFLIGHT slot changes only at its own replay's decision.
 Otherwise a fill that lands while a replay is in flight would make the slot
 issue twice. A slot is freed when its replay leaves east, so a page's entries
 stay until the last replay has passed the decision stage.
@@ -257,8 +258,12 @@ then
 #. pulses ``chg_ack``.
 
 A fill for P that arrives while P is blocked is dropped, and its waiting
-requests become BLOCKED. A release clears the register. The blocked requests
-then replay, miss and fetch the new entry.
+requests become BLOCKED. When the block is sampled, every fill response for P
+that the partition already holds (queued, or waiting to issue again after a
+hazard) is marked stale and dropped at the decision stage. Such a fill carries
+the old entry and, after repeated hazards, could otherwise be written after
+the release. A release clears the register. The blocked requests then replay,
+miss and fetch the new entry.
 
 ECC and key-ID check
 ~~~~~~~~~~~~~~~~~~~~

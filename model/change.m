@@ -236,7 +236,7 @@ begin
 end;
 
 -- DECISION
--- A new request passes k undefined and replay false.
+-- A new request passes replay false, and k_in is unused.
 procedure decide(p: part_t; q: page_t; replay: boolean; k_in: slot_t; verdict: verdict_t);
 var k: slot_t;
 var age: age_t;
@@ -311,7 +311,8 @@ end;
 procedure fill_trigger(p: part_t; q: page_t; s: slot_state_t);
 begin
   for j: slot_t do
-    if part[p].slots[j].state != FREE & part[p].slots[j].page = q then
+    if (part[p].slots[j].state = WAIT | part[p].slots[j].state = BLOCKED)
+       & part[p].slots[j].page = q then
       part[p].slots[j].state := s;
       part[p].slots[j].owner := false;
     end;
@@ -392,6 +393,11 @@ ruleset p: part_t do
       part[p].chg_active := true;
       part[p].chg_page := m.page;
       part[p].agent := AG_DRAIN;
+      for i := 0 to FILL_QUEUE - 1 do
+        if i < part[p].fill_count & part[p].fills[i].page = m.page then
+          part[p].fills[i].stale := true;
+        end;
+      end;
     case S_RELEASE:
       assert part[p].chg_active & part[p].chg_page = m.page & part[p].agent = AG_DONE
         "release without a finished block";
@@ -689,7 +695,7 @@ invariant "cached entry equals the table outside a change"
     -> part[p].cache_owner = table[part[p].cache_page]
   end;
 
-invariant "released partition holds no old owner"
+invariant "no cached copy while the table changes"
   forall p: part_t do
     (seq_state = SEQ_HELD & table_updated & part[p].cache_valid)
     -> part[p].cache_page != seq_page

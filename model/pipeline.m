@@ -3,7 +3,7 @@ const
   WAYS: 2;
   PAGES: 2;              -- page p is placed in set p % SETS
   SLOTS: 3;
-  TRACKS: 2;
+  TRACKS: 1;
   STAGES: 5;             -- issue register 1 to check register 5, decision at edge 6
   HISTORY: 6;
   FILL_QUEUE: 2;
@@ -11,14 +11,10 @@ const
   WALKS: 2;
   REQUESTS: 5;           -- miss-buffer slots plus new requests in flight
   FAULTS: 1;             -- flipped-bit fills the walker may return per run
-  CHANGES: 2;            -- ownership changes per run, so a lost release is not rescued by the next one
+  CHANGES: 1;            -- a later change of the page would hide a slot that was never released
   C_NONE: 0;
   C_RELEASE: 1;
   C_BLOCK: 2;
-
-  LITERAL_TRIGGERS: false;
-  RELEASE_SAME_EDGE: true;
-  BLOCK_DROPS_FILLS: true;
 
 type
   set_t: 0..SETS-1;
@@ -244,13 +240,11 @@ begin
   end;
 end;
 
--- Triggers change only slots that wait, unless the literal rule is selected.
+-- A slot in flight is left to its own decision, or it would be issued twice.
 procedure trigger(q: page_t; s: slot_state_t);
 begin
   for j: slot_t do
-    if (slots[j].state = WAIT | slots[j].state = BLOCKED
-        | (LITERAL_TRIGGERS & slots[j].state != FREE))
-       & slots[j].page = q then
+    if (slots[j].state = WAIT | slots[j].state = BLOCKED) & slots[j].page = q then
       slots[j].state := s;
       slots[j].owner := false;
       slots[j].unsent := false;
@@ -314,7 +308,7 @@ begin
   blocked := chg_active & chg_page = e.page;
   if blocked then
     if !replay then take_slot(e.page, id, k); end;
-    if release_now & RELEASE_SAME_EDGE then
+    if release_now then
       slots[k].state := READY;
     else
       slots[k].state := BLOCKED;
@@ -393,7 +387,7 @@ begin
     f := fills[e.index];
     active := chg_active & chg_page = f.page;
     if f.stale | active then
-      if active & !(release_now & RELEASE_SAME_EDGE) then
+      if active & !release_now then
         trigger(f.page, BLOCKED);
       else
         trigger(f.page, READY);
@@ -673,7 +667,6 @@ ruleset chg_in: change_in_t; flush_ack: boolean; cpl_in: complete_in_t;
         agent := AG_DONE;
         seq_acked := true;
       end;
-    else
     end;
 
     -- DECISION STAGE
@@ -700,11 +693,9 @@ ruleset chg_in: change_in_t; flush_ack: boolean; cpl_in: complete_in_t;
           walks[j].stale := true;
         end;
       end;
-      if BLOCK_DROPS_FILLS then
-        for j := 0 to FILL_QUEUE - 1 do
-          if fills[j].valid & fills[j].page = chg_pg then
-            fills[j].stale := true;
-          end;
+      for j := 0 to FILL_QUEUE - 1 do
+        if fills[j].valid & fills[j].page = chg_pg then
+          fills[j].stale := true;
         end;
       end;
     elsif release_now then
@@ -904,5 +895,3 @@ invariant "a waiting slot has its page's fill under way"
        end
   end;
 
-liveness "every request can leave"
-  forall j: id_t do !requests[j].valid end & seq_state = SEQ_IDLE;

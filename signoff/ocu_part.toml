@@ -2,7 +2,7 @@ include = "signoff/ocu_part.limits.toml"
 design = "designs/ocu_part.json"
 
 [files]
-synth = "build/ocu_part/synth/ocu_part.v"
+synth = "build/ocu_part/synth.v"
 odb = "build/ocu_part/final/ocu_part.odb"
 gds = "build/ocu_part/final/ocu_part.gds"
 

@@ -138,6 +138,8 @@ module ocu_fill_model #(
       end
 
       // RESPONSES IN ORDER
+      if (!hold)
+        allow = 0;
       fill_rsp_valid <= 1'b0;
       fill_rsp_stale <= 1'b0;
       if ((!hold || allow > 0) && walks.size() > 0 && walks[0].due <= cycle && response_credits > 0

@@ -131,17 +131,20 @@ module ocu_part_ref #(
   logic [39:0] last_fill_ppn = '0;
   logic [3:0] last_fill_slot = '0;
   logic [55:0] last_vio_record = '0;
-  int hold_faults[string];
 
   task automatic check_hold();
     if (!chk_valid && (chk_flit != last_chk_flit || chk_verdict != last_chk_verdict))
-      hold_faults["chk"]++;
+      fail("chk_flit or chk_verdict changed without chk_valid");
     if (!flush_valid && flush_ppn != last_flush_ppn)
-      hold_faults["flush"]++;
+      fail("flush_ppn changed without flush_valid");
     if (!fill_req_valid && (fill_req_ppn != last_fill_ppn || fill_req_slot != last_fill_slot))
-      hold_faults["fill"]++;
+      fail("fill_req_ppn or fill_req_slot changed without fill_req_valid");
     if (!vio_valid && vio_record != last_vio_record)
-      hold_faults["vio"]++;
+      fail("vio_record changed without vio_valid");
+    track_payloads();
+  endtask
+
+  task automatic track_payloads();
     last_chk_flit = chk_flit;
     last_chk_verdict = chk_verdict;
     last_flush_ppn = flush_ppn;
@@ -350,6 +353,7 @@ module ocu_part_ref #(
       low_count++;
       high_count = 0;
       reset_seen = 1;
+      track_payloads();
       if (low_count >= 5)
         idle_outputs("in reset");
     end else if (reset_seen) begin
@@ -450,6 +454,8 @@ module ocu_part_ref #(
       // OUTPUTS
       if (high_count >= 3)
         check_hold();
+      else
+        track_payloads();
       if (high_count >= 3) begin
         if (chk_valid)
           check_exit();

@@ -780,10 +780,13 @@ module ocu_part_tb;
 
   // Replays of one page leave in arrival order even when younger requests took lower slots.
   task automatic age_order();
+    int counts[8] = '{1, 2, 3, 4, 6, 7, 9, 12};
     set_latency(2, 2);
-    for (int count = 1; count <= 4; count++) begin
+    foreach (counts[n]) begin
       logic [39:0] page;
       int fills;
+      int count;
+      count = counts[n];
       fills = u_ref.fills_total;
       u_fill.hold = 1;
       for (int i = 0; i < count; i++) begin
@@ -807,6 +810,81 @@ module ocu_part_tb;
       u_fill.hold = 0;
     end
     set_latency(10, 40);
+  endtask
+
+  // M2: a stale fill is dropped in the cycles around the release of its page.
+  task automatic dropped_at_release();
+    for (int offset = 0; offset < 15; offset++) begin
+      logic [39:0] page;
+      page = fresh_page(fresh_set());
+      own(page, 6'd1, STATE_RW);
+      set_latency(2, 2);
+      u_fill.hold_stale = 1;
+      void'(send_owner(page));
+      while (u_ref.fills_for(page) == 0)
+        tick();
+      block(page);
+      wait_change_ack();
+      own(page, 6'd2, STATE_RW);
+      u_fill.hold_stale = 0;
+      tick(offset);
+      release_page(page);
+      void'(send(page, 4'd1, 6'd1, 0));
+      void'(send_owner(page));
+      wait_quiet();
+      expect_count("fill requests for a page released around its dropped fill", u_ref.fills_for(page), 2);
+    end
+  endtask
+
+  // M3: a fill answered just before the block hazards twice and must not be written after the release.
+  task automatic fill_across_change();
+    int release_delays[3] = '{0, 3, 5};
+    for (int variant = 0; variant < 7 * 5 * 3; variant++) begin
+      logic [39:0] page;
+      logic [39:0] broken;
+      int set;
+      int early;
+      int late;
+      set = fresh_set();
+      page = fresh_page(set);
+      broken = fresh_page(set);
+      own(page, 6'd3, STATE_RW);
+      own(broken, 6'd4, STATE_RW);
+      early = 6 + variant % 7;
+      late = 1 + (variant / 7) % 5;
+      set_latency(2, 2);
+      u_fill.hold = 1;
+      u_fill.inject(broken, 64'h0000_0000_0100_0001);
+      void'(send_owner(broken));
+      void'(send_owner(page));
+      while (u_ref.fills_for(page) == 0)
+        tick();
+      tick(2);
+      u_fill.allow = 1;
+      tick(early);
+      u_fill.allow = u_fill.allow + 1;
+      tick(1);
+      block(page);
+      tick(late);
+      u_fill.allow = u_fill.allow + 1;
+      wait_change_ack();
+      own(page, 6'd5, STATE_RW);
+      tick(release_delays[variant / 35]);
+      release_page(page);
+      u_fill.hold = 0;
+      void'(send(page, 4'd3, 6'd3, 0));
+      void'(send_owner(page));
+      void'(send_owner(broken));
+      wait_quiet();
+      expect_count("fill requests for a page changed across its fill", u_ref.fills_for(page), 2);
+    end
+    set_latency(10, 40);
+  endtask
+
+  task automatic test_change_races();
+    start_up();
+    dropped_at_release();
+    fill_across_change();
   endtask
 
   // R1, S5: misses, fills and replays, then the replacement order and random traffic.
@@ -1037,29 +1115,40 @@ module ocu_part_tb;
     end
     check_clean(single, hot);
 
-    // Two corrected reads back to back queue two scrubs, and both must be written
+    // Two corrected reads close together queue two scrubs, and each costs one issue slot and one write
     set_latency(2, 2);
     for (int n = 0; n < 8; n++) begin
-      logic [39:0] pair[$];
-      pair.delete();
-      u_fill.hold = 1;
-      for (int i = 0; i < 2; i++) begin
-        logic [39:0] page;
-        page = fresh_page(fresh_set());
-        own(page, 6'(n + i + 5), STATE_RW);
-        u_fill.inject(page, 64'd1 << random.range(0, 63));
-        pair.push_back(page);
-        void'(send_owner(page));
+      longint pair_gaps[2];
+      for (int variant = 0; variant < 2; variant++) begin
+        logic [39:0] pair[$];
+        longint cycles;
+        pair.delete();
+        u_fill.hold = 1;
+        for (int i = 0; i < 2; i++) begin
+          logic [39:0] page;
+          page = fresh_page(128 + 16 * i + 2 * n + variant);
+          own(page, 6'(n + i + 5), STATE_RW);
+          if (variant == 1)
+            u_fill.inject(page, 64'd1 << random.range(0, 63));
+          pair.push_back(page);
+          void'(send_owner(page));
+        end
+        while (u_ref.fills_for(pair[1]) == 0)
+          tick();
+        tick(4);
+        u_ref.start_window();
+        stream_hits(hot, 60, 0);
+        tick(20);
+        u_fill.allow = 1;
+        tick(n % 4);
+        u_fill.allow = u_fill.allow + 1;
+        wait_quiet();
+        u_fill.hold = 0;
+        void'(u_ref.stop_window(cycles));
+        pair_gaps[variant] = u_ref.window_gaps();
+        check_clean(pair, hot);
       end
-      while (u_ref.fills_for(pair[1]) == 0)
-        tick();
-      tick(4);
-      u_fill.allow = 1;
-      tick(n % 4);
-      u_fill.allow = u_fill.allow + 1;
-      wait_quiet();
-      u_fill.hold = 0;
-      check_clean(pair, hot);
+      expect_count("issue gaps added by two scrubs", pair_gaps[1] - pair_gaps[0], 4);
     end
 
     // A scrub pending while an invalidate issues must still be written
@@ -1165,8 +1254,7 @@ module ocu_part_tb;
       wait_quiet();
     end
     $display("issue gaps around a fill: %0d clean, %0d with a corrected error", gaps[0], gaps[1]);
-    if (gaps[1] < gaps[0] + 2)
-      fail("a corrected error was not scrubbed");
+    expect_count("issue gaps added by one scrub", gaps[1] - gaps[0], 2);
 
     // The uncorrectable way must be cleared, or a later miss in the set finds it
     begin
@@ -1648,14 +1736,13 @@ module ocu_part_tb;
       "resets": test_resets();
       "mbist": test_mbist();
       "inflight_trigger": test_inflight_trigger();
+      "change_races": test_change_races();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     tick(10);
     $display("%0d cycles, checks %0d, allowed %0d, denied %0d, fills %0d, reports %0d, drops %0d, changes %0d, longest latency %0d",
              cycle, u_ref.checked, u_ref.allowed_count, u_ref.denied_count, u_ref.fills_total, u_ref.reports,
              u_ref.drops, u_ref.changes_done, u_ref.latency_max);
-    foreach (u_ref.hold_faults[name])
-      $display("hold %s %0d", name, u_ref.hold_faults[name]);
     $display("BENCH PASS");
     $finish;
   end

@@ -16,6 +16,7 @@ runs=(
   "+test=resets"
   "+test=mbist"
   "+test=inflight_trigger"
+  "+test=change_races"
 )
 period_ns=0.8333
 

@@ -230,6 +230,8 @@ module galop_ocu_tb;
   bit quiet_check;
 
   task automatic assert_core_reset();
+    if (trace)
+      $display("%0d: core reset asserted", cyc);
     rst_core_n = 1'b0;
     core_reset_cycle = cyc;
     core_reset_fab = fab_cyc;
@@ -239,6 +241,8 @@ module galop_ocu_tb;
   endtask
 
   task automatic release_core_reset();
+    if (trace)
+      $display("%0d: core reset released", cyc);
     rst_core_n = 1'b1;
     core_release_cycle = cyc;
   endtask
@@ -482,8 +486,9 @@ module galop_ocu_tb;
       bench_fail($sformatf("STATUS ready %0d cycles after core reset, before the SRAM sweep could end",
                            cyc - core_release_cycle));
     core_wait(24);
+    // Flits sent since the reset return credits of their own, so the exact count holds only when idle.
     for (int p = 0; p < PARTS; p++)
-      if (credits_since_reset[p] != REQ_CREDITS)
+      if (sent_since_reset[p] == 0 ? credits_since_reset[p] != REQ_CREDITS : credits_since_reset[p] < REQ_CREDITS)
         bench_fail($sformatf("partition %0d granted %0d ingress credits after reset, expected %0d",
                              p, credits_since_reset[p], REQ_CREDITS));
   endtask
@@ -816,6 +821,7 @@ module galop_ocu_tb;
 
   // ---------------------------------------------------------------------------------------------
   // VIOLATION LOG
+  // No review finding: log order, full log, overflow count and irq enable.
   task automatic run_vlog();
     int order [6];
     logic [63:0] expected [$];
@@ -909,6 +915,7 @@ module galop_ocu_tb;
 
   // ---------------------------------------------------------------------------------------------
   // REGISTER PORT
+  // R7: every access while the core domain is in reset ends with ERROR.
   task automatic run_regs();
     logic [11:0] unmapped [12];
     logic [4:0] value;
@@ -1101,6 +1108,7 @@ module galop_ocu_tb;
     rekey(page);
     #45.0;
     release_core_reset();
+    walk_seen.delete();
     wait_ready();
     reg_expect(REG_CHG_CTRL, 32'd0);
     load_keys();
@@ -1348,6 +1356,7 @@ module galop_ocu_tb;
 
   // ---------------------------------------------------------------------------------------------
   // MBIST
+  // R6: the sweep after MBIST leaves no entry behind.
   task automatic wait_bist(logic [7:0] expected_done);
     logic [31:0] data;
     int polls;
@@ -1499,6 +1508,7 @@ module galop_ocu_tb;
     walk_single_flip_pct = 0;
 
     // uncorrectable entry from the walker: logged with reason 3, then fetched again
+    empty_log();
     page = rw_page(5, 20, 1);
     walk_double_flip[page] = 1'b1;
     send(5, allowed_flit(page));
@@ -1559,6 +1569,111 @@ module galop_ocu_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // PIPELINE MODEL FINDINGS
+  // M1: a trigger must not touch a slot whose replay is in flight.
+  // M2: a block decided in the release cycle must still be released.
+  // M3: a fill queued before the block must not be written after the release.
+  task automatic run_findings();
+    logic [39:0] page;
+    logic [39:0] other;
+    logic [31:0] data;
+    int part;
+    int attempts;
+    power_on();
+    load_keys();
+
+    // M1: fill of Q lands, B to P replays on the hazard, then the fill of P arrives
+    for (int it = 0; it < 48; it++) begin
+      part = it % 8;
+      page = rw_page(part, 8 + it / 8, 20 + 2 * it);
+      other = rw_page(part, 8 + it / 8, 21 + 2 * it);
+      walk_hold[other] = 1'b1;
+      walk_hold[page] = 1'b1;
+      send(part, allowed_flit(other));
+      wait_walk(part, other);
+      send(part, allowed_flit(page));
+      wait_walk(part, page);
+      walk_hold.delete(other);
+      core_wait(it % 12);
+      send(part, allowed_flit(page));
+      core_wait(2 * (it / 12));
+      walk_hold.delete(page);
+      drain();
+    end
+
+    // M2: the stale fill is dropped around the cycle in which the release lands
+    flush_ack_delay = 0;
+    for (int k = 0; k < 16; k++) begin
+      part = k % 8;
+      page = rw_page(part, 14 + k / 8, 120 + k);
+      walk_hold[page] = 1'b1;
+      send(part, allowed_flit(page));
+      wait_walk(part, page);
+      change_prepare(page);
+      change_go();
+      core_wait(40);
+      chg_releasing = 1'b1;
+      fork
+        begin
+          core_wait(k);
+          walk_hold.delete(page);
+        end
+        begin
+          attempts = 0;
+          do begin
+            reg_write(REG_CHG_CTRL, 32'd2);
+            reg_read(REG_CHG_CTRL, data);
+            attempts++;
+            if (attempts > 200)
+              bench_fail($sformatf("change of page %h never released", page));
+          end while (data != 32'd0);
+        end
+      join
+      for (int p = 0; p < PARTS; p++)
+        if (flush_count[p] != 1)
+          bench_fail($sformatf("partition %0d sent %0d flushes for page %h", p, flush_count[p], page));
+      chg_active = 1'b0;
+      chg_releasing = 1'b0;
+      send(part, allowed_flit(page));
+      drain();
+    end
+
+    // M3: Q's damaged fill queues a scrub and a second fill, and the old fill of P races the block
+    for (int k = 0; k < 12; k++) begin
+      part = k % 8;
+      page = rw_page(part, 16 + k / 8, 140 + 2 * k);
+      other = rw_page(part, 16 + k / 8, 141 + 2 * k);
+      walk_hold[page] = 1'b1;
+      walk_double_flip[other] = 1'b1;
+      send(part, allowed_flit(other));
+      wait_walk(part, other);
+      send(part, allowed_flit(page));
+      wait_walk(part, page);
+      for (attempts = 0; walks_of(part, other) < 2; attempts++) begin
+        core_wait(1);
+        if (attempts > 2000)
+          bench_fail($sformatf("page %h with a damaged entry was never walked again", other));
+      end
+      change_prepare(page);
+      fork
+        change_go();
+        begin
+          wait (ahb_htrans == 2'b10);
+          core_wait(k);
+          walk_hold.delete(page);
+        end
+      join
+      wait_held();
+      rekey(page);
+      change_release();
+      send(part, allowed_flit(page));
+      drain();
+    end
+    flush_ack_delay = 5;
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // WATCHDOG AND MAIN
   initial begin
     #400000.0;
@@ -1610,6 +1725,7 @@ module galop_ocu_tb;
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     if (rng_state == 0)
       rng_state = 1;
@@ -1626,8 +1742,11 @@ module galop_ocu_tb;
       "mbist":       run_mbist();
       "shift":       run_shift();
       "races":       run_races();
+      "findings":    run_findings();
       default:       bench_fail($sformatf("unknown test %s", test_name));
     endcase
+    $display("checked %0d flits, %0d walks, %0d denials since the last core reset", out_count, walk_total,
+             denial_total);
     $display("BENCH PASS");
     $finish;
   end

@@ -19,6 +19,7 @@ runs=(
   "+test=mbist"
   "+test=shift"
   "+test=races"
+  "+test=findings"
 )
 
 # SOURCES
@@ -39,6 +40,11 @@ done
 
 # BUILD
 # Package files must come first, so the rtl and tb packages lead the list.
+stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+cells=()
+for file in "$stdcell"/asap7sc7p5t_*.v; do
+  cells+=(-v "$file")
+done
 packages=()
 others=()
 for file in "${sources[@]}"; do
@@ -46,12 +52,22 @@ for file in "${sources[@]}"; do
 done
 if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
      --top-module galop_ocu_tb -Mdir "$build/obj" -o galop_ocu_tb \
-     "${packages[@]}" "${others[@]}" > "$build/build.log" 2>&1; then
+     "${cells[@]}" "${packages[@]}" "${others[@]}" > "$build/build.log" 2>&1; then
   echo "FAIL build: see $build/build.log"
   exit 1
 fi
 
 # RUNS
+# Names on the command line pick runs by test name, for example: run.sh change races
+if [[ $# -gt 0 ]]; then
+  picked=()
+  for plusargs in "${runs[@]}"; do
+    for wanted in "$@"; do
+      [[ " $plusargs " == *" +test=$wanted "* ]] && picked+=("$plusargs")
+    done
+  done
+  runs=("${picked[@]}")
+fi
 failures=0
 start=$(date +%s.%N)
 for plusargs in "${runs[@]}"; do

@@ -22,6 +22,8 @@ module top_mesh_sender #(
     if (!rst_n) begin
       mesh_credits[PART] = 0;
     end else if (req_credit) begin
+      if (trace)
+        $display("%0d: partition %0d ingress credit", cyc, PART);
       mesh_credits[PART]++;
       credits_since_reset[PART]++;
       if (first_credit_cycle[PART] < 0)
@@ -42,7 +44,10 @@ module top_mesh_sender #(
     end else if (mesh_credits[PART] > 0 && send_queue[PART].size() > 0 && !mesh_pause[PART]) begin
       flit = send_queue[PART].pop_front();
       mesh_credits[PART]--;
+      sent_since_reset[PART]++;
       record_sent(PART, flit, cyc + 1);
+      if (trace)
+        $display("%0d: partition %0d sends serial %0d page %h", cyc, PART, flit_serial(flit), flit_ppn(flit));
       req_valid <= 1'b1;
       req_flit <= flit;
     end else begin

@@ -36,6 +36,7 @@ package top_ref_pkg;
   longint cyc;                                  // core edges since start
   longint fab_cyc;
   bit failed;
+  bit trace;                                    // +trace prints every port event
   int unsigned rng_state = 32'h1234_5678;
 
   function automatic void bench_fail(string reason);
@@ -297,6 +298,7 @@ package top_ref_pkg;
   logic [127:0] send_queue [PARTS][$];
   int mesh_credits [PARTS];
   int credits_since_reset [PARTS];
+  int sent_since_reset [PARTS];
   longint first_credit_cycle [PARTS];
   bit mesh_pause [PARTS];
   int slice_occupancy [PARTS];
@@ -315,6 +317,7 @@ package top_ref_pkg;
       flush_count[p] = 0;
       flush_unacked[p] = 0;
       credits_since_reset[p] = 0;
+      sent_since_reset[p] = 0;
       first_credit_cycle[p] = -1;
     end
     for (int k = 0; k < 64; k++)

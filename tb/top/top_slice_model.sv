@@ -89,6 +89,9 @@ module top_slice_model #(
     end else begin
       if (chk_valid) begin
         ppn = flit_ppn(chk_flit);
+        if (trace)
+          $display("%0d: partition %0d checked serial %0d page %h verdict %h", cyc, PART,
+                   flit_serial(chk_flit), ppn, chk_verdict);
         slice_occupancy[PART]++;
         if (slice_occupancy[PART] > CHK_CREDITS)
           bench_fail($sformatf("partition %0d: egress flit sent without a credit (%0d buffered)",
@@ -109,6 +112,8 @@ module top_slice_model #(
         end
       end
       if (flush_valid) begin
+        if (trace)
+          $display("%0d: partition %0d flush page %h", cyc, PART, flush_ppn);
         if (!chg_active)
           bench_fail($sformatf("partition %0d: flush of page %h with no change active", PART, flush_ppn));
         else if (flush_ppn !== chg_ppn)

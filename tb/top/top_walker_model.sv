@@ -107,13 +107,18 @@ module top_walker_model (
     end else begin
       if (request_stalled && (!walk_req_valid || walk_req_data !== stalled_data))
         bench_fail($sformatf("walk request %h withdrawn or changed before it was taken", stalled_data));
-      if (walk_req_valid && walk_req_ready)
+      if (walk_req_valid && walk_req_ready) begin
+        if (trace)
+          $display("%0d: walk request %h", cyc, walk_req_data);
         accept(walk_req_data);
+      end
       request_stalled = walk_req_valid && !walk_req_ready;
       stalled_data = walk_req_data;
 
       if (walk_rsp_valid && walk_rsp_ready) begin
         walk = queue.pop_front();
+        if (trace)
+          $display("%0d: walk response page %h id %h entry %h", cyc, walk.ppn, walk.id, walk_rsp_entry);
         walk_outstanding.delete({walk.id[7:5], walk.ppn});
         slot_busy.delete({walk.id[7:5], walk.id[3:0]});
         presenting = 1'b0;
