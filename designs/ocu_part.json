@@ -59,7 +59,8 @@
       "+test=credits",
       "+test=resets",
       "+test=mbist",
-      "+test=inflight_trigger"
+      "+test=inflight_trigger",
+      "+test=change_races"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2,7 +2,7 @@
 module ocu_part
   import ocu_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 32
+  parameter int TRACKER_ENTRIES = 40
 ) (
   input  logic                           clk,
   input  logic                           rst_n,

@@ -124,7 +124,7 @@ module ocu_part_ref #(
   bit bist_done_expected = 0;
   int unsigned bist_runs = 0;
 
-  // Payloads of the last transfer, which must hold while their valid is low
+  // PAYLOAD HOLD
   logic [127:0] last_chk_flit = '0;
   logic [7:0] last_chk_verdict = '0;
   logic [39:0] last_flush_ppn = '0;
@@ -354,7 +354,7 @@ module ocu_part_ref #(
       high_count = 0;
       reset_seen = 1;
       track_payloads();
-      if (low_count >= 5)
+      if (low_count >= 3)
         idle_outputs("in reset");
     end else if (reset_seen) begin
       low_count = 0;

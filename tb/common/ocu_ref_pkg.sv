@@ -8,7 +8,7 @@ package ocu_ref_pkg;
   localparam int FILL_RSP_CREDITS = 2;
   localparam int VIO_CREDITS = 1;
   localparam int VIO_QUEUE = 4;
-  localparam int TRACKER_ENTRIES = 32;  // the partition's default, change with it
+  localparam int TRACKER_ENTRIES = 40;  // the partition's default, change with it
   localparam int HIT_LATENCY = 7;
   localparam int SWEEP_CYCLES = 256;
   localparam int MBIST_MIN_CYCLES = 2816;

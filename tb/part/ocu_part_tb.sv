@@ -476,7 +476,6 @@ module ocu_part_tb;
   // R4: hits keep full rate while four walks and eight requests wait.
   task automatic test_walks_pending();
     logic [39:0] hot[$];
-    logic [39:0] cold[$];
     longint cycles;
     real rate;
 
@@ -489,7 +488,6 @@ module ocu_part_tb;
       logic [39:0] page;
       page = fresh_page(fresh_set());
       own(page, 6'(i + 20), STATE_RW);
-      cold.push_back(page);
       void'(send_owner(page));
       void'(send_owner(page, 1));
     end

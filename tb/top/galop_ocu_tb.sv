@@ -514,6 +514,7 @@ module galop_ocu_tb;
       stream_on[p] = 1'b0;
     drain();
     check_idle();
+    $display("checked %0d flits and %0d walks", out_count, walk_total);
   endtask
 
   // OWNERSHIP CHANGE
@@ -566,6 +567,23 @@ module galop_ocu_tb;
     chg_active = 1'b0;
     chg_releasing = 1'b0;
   endtask
+
+  // Acknowledges in a random order of partitions, so that held waits for the last of them.
+  function automatic void skew_flush_acks(int spread);
+    int order [PARTS];
+    int swap;
+    int other;
+    for (int p = 0; p < PARTS; p++)
+      order[p] = p;
+    for (int p = PARTS - 1; p > 0; p--) begin
+      other = rnd_range(0, p);
+      swap = order[p];
+      order[p] = order[other];
+      order[other] = swap;
+    end
+    for (int p = 0; p < PARTS; p++)
+      flush_ack_extra[order[p]] = p * spread;
+  endfunction
 
   task automatic change_page(logic [39:0] ppn);
     change_prepare(ppn);
@@ -649,11 +667,13 @@ module galop_ocu_tb;
 
     // functional peak: full traffic while a page held by four partitions changes owner
     $display("FIGURE peak_from_ns %0.1f", $realtime);
-    for (int p = 0; p < PARTS; p++)
-      send(p, allowed_flit(shared));
-    core_wait(30);
     change_prepare(shared);
+    for (int p = 0; p < PARTS; p++)
+      stream_pages[p].push_back(shared);
+    core_wait(30);
     change_go();
+    for (int p = 0; p < PARTS; p++)
+      void'(stream_pages[p].pop_back());
     for (int p = 0; p < PARTS; p++)
       send(p, allowed_flit(shared));
     wait_held();
@@ -691,13 +711,19 @@ module galop_ocu_tb;
     // S1: start, eight acks, held, table update, release; early release and second start ignored
     reg_write(REG_IRQ_EN, 32'd2);
     check_irq(1'b0);
-    flush_ack_delay = 150;
-    for (int p = 0; p < PARTS; p++)
+    flush_ack_delay = 100;
+    skew_flush_acks(20);
+    for (int p = 0; p < PARTS; p++) begin
+      stream_pages[p].push_back(first);
+      stream_pages[p].push_back(first);
+      stream_pages[p].push_back(first);
       stream_on[p] = 1'b1;
-    for (int p = 0; p < PARTS; p++)
-      send(p, allowed_flit(first));
+    end
     change_prepare(first);
     change_go();
+    for (int p = 0; p < PARTS; p++)
+      repeat (3)
+        void'(stream_pages[p].pop_back());
     reg_expect(REG_CHG_CTRL, 32'd1);
     reg_write(REG_CHG_CTRL, 32'd2);
     reg_write(REG_CHG_CTRL, 32'd1);
@@ -712,6 +738,7 @@ module galop_ocu_tb;
     for (int p = 0; p < PARTS; p++)
       send(p, allowed_flit(first));
     flush_ack_delay = 5;
+    skew_flush_acks(0);
     for (int p = 0; p < PARTS; p++)
       stream_on[p] = 1'b0;
     drain();
@@ -729,8 +756,11 @@ module galop_ocu_tb;
       stream_on[p] = 1'b1;
     change_prepare(outlasting);
     change_go();
-    core_wait(400);
-    reg_expect(REG_CHG_CTRL, 32'd1);
+    core_wait(200);
+    repeat (8) begin
+      reg_expect(REG_CHG_CTRL, 32'd1);
+      core_wait(rnd_range(3, 20));
+    end
     for (int p = 0; p < PARTS; p++)
       if (flush_count[p] != 1 || flush_unacked[p] != 0)
         bench_fail($sformatf("partition %0d did not finish its flush while a walk was held", p));
@@ -747,8 +777,13 @@ module galop_ocu_tb;
                            outlasting, walks_of(6, outlasting)));
 
     // S3: a miss whose fill request is on its way to the arbiter when the change starts
+    // Each partition in turn acknowledges last, and the walk is held long enough to outlast the acks.
+    walk_ready_pct = 40;
     for (int k = 0; k < 24; k++) begin
       racing = rw_page(k % 8, 22 + k / 8);
+      for (int p = 0; p < PARTS; p++)
+        flush_ack_extra[p] = (p == k % 8) ? 150 : 0;
+      walk_hold[racing] = 1'b1;
       change_prepare(racing);
       fork
         change_go();
@@ -758,12 +793,20 @@ module galop_ocu_tb;
           send(k % 8, allowed_flit(racing));
         end
       join
-      wait_held();
+      fork
+        wait_held();
+        begin
+          core_wait(200);
+          walk_hold.delete(racing);
+        end
+      join
       rekey(racing);
       change_release();
       send(k % 8, allowed_flit(racing));
       drain();
     end
+    walk_ready_pct = 100;
+    skew_flush_acks(0);
     reg_read(REG_CHG_PAGE_LO, data);
     if (data !== racing[31:0])
       bench_fail($sformatf("CHG_PAGE_LO reads %h, expected %h", data, racing[31:0]));
@@ -1475,6 +1518,17 @@ module galop_ocu_tb;
                                                                        : allowed_flit(neighbour)));
     end
     drain();
+    for (int i = 0; i < 16; i++)
+      if (walks_of(i % 8, rw_page(i % 8, 16 + i / 8, 1)) != 1)
+        bench_fail($sformatf("partition %0d walked page %h %0d times, expected one fill per page", i % 8,
+                             rw_page(i % 8, 16 + i / 8, 1), walks_of(i % 8, rw_page(i % 8, 16 + i / 8, 1))));
+    for (int i = 0; i < 16; i++) begin
+      page = rw_page(i % 8, 16 + i / 8, 1);
+      change_page(page);
+      send(i % 8, allowed_flit(page));
+      send(i % 8, allowed_flit(rw_page(i % 8, 16 + i / 8, 2)));
+    end
+    drain();
     empty_log();
 
     // R3: the change reaches the partition around the time the corrected fill is written
@@ -1599,6 +1653,9 @@ module galop_ocu_tb;
       core_wait(2 * (it / 12));
       walk_hold.delete(page);
       drain();
+      if (walks_of(part, page) != 1 || walks_of(part, other) != 1)
+        bench_fail($sformatf("partition %0d walked pages %h and %h %0d and %0d times, expected once each",
+                             part, page, other, walks_of(part, page), walks_of(part, other)));
     end
 
     // M2: the stale fill is dropped around the cycle in which the release lands
@@ -1718,6 +1775,7 @@ module galop_ocu_tb;
       mesh_pause[p] = 1'b0;
       slice_occupancy[p] = 0;
       slice_stall[p] = 1'b0;
+      flush_ack_extra[p] = 0;
     end
     clear_core_state();
 
@@ -1745,8 +1803,6 @@ module galop_ocu_tb;
       "findings":    run_findings();
       default:       bench_fail($sformatf("unknown test %s", test_name));
     endcase
-    $display("checked %0d flits, %0d walks, %0d denials since the last core reset", out_count, walk_total,
-             denial_total);
     $display("BENCH PASS");
     $finish;
   end

@@ -304,6 +304,7 @@ package top_ref_pkg;
   int slice_occupancy [PARTS];
   bit slice_stall [PARTS];
   int flush_ack_delay = 5;
+  int flush_ack_extra [PARTS];                  // per-partition skew of the acknowledge
   bit poke_after_reset;
 
   function automatic void clear_core_state();

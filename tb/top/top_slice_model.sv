@@ -127,7 +127,7 @@ module top_slice_model #(
             bench_fail($sformatf("partition %0d: flush of page %h while tracker index %0d holds it",
                                  PART, flush_ppn, i));
         flush_unacked[PART]++;
-        flush_due.push_back(cyc + longint'(flush_ack_delay));
+        flush_due.push_back(cyc + longint'(flush_ack_delay + flush_ack_extra[PART]));
       end
     end
   end

@@ -17,6 +17,7 @@ module top_walker_model (
     logic [39:0] ppn;
     logic [7:0] id;
     longint due;
+    logic [63:0] entry;
   } walk_t;
 
   walk_t queue [$];
@@ -68,6 +69,8 @@ module top_walker_model (
                            walk.ppn, part));
     if (chg_held && walk.ppn == chg_ppn)
       bench_fail($sformatf("walk for page %h while its change is held", walk.ppn));
+    // The table is read when the walk is taken, so an answer that arrives late carries the old owner.
+    walk.entry = table_entry(walk.ppn);
     walk_outstanding[key] = cyc;
     slot_busy[{part, slot}] = 1'b1;
     if (walk_seen.exists(key))
@@ -134,7 +137,7 @@ module top_walker_model (
     end else begin
       walk_req_ready <= rnd_range(0, 99) < walk_ready_pct;
       if (!presenting && queue.size() > 0 && queue[0].due <= cyc && !walk_hold.exists(queue[0].ppn)) begin
-        presented = flip_bits(table_entry(queue[0].ppn), queue[0].ppn);
+        presented = flip_bits(queue[0].entry, queue[0].ppn);
         presenting = 1'b1;
       end
       walk_rsp_valid <= presenting;
