@@ -67,10 +67,15 @@ module ocu_fill_arbiter
   logic [POINTER_WIDTH-1:0]                    write_pointer;
   logic [POINTER_WIDTH-1:0]                    read_pointer;
   logic [POINTER_WIDTH-1:0]                    next_pointer;
+  logic [POINTER_WIDTH-1:0]                    third_pointer;
   logic [POINTER_WIDTH:0]                      walk_count;
 
+  // RESPONSE PORT REGISTER
+  logic                                  port_accept;
+  logic                                  port_valid;
+  logic [WORD_WIDTH-1:0]                 port_entry;
+
   // RESPONSES
-  logic                                  accept;
   logic                                  hold_valid;
   logic [PART_WIDTH-1:0]                 hold_part;
   logic [SLOT_WIDTH-1:0]                 hold_slot;
@@ -80,9 +85,10 @@ module ocu_fill_arbiter
   logic [PARTITIONS-1:0][1:0]            credit_after;
   logic [PART_WIDTH-1:0]                 first_part;
   logic [PART_WIDTH-1:0]                 second_part;
-  logic [1:0]                            second_credit;
-  logic                                  ready_if_hold;
-  logic                                  ready_if_accept;
+  logic [PART_WIDTH-1:0]                 third_part;
+  logic                                  room_first;     // credit for the oldest outstanding walk
+  logic                                  room_second;
+  logic                                  room_third;
 
   // STALE MARKING
   // Every stored walk is compared with the change page in every cycle while
@@ -172,7 +178,9 @@ module ocu_fill_arbiter
 
   // WALK REQUEST BUFFER
   // Two entries, so that walk_req_ready only steers the buffer and never
-  // reaches the arbitration.
+  // reaches the arbitration. A new walk is taken only while the second entry
+  // is empty. That entry then loads on advance alone, and walk_req_ready
+  // enables only the output entry and the valid bits.
   assign new_request    = {head_part, 1'b0, head_slot, head_ppn};
   assign out_pop        = out_valid[0] && walk_req_ready;
   assign walk_req_valid = out_valid[0];
@@ -192,25 +200,25 @@ module ocu_fill_arbiter
   end
 
   always_ff @(posedge clk) begin
-    if (out_pop) begin
+    if (out_pop || !out_valid[0]) begin
       out_data[0] <= out_valid[1] ? out_data[1] : new_request;
-      out_data[1] <= new_request;
-    end else if (!out_valid[0]) begin
-      out_data[0] <= new_request;
-    end else if (!out_valid[1]) begin
+    end
+    if (advance) begin
       out_data[1] <= new_request;
     end
   end
 
   // OUTSTANDING WALKS
   // A walk counts as outstanding from the cycle it enters the request buffer
-  // until its response is accepted. The read pointer plus one is kept in its
-  // own register, so the second entry's partition is read without an adder.
+  // until its response leaves the port register. The two pointers after the
+  // read pointer have their own registers to avoid adders in front of the
+  // part lookups.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       next_pointer  <= POINTER_WIDTH'(1);
+      third_pointer <= POINTER_WIDTH'(2);
       walk_count    <= '0;
       walk_valid    <= '0;
       walk_stale    <= '0;
@@ -219,18 +227,19 @@ module ocu_fill_arbiter
         walk_stale[i] <= walk_stale[i] ||
                          (walk_valid[i] && change_active && (walk_ppn[i] == change_ppn));
       end
-      if (accept) begin
+      if (port_valid) begin
         walk_valid[read_pointer] <= 1'b0;
         walk_stale[read_pointer] <= 1'b0;
         read_pointer             <= next_pointer;
-        next_pointer             <= next_pointer + 1'b1;
+        next_pointer             <= third_pointer;
+        third_pointer            <= third_pointer + 1'b1;
       end
       if (advance) begin
         walk_valid[write_pointer] <= 1'b1;
         walk_stale[write_pointer] <= head_stale;
         write_pointer             <= write_pointer + 1'b1;
       end
-      walk_count <= walk_count + (POINTER_WIDTH+1)'(advance) - (POINTER_WIDTH+1)'(accept);
+      walk_count <= walk_count + (POINTER_WIDTH+1)'(advance) - (POINTER_WIDTH+1)'(port_valid);
     end
   end
 
@@ -242,25 +251,43 @@ module ocu_fill_arbiter
     end
   end
 
-  // RESPONSE ACCEPT
-  assign accept         = walk_rsp_valid && walk_rsp_ready;
-  assign first_part     = walk_part[read_pointer];
-  assign second_part    = walk_part[next_pointer];
+  // RESPONSE PORT REGISTER
+  // The walker response is registered before any use because the input
+  // budget leaves no room for routing logic. Routing starts one cycle later.
+  assign port_accept = walk_rsp_valid && walk_rsp_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= port_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_entry <= walk_rsp_entry;
+  end
+
+  // RESPONSE ROUTING
+  assign first_part  = walk_part[read_pointer];
+  assign second_part = walk_part[next_pointer];
+  assign third_part  = walk_part[third_pointer];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
     end else begin
-      hold_valid <= accept;
+      hold_valid <= port_valid;
     end
   end
 
-  // The data side loads in every cycle to keep the late accept off 80 enables.
   always_ff @(posedge clk) begin
-    hold_part  <= first_part;
-    hold_slot  <= walk_slot[read_pointer];
-    hold_stale <= walk_stale[read_pointer];
-    hold_entry <= walk_rsp_entry;
+    if (port_valid) begin
+      hold_part  <= first_part;
+      hold_slot  <= walk_slot[read_pointer];
+      hold_stale <= walk_stale[read_pointer];
+      hold_entry <= port_entry;
+    end
   end
 
   always_comb begin
@@ -274,17 +301,23 @@ module ocu_fill_arbiter
   assign fill_rsp_stale = hold_stale;
 
   // RESPONSE CREDITS
-  // walk_rsp_ready is a register. Both of its next values are prepared from
-  // registered state, and the late walk_rsp_valid only picks one.
+  // Up to two responses are not yet charged when walk_rsp_ready is computed:
+  // the one in the port register and the one being accepted at the port.
+  // Credit room is prepared for the first three walks in line from
+  // registered state, and the two handshakes only pick one of them.
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
       credit_after[p] = rsp_credit[p] + 2'(fill_rsp_credit[p]);
     end
   end
 
-  assign second_credit   = credit_after[second_part] - 2'(second_part == first_part);
-  assign ready_if_hold   = (walk_count != '0) && (credit_after[first_part] != '0);
-  assign ready_if_accept = (walk_count > (POINTER_WIDTH+1)'(1)) && (second_credit != '0);
+  assign room_first  = (walk_count > (POINTER_WIDTH+1)'(0)) &&
+                       (credit_after[first_part] != '0);
+  assign room_second = (walk_count > (POINTER_WIDTH+1)'(1)) &&
+                       (credit_after[second_part] > 2'(second_part == first_part));
+  assign room_third  = (walk_count > (POINTER_WIDTH+1)'(2)) &&
+                       (credit_after[third_part] > 2'(third_part == first_part) +
+                                                   2'(third_part == second_part));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -293,9 +326,13 @@ module ocu_fill_arbiter
         rsp_credit[p] <= 2'(FILL_RSP_CREDITS);
       end
     end else begin
-      walk_rsp_ready <= accept ? ready_if_accept : ready_if_hold;
+      if (port_accept) begin
+        walk_rsp_ready <= port_valid ? room_third : room_second;
+      end else begin
+        walk_rsp_ready <= port_valid ? room_second : room_first;
+      end
       for (int p = 0; p < PARTITIONS; p++) begin
-        rsp_credit[p] <= credit_after[p] - 2'(accept && (first_part == PART_WIDTH'(p)));
+        rsp_credit[p] <= credit_after[p] - 2'(port_valid && (first_part == PART_WIDTH'(p)));
       end
     end
   end
