@@ -88,7 +88,8 @@
       "+test=reset_min +seed=7",
       "+test=mbist",
       "+test=shift",
-      "+test=races"
+      "+test=races",
+      "+test=findings"
     ],
     "timescale": "1ns/1ps"
   },

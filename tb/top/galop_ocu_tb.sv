@@ -624,9 +624,8 @@ module galop_ocu_tb;
     reg_expect(REG_LOG_STATUS, 32'd0);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // WORKLOAD
-  // R4: hits keep full rate; the figure window has no change and no write bubbles in it.
+  // R4: hits keep full rate. The figure window has no change and no write bubbles in it.
   task automatic run_workload();
     logic [39:0] shared;
     real figure;
@@ -687,7 +686,6 @@ module galop_ocu_tb;
     expect_log_totals(0);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // CHANGE PROTOCOL
   task automatic run_change();
     logic [39:0] first;
@@ -708,7 +706,7 @@ module galop_ocu_tb;
     end
     drain();
 
-    // S1: start, eight acks, held, table update, release; early release and second start ignored
+    // S1: start, eight acks, held, table update and release, with an early release and a second start ignored
     reg_write(REG_IRQ_EN, 32'd2);
     check_irq(1'b0);
     flush_ack_delay = 100;
@@ -785,6 +783,15 @@ module galop_ocu_tb;
         flush_ack_extra[p] = (p == k % 8) ? 150 : 0;
       walk_hold[racing] = 1'b1;
       change_prepare(racing);
+
+      // In the first rounds the walker stalls behind two other misses, so the racing walk
+      // waits in the arbiter's partition queue when the block arrives.
+      if (k < 8) begin
+        walk_ready_pct = 0;
+        send((k + 1) % 8, allowed_flit(rw_page((k + 1) % 8, 30, 30 + k)));
+        send((k + 2) % 8, allowed_flit(rw_page((k + 2) % 8, 31, 30 + k)));
+        core_wait(20);
+      end
       fork
         change_go();
         begin
@@ -798,6 +805,10 @@ module galop_ocu_tb;
         begin
           core_wait(200);
           walk_hold.delete(racing);
+        end
+        begin
+          core_wait(60);
+          walk_ready_pct = 40;
         end
       join
       rekey(racing);
@@ -814,9 +825,8 @@ module galop_ocu_tb;
     finish_run();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // KEY REMAP
-  // R5: one page cached in partition 0 only; every partition must give the same verdict.
+  // R5: one page is cached in partition 0 only, and every partition must give the same verdict.
   task automatic run_keyremap();
     logic [39:0] page;
     logic [4:0] steps [6];
@@ -862,7 +872,6 @@ module galop_ocu_tb;
     finish_run();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // VIOLATION LOG
   // No review finding: log order, full log, overflow count and irq enable.
   task automatic run_vlog();
@@ -956,7 +965,6 @@ module galop_ocu_tb;
     finish_run();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // REGISTER PORT
   // R7: every access while the core domain is in reset ends with ERROR.
   task automatic run_regs();
@@ -1064,7 +1072,6 @@ module galop_ocu_tb;
     finish_run();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // CORE RESET
   // R6: reset in mid-traffic and mid-change. R8: every port poked in the first cycle after reset.
   // S2: the mesh, slice and walker models drop their side of every link with the reset.
@@ -1180,7 +1187,6 @@ module galop_ocu_tb;
     finish_run();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // RESETS DURING A REGISTER TRANSFER
   // R7: each reset alone, asserted in each core cycle of a transfer between the clocks.
   task automatic run_reset_xfer();
@@ -1283,7 +1289,6 @@ module galop_ocu_tb;
     finish_run();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // MINIMUM RESETS
   // R7 and R6 at the stated minimum of 16 clk_fab cycles, alone and together, from random state.
   task automatic apply_resets(int pattern);
@@ -1397,7 +1402,6 @@ module galop_ocu_tb;
     finish_run();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // MBIST
   // R6: the sweep after MBIST leaves no entry behind.
   task automatic wait_bist(logic [7:0] expected_done);
@@ -1467,7 +1471,6 @@ module galop_ocu_tb;
     finish_run();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // SCAN SHIFT
   // S4: clk_test runs four cycles with test_mode low before it rises. Functional clocks stay quiet.
   task automatic run_shift();
@@ -1492,7 +1495,6 @@ module galop_ocu_tb;
     repeat (4) @(negedge clk_test);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // RACES
   // R1: fills land while requests to the same page and set stand in every pipeline stage.
   // R3: a single-bit error on a page whose change starts as its fill lands.
@@ -1622,7 +1624,6 @@ module galop_ocu_tb;
     finish_run();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // PIPELINE MODEL FINDINGS
   // M1: a trigger must not touch a slot whose replay is in flight.
   // M2: a block decided in the release cycle must still be released.
@@ -1730,7 +1731,6 @@ module galop_ocu_tb;
     finish_run();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // WATCHDOG AND MAIN
   initial begin
     #400000.0;
@@ -1772,7 +1772,6 @@ module galop_ocu_tb;
       stream_on[p] = 1'b0;
       part_checks[p] = 0;
       mesh_credits[p] = 0;
-      mesh_pause[p] = 1'b0;
       slice_occupancy[p] = 0;
       slice_stall[p] = 1'b0;
       flush_ack_extra[p] = 0;

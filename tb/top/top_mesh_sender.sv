@@ -41,7 +41,7 @@ module top_mesh_sender #(
     if (!rst_n) begin
       req_valid <= 1'b0;
       send_queue[PART].delete();
-    end else if (mesh_credits[PART] > 0 && send_queue[PART].size() > 0 && !mesh_pause[PART]) begin
+    end else if (mesh_credits[PART] > 0 && send_queue[PART].size() > 0) begin
       flit = send_queue[PART].pop_front();
       mesh_credits[PART]--;
       sent_since_reset[PART]++;

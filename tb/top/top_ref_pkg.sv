@@ -300,7 +300,6 @@ package top_ref_pkg;
   int credits_since_reset [PARTS];
   int sent_since_reset [PARTS];
   longint first_credit_cycle [PARTS];
-  bit mesh_pause [PARTS];
   int slice_occupancy [PARTS];
   bit slice_stall [PARTS];
   int flush_ack_delay = 5;
