@@ -28,7 +28,7 @@ First review
      - A fill for page P is written while a newer request to P, which read
        the set before the write, is between read and decision. The request
        either joins the miss buffer after the replay has fired and hangs, or
-       sends a second fill, so P lands in two ways and a later invalidate
+       sends a second fill. P then lands in two ways, and a later invalidate
        clears only one.
      - One SRAM write point at the decision stage. Fills, invalidates and
        write-backs read the set first, a fill overwrites the way that holds
@@ -40,16 +40,16 @@ First review
      - high
      - A walk for P outlasts a change on P and comes back stale after the
        release. It is dropped, nothing replays its waiters and no new walk is
-       sent, so the partition deadlocks on P.
-     - The sequencer holds the release until every walk it marked stale has
+       sent. The partition deadlocks on P.
+     - The sequencer holds the release until all walks it marked stale have
        returned, and a dropped fill replays its waiters.
      - ``model/change.m``, ``part/change``, ``top/change``
    * - R3
      - high
      - During a change a request reads P's word with a single-bit error just
        after the invalidate read it. The invalidate clears the way and the
-       request's write-back then restores the old entry, so the old owner is
-       allowed after the release.
+       request's write-back then restores the old entry, and the old owner
+       is allowed after the release.
      - Covered by the R1 rule. A write-back or invalidate whose set was
        written since its read writes nothing and replays.
      - ``model/pipeline.m``, ``part/ecc``, ``top/races``
@@ -69,7 +69,7 @@ First review
        that hits in one partition is allowed while the same request that
        misses in another is denied.
      - Each partition keeps a copy of the key table, written by broadcast,
-       and checks every request against it.
+       and checks each request against it.
      - ``part/deny``, ``top/keyremap``
    * - R6
      - high
@@ -77,8 +77,8 @@ First review
        valid in a partition that had not invalidated it yet, and after
        power-up or MBIST random words decode as errors or as well-formed
        entries.
-     - After every core reset and MBIST run the partition writes the invalid
-       codeword to every word and returns no request credits until then.
+     - After each core reset and MBIST run the partition writes the invalid
+       codeword to all words and returns no request credits until then.
      - ``part/resets``, ``part/mbist``, ``top/core_reset``,
        ``top/reset_min``, gate-level runs from random SRAM contents
    * - R7
@@ -144,9 +144,9 @@ Second review
      - high
      - A fill request for P waits inside the partition for a credit when the
        change on P starts. It reaches the arbiter after the stale marking, is
-       walked before the table update and returns after the release, so the
+       walked before the table update and returns after the release, and the
        old entry is written.
-     - The arbiter also marks stale every request for P that arrives until
+     - The arbiter also marks stale any request for P that arrives until
        the release, and the partition acknowledges only when no request for
        P is left unsent.
      - ``model/change.m``, ``part/change``, ``top/change``
@@ -156,7 +156,7 @@ Second review
        at the start of a test is unknown, and a change of ``scan_en`` in
        mid-frame lets some groups shift while others capture.
      - The counter is cleared while ``test_mode`` is low, ``scan_en`` is
-       sampled at the counter wrap, and every gate stays closed for one frame
+       sampled at the counter wrap, and all gates stay closed for one frame
        after it changes. The tester follows this sequence.
      - ``top/shift``
    * - S5
@@ -201,28 +201,28 @@ leaves out.
      - Pages P and Q share a set. A request B to P is replayed for a hazard
        from Q's fill while an older request A to P waits for P's fill. P's
        fill lands while B's replay is between issue and decision, and the
-       trigger sets B's slot READY again, so B is issued a second time and
+       trigger sets B's slot READY again. B is issued a second time and
        leaves twice.
      - The fill, drop and release triggers change only slots in WAIT or
        BLOCKED. An INFLIGHT slot changes only at its own replay's decision,
        which replays it once more because its read came before the fill.
-     - ``model/pipeline.m``, ``part/inflight_trigger``
+     - ``model/pipeline.m``, ``part/inflight_trigger``, ``top/findings``
    * - M2
      - high
      - A request to P misses and its walk is marked stale. The dropped fill
        is decided in the cycle in which the release of P takes effect, so its
        slot is written BLOCKED after the release has turned the BLOCKED slots
-       READY. The slot is never released, and every later request to P joins
+       READY. The slot is never released, and all later requests to P join
        behind it.
-     - A release also turns READY every slot of P that the decision stage
+     - A release also turns READY all slots of P that the decision stage
        writes BLOCKED at the same edge.
-     - ``model/pipeline.m``
+     - ``model/pipeline.m``, ``part/change_races``, ``top/findings``
    * - M3
      - high
      - A fill of P answered before the block carries the old entry and is not
        stale. It meets a hazard on a scrub, then another on a second fill to
        its set, and reaches the decision stage after the release, where it
        writes the old owner into the cache.
-     - When the block is sampled, every fill response for P held in the
-       partition is marked stale and dropped at the decision stage.
-     - ``model/pipeline.m``
+     - When the block is sampled, all fill responses for P held in the
+       partition are marked stale and dropped at the decision stage.
+     - ``model/pipeline.m``, ``part/change_races``, ``top/findings``

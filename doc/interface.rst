@@ -8,10 +8,10 @@ requests, and software reaches the registers over AHB-Lite. Each of the eight
 partitions ``ocu_part`` serves one slice and has ports of its own, which its
 bench drives directly.
 
-Every port on the core side is synchronous to the core clock and every
-``ahb_`` port and ``irq`` to the fabric clock. An edge below is a rising edge of the
+Ports on the core side are synchronous to the core clock, and the ``ahb_``
+ports and ``irq`` to the fabric clock. An edge below is a rising edge of the
 port's clock. A pulse is high for one cycle. A transfer on a credit link
-happens in every cycle in which its valid is high, and the sender must hold a
+happens in each cycle in which its valid is high, and the sender must hold a
 credit for it. Outside reset, the data outputs of the credit links
 (``chk_flit``, ``chk_verdict``, ``flush_ppn``, ``fill_req_ppn``,
 ``fill_req_slot``, ``vio_record``) hold their last value while their valid is
@@ -193,7 +193,7 @@ taken. Only a core reset may drop ``walk_req_valid`` early.
 Partition ports
 ---------------
 
-Every ``ocu_part`` port is on ``clk``. The north ports connect to the spine
+All ``ocu_part`` ports are on ``clk``. The north ports connect to the spine
 registers of the top.
 
 .. list-table:: ``ocu_part`` ports
@@ -219,7 +219,7 @@ registers of the top.
      - in
      - 1, 1
      - north
-     - test controls, ``scan_en`` is also the test enable of every clock gate
+     - test controls, ``scan_en`` is also the test enable of the clock gates
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4, 4
@@ -318,14 +318,14 @@ registers of the top.
      - MBIST finished, and MBIST found a fault (levels, cleared by
        ``bist_start``)
 
-The partition has one parameter, ``TRACKER_ENTRIES`` (default 32, allowed 16
-to 48).
+The partition has one parameter, ``TRACKER_ENTRIES`` (default 40, allowed 16
+to 48). The top instantiates the partitions with the default.
 
 
 Field layouts
 -------------
 
-Bit 0 is the least significant bit of every field.
+Bit 0 is the least significant bit of each field.
 
 .. list-table:: Request flit (``req_flit``, ``chk_flit``)
    :header-rows: 1
@@ -514,7 +514,7 @@ Transfers, credits and latency
      - one ``vio_credit`` when the log takes the report from its input
        register
 
-The receivers of every link except ``req_`` are empty after a core reset, so
+The receivers of all links but ``req_`` are empty after a core reset, so
 their senders start with full counters and no grant is needed.
 
 A hit presented at ``req_`` while the ingress buffer is empty appears at
@@ -526,13 +526,13 @@ Completion latency is counted from the edge at which an allowed flit is
 registered in the east port register (the first edge with ``chk_valid`` high)
 to the edge at which its completion is registered at the partition's
 completion input. Full rate needs it to be at most ``TRACKER_ENTRIES`` - 8
-cycles, which is 24 with 32 entries. A slower slice lowers the rate but loses
+cycles, which is 32 with 40 entries. A slower slice lowers the rate but loses
 nothing. A slice must complete each allowed flit once, with the index it
 carried.
 
 A tracker index whose completion is registered at edge c may be given out
-again by a decision at edge c+1 at the earliest, and is free for every
-decision from edge c+3. Allocation takes the lowest free index. A completion
+again by a decision at edge c+1 at the earliest, and is free for all
+decisions from edge c+3. Allocation takes the lowest free index. A completion
 whose index is not held, or is not below ``TRACKER_ENTRIES``, is ignored.
 
 The top keeps at most 16 walks outstanding. The walker must answer in request
@@ -565,7 +565,7 @@ read-only registers are ignored with an OKAY response.
    * - 0x004
      - ``STATUS``
      - R
-     - [0] core domain ready, which is out of reset, every partition has
+     - [0] core domain ready, which is out of reset, each partition has
        returned a ``req_credit`` since, and no MBIST run is pending
    * - 0x010
      - ``CHG_PAGE_LO``
@@ -615,10 +615,10 @@ read-only registers are ignored with an OKAY response.
 
 ``irq`` is (``IRQ_EN[0]`` and log not empty) or (``IRQ_EN[1]`` and held). It
 is computed on the core side and follows a change of its sources within 16
-``clk_fab`` cycles. Every register lives in the core domain and is cleared by
+``clk_fab`` cycles. All registers live in the core domain and are cleared by
 the core reset. A fabric reset alone leaves the register values as they are.
 
-A write to ``KEY[i]`` applies to every request registered at a west port 16
+A write to ``KEY[i]`` applies to all requests registered at a west port 16
 or more core cycles after its AHB transfer completes.
 
 Ownership change
@@ -638,8 +638,8 @@ At a partition's ports the change shows as follows:
   after the edge that samples the block. From then on none does until 3 edges
   after the edge that samples the release.
 - Each partition sends one ``flush_valid`` pulse per block, with the page on
-  ``flush_ppn`` in that cycle, and only after the completion of every allowed
-  flit to the page has been registered.
+  ``flush_ppn`` in that cycle, and only after the completions of all allowed
+  flits to the page have been registered.
 - ``chg_ack`` comes at least 5 cycles after ``flush_ack``.
 - The top sends no block while a change is active. A partition that receives
   one anyway restarts its sequence with the new page.
@@ -703,7 +703,7 @@ correct and a testbench must accept both.
        unchanged
    * - a report while the log holds 8 entries
      - the record is dropped and the overflow count rises by one, as it does
-       for every ``vio_drop``
+       for each ``vio_drop``
    * - a report into a full log in the cycle of a ``LOG_POP``
      - the record is dropped and counted, because fullness is judged before
        the pop
@@ -715,7 +715,7 @@ correct and a testbench must accept both.
        empty
    * - a key table write against checks in flight
      - A write sampled at the partition's ``cfg_key_`` port at edge w applies
-       to every flit that enters the east port register after edge w+10.
+       to all flits that enter the east port register after edge w+10.
        A flit that enters it up to edge w+10 may carry the verdict of either
        mapping. All eight copies are written in the same cycle
    * - ``CHG_CTRL`` start while busy, or release while not held
@@ -732,9 +732,12 @@ correct and a testbench must accept both.
        or hangs
    * - a register access in its data phase when the fabric domain resets
      - ERROR. A write that the core half took before it saw the reset still
-       takes effect, so whether the write lands is free
+       takes effect, and whether the write lands is free
    * - a register access in flight when the core domain resets
-     - ERROR, and the core state it touched is reset anyway
+     - It may still complete OKAY up to 3 ``clk_fab`` edges after
+       ``rst_core_n`` is asserted, before the fabric half has seen the reset.
+       A later completion is ERROR. The core state it touched is reset
+       anyway
    * - a walker response for a partition without a fill response credit
      - ``walk_rsp_ready`` stays low until the credit returns
 
@@ -746,19 +749,19 @@ Resets
 through a synchronizer on the top. ``ocu_part`` takes ``rst_n`` as a
 synchronous reset.
 
-A core reset alone clears the whole core domain. That is every partition's
-pipeline, ingress buffer, miss buffer, tracker and change register, the
-sequencer (a change in progress is abandoned), the fill arbiter with its
-outstanding walks, the violation log and its overflow count, and every
-core-side register. The key table and its copies reset to zero, so every
-key-ID is disabled and every hit is denied with reason 2 until software writes
-``KEY[i]``. Each partition then sweeps its SRAMs and grants its 8 request
-credits. The fabric half answers every access with ERROR while the core
+A core reset alone clears the whole core domain. That is the pipelines,
+ingress buffers, miss buffers, trackers and change registers of the
+partitions, the sequencer (a change in progress is abandoned), the fill
+arbiter with its outstanding walks, the violation log and its overflow count,
+and the core-side registers. The key table and its copies reset to zero,
+which disables all key-IDs, and hits are denied with reason 2 until software
+writes ``KEY[i]``. Each partition then sweeps its SRAMs and grants its 8
+request credits. The fabric half answers accesses with ERROR while the core
 domain is in reset and ends a transfer in flight with ERROR.
 
 A fabric reset alone clears the AHB slave and the fabric half of the bridge.
 The core half sees it through a synchronizer and clears too. A transfer in
-its data phase ends with ERROR, and so does every transfer started while
+its data phase ends with ERROR, and so does any transfer started while
 ``rst_fab_n`` is low. Checking, changes in progress, the register values and
 the log go on untouched, and ``irq`` is low while the fabric domain is in
 reset.
@@ -766,7 +769,7 @@ reset.
 No port accepts a transfer while the logic behind it is in reset. In the
 partition, E is the first edge that samples ``rst_n`` high and L the first
 edge that samples it low. Inputs sampled at E and E+1 are ignored, and so is
-every input sampled while ``rst_n`` is low. The output registers carry no
+any input sampled while ``rst_n`` is low. The output registers carry no
 transfer from edge L+1 until the first transfer after the reset. The sweep
 writes the SRAMs from E+2 to E+257.
 
@@ -784,14 +787,52 @@ writes the SRAMs from E+2 to E+257.
    * - partition ``req_valid``
      - the cycle after the mesh samples its first ``req_credit``
 
+At the top, the core domain leaves reset at the second ``clk_core`` edge after
+``rst_core_n`` rises, and each partition's ``rst_n`` one edge later, so E is
+the fourth ``clk_core`` edge after the rise. The fabric domain leaves reset at
+the second ``clk_fab`` edge after ``rst_fab_n`` rises. Each count is one edge
+later when the release falls in the first synchronizer flop's sampling
+window.
+
+.. list-table:: First accepted transfer at the top
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Port
+     - First transfer, counted from the rise of the reset
+   * - ``chk_``, ``flush_ack`` of each partition
+     - sampled at the sixth ``clk_core`` edge after ``rst_core_n`` rises
+   * - ``req_credit`` of each partition
+     - first pulse at the 264th ``clk_core`` edge after ``rst_core_n``
+       rises, then 7 more in consecutive cycles
+   * - ``walk_rsp_``
+     - ``walk_rsp_ready`` stays low until a walk is outstanding, which
+       follows the first miss
+   * - ``ahb_`` after ``rst_core_n``
+     - an access whose address phase is sampled at the third ``clk_fab``
+       edge after the core domain leaves reset, or later, completes OKAY,
+       and an earlier one gets ERROR
+   * - ``ahb_`` after ``rst_fab_n``
+     - an address phase sampled at the third ``clk_fab`` edge after
+       ``rst_fab_n`` rises, or later, is accepted, and an earlier one gets
+       ERROR
+
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
 With both clocks running, ``rst_core_n`` must stay low for at least 16
 ``clk_fab`` cycles (40 ns, 48 core cycles) and ``rst_fab_n`` for at least 16
 ``clk_fab`` cycles. A partition's ``rst_n`` must stay low for at least 48
-``clk`` cycles. Each length covers the reset synchronizer, the spine and
-entry reset registers of the partitions and one bridge handshake round trip.
+``clk`` cycles, which is what the top gives it for the shortest
+``rst_core_n``.
+
+Each length covers what the reset must clear. The other half of the bridge
+sees the reset through a two-flop synchronizer within 3 of its cycles (7.5 ns
+on the fabric side), and a handshake that was in flight then needs one round
+trip of about 5 core and 3 fabric cycles (12 ns) to settle. The partitions'
+reset reaches them through the spine register and their two entry registers
+in 3 core cycles. The sum is about 22 ns, and 40 ns leaves a margin for the
+synchronizers' extra cycle.
 
 Neighbours
 ~~~~~~~~~~

@@ -22,7 +22,7 @@ replaced by measured ones.
 A page number (PPN) is bit 51 to 12 of the 52-bit physical address (4 KiB
 pages). The cache set is PPN[7:0] and the tag PPN[39:8]. Domains have 4 bits
 and key-IDs 6 bits. The ports, field layouts, register map and the outcome of
-every collision are specified in Galop-OCU interface.
+collisions are specified in Galop-OCU interface.
 
 
 Partition
@@ -117,7 +117,7 @@ flit is a hit and meets an empty ingress buffer.
      - verdict into the flit, egress credit use
 
 The 128-bit payload travels west to east beside the lookup in plain pipeline
-registers. It is never changed, so ``chk_flit`` equals the accepted
+registers. It is not changed, and ``chk_flit`` equals the accepted
 ``req_flit``.
 
 Issue and reservation
@@ -140,9 +140,9 @@ if all three of these hold:
 - free miss buffer slots exceed the new requests in registers 1 to 5.
 
 A replay needs the first two conditions and operations need none. The egress
-credit is spent at edge 7, so a request in the decision register still holds a
-claim on one. A tracker entry is taken at edge 6, so the decision register no
-longer counts there. A replay keeps the slot it already holds. The counters
+credit is spent at edge 7, which is why a request in the decision register
+still counts. A tracker entry is taken at edge 6, and there the decision
+register no longer counts. A replay keeps the slot it already holds. The counters
 are registered values, not counts over the pipeline, to keep the issue stage
 shallow. When the tracker, the miss buffer or the egress credits run out,
 issue stops, the ingress buffer fills and no more credits return to the mesh.
@@ -172,8 +172,8 @@ error in any way of the set queues a scrub.
 SRAM write point and hazard replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every SRAM write happens at the decision stage, at most one per cycle, and
-comes from an operation that went through the pipeline and read its set
+SRAM writes happen only at the decision stage, at most one per cycle, and
+come from an operation that went through the pipeline and read its set
 first:
 
 - a fill writes the way that already holds the page, else the first invalid
@@ -183,7 +183,7 @@ first:
 - a scrub writes back the lowest way with a correctable error, else clears
   the lowest way with an uncorrectable one.
 
-The SRAMs are single-ported and every SRAM input comes from the issue
+The SRAMs are single-ported and all SRAM inputs come from the issue
 register. The write of an operation decided at edge d is loaded into the
 issue register at edge d+1 and reaches the macro at edge d+2. The issue stage
 inserts the bubble at d+1 for it.
@@ -228,19 +228,20 @@ slots become READY, and so does a slot that the decision stage writes BLOCKED
 at the same edge, which would otherwise never be released. A slot in READY or
 INFLIGHT is left alone by these triggers, and an INFLIGHT slot changes only at its own replay's decision.
 Otherwise a fill that lands while a replay is in flight would make the slot
-issue twice. A slot is freed when its replay leaves east, so a page's entries
+issue twice. A slot is freed when its replay leaves east. A page's entries therefore
 stay until the last replay has passed the decision stage.
 
 Tracker
 ~~~~~~~
 
 The tracker holds the pages of allowed requests between check and completion.
-It has ``TRACKER_ENTRIES`` entries (planned 32, accepted 16 to 48 after trial
-synthesis), which is the parameter that moves the partition's size most. An
+It has ``TRACKER_ENTRIES`` entries, which is the parameter that moves the
+partition's size most. It was planned at 32, with 16 to 48 accepted, and is
+set to 40 from the first synthesis. An
 entry is allocated at the decision stage and freed by a completion
-(``chk_cpl_index``), which is registered at the east port first. Every cycle
-each valid entry's page is compared with the registered change page. The
-tracker index is 6 bits wide for every size. The completion latency that full
+(``chk_cpl_index``), which is registered at the east port first. Each cycle
+the page of each valid entry is compared with the registered change page. The
+tracker index is 6 bits wide whatever the size. The completion latency that full
 rate allows is given in Galop-OCU interface, section Credits and latency.
 
 Change agent
@@ -258,9 +259,9 @@ then
 #. pulses ``chg_ack``.
 
 A fill for P that arrives while P is blocked is dropped, and its waiting
-requests become BLOCKED. When the block is sampled, every fill response for P
+requests become BLOCKED. When the block is sampled, all fill responses for P
 that the partition already holds (queued, or waiting to issue again after a
-hazard) is marked stale and dropped at the decision stage. Such a fill carries
+hazard) are marked stale and dropped at the decision stage. Such a fill carries
 the old entry and, after repeated hazards, could otherwise be written after
 the release. A release clears the register. The blocked requests then replay,
 miss and fetch the new entry.
@@ -269,7 +270,7 @@ ECC and key-ID check
 ~~~~~~~~~~~~~~~~~~~~
 
 Cache words carry a SEC-DED (64,57) extended Hamming code. A single-bit error
-is corrected before the compare, so the verdict uses the corrected entry, and
+is corrected before the compare, the verdict uses the corrected entry, and
 a scrub writes it back. A double-bit error makes the way count as no match and
 the scrub clears it. Any request that is not replayed for a hazard queues a
 scrub of its set when a way holds an error, and a request that misses while
@@ -277,27 +278,27 @@ a way of its set is uncorrectable also reports reason 3. Operations queue
 neither.
 
 Each partition holds a copy of the 64-entry key-ID-to-domain table, written by
-broadcast from the top and read at the check stage. A verdict therefore never
-depends on whether the page happened to be cached.
+broadcast from the top and read at the check stage. A verdict then does not
+depend on whether the page happened to be cached.
 
 SRAM sweep and MBIST
 ~~~~~~~~~~~~~~~~~~~~
 
 ``fakeram_256x64`` has no clear and powers up with random contents. After
-every core reset and every MBIST run the partition writes zero, which is the
+each core reset and each MBIST run the partition writes zero, which is the
 invalid codeword, to all 256 words of its four SRAMs, one word per cycle. It
 returns no request credits until the sweep ends.
 
 The MBIST engine runs a March C- test (w0 up, r0 w1 up, r1 w0 up, r0 w1 down,
 r1 w0 down, r0 down) over the four SRAMs in parallel at the core clock, with
 all-zero and all-one word backgrounds, and then the sweep. Issue stops while
-it runs, so it is meant for a partition that receives no traffic.
+it runs. It is meant for a partition that receives no traffic.
 
 SRAM wrapper and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``ocu_sram`` holds the macro and a 64-bit observation register. In test mode
-the register captures a compacted XOR of the macro's inputs every cycle and
+the register captures a compacted XOR of the macro's inputs in each cycle and
 drives the read data through a bypass mux, so the logic on both sides of each
 macro is covered by scan.
 
@@ -322,7 +323,7 @@ Top
      - per-partition fill request queues (2 deep), round-robin to the walker,
        outstanding-walk FIFO of 16 IDs with stale flags, response routing
    * - ``ocu_key_master``
-     - 64 x 5 master copy of the key table, broadcast of every write
+     - 64 x 5 master copy of the key table, broadcast of its writes
    * - ``ocu_vio_log``
      - one input register per partition, round-robin, 8-entry FIFO, overflow
        count
@@ -335,7 +336,7 @@ Top
    * - ``ocu_reset_sync``
      - one per domain
    * - ``ocu_spine``
-     - one register each way on every north-edge signal of every partition,
+     - one register each way on each north-edge signal of each partition,
        and the partitions' reset register
    * - ``ocu_round_robin``
      - the arbiters of the fill queues and the log
@@ -347,8 +348,8 @@ Software writes the page to ``CHG_PAGE_LO`` and ``CHG_PAGE_HI`` and sets
 ``CHG_CTRL.start``. The sequencer then
 
 #. broadcasts the block to all eight partitions in one cycle,
-#. marks stale every walk for the page that is queued or outstanding in the
-   arbiter, and every walk request for the page that reaches the arbiter from
+#. marks stale the walks for the page that are queued or outstanding in the
+   arbiter, and any walk request for the page that reaches the arbiter from
    then until the release,
 #. collects eight acknowledges and waits until no stale walk is queued or
    outstanding,
@@ -371,12 +372,12 @@ has no fill response credit.
 Key table, violation log and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The key table's master copy sits in the register file. Every write to it is
+The key table's master copy sits in the register file. Each write to it is
 broadcast through ``cfg_key_*`` to all eight partitions in the same cycle.
 
 The violation log takes one report per cycle from the eight partitions'
 input registers by round-robin. When it is full the record is dropped and the
-overflow count rises, as it does for every ``vio_drop`` pulse. A partition
+overflow count rises, as it does for each ``vio_drop`` pulse. A partition
 does not stall for the log.
 
 Core-side state is reached from the AHB-Lite port through one
@@ -388,9 +389,9 @@ until it sees the other half idle.
 Spine registers
 ~~~~~~~~~~~~~~~
 
-Every north-edge signal between a partition and the top's logic passes one
-spine register in each direction, so each crossing of the die takes one core
-cycle. The spine registers are top registers on the output of clock mux 0,
+Each north-edge signal between a partition and the top's logic passes one
+spine register in each direction, and each crossing of the die takes one
+core cycle. The spine registers are top registers on the output of clock mux 0,
 so they belong to shift group 0 whatever partition they serve. The ``req_``,
 ``chk_`` and ``flush_`` ports go straight from the top's ports to the
 partitions with no register on the top.
@@ -432,8 +433,8 @@ registers are kept out of the scan chains. The gates' test enables are tied
 low, because ``scan_en`` must not open all four groups together in shift.
 
 ``scan_en`` is sampled only when the counter wraps from phase 3 to phase 0.
-Every gate closes as soon as ``scan_en`` differs from the sampled value, and
-when the sampled value changes every gate stays closed for the whole next
+All gates close as soon as ``scan_en`` differs from the sampled value, and
+when the sampled value changes they stay closed for the whole next
 frame of four test cycles. The first frame after ``test_mode`` rises is closed
 too, while the clock muxes settle. Without this, a change of ``scan_en`` in
 mid-frame lets some groups shift and others capture in the same frame. The
@@ -442,7 +443,7 @@ before raising it, and may then change ``scan_en`` in any test cycle.
 
 A gate enabled in phase g pulses at the next test clock edge. In shift mode
 group g rises at the edge that enters phase g+1 (group 3 at the wrap), and in
-capture mode every group rises at the edge that enters phase 1.
+capture mode all groups rise at the edge that enters phase 1.
 
 .. list-table:: Clock muxes (``ocu_clk_mux``, select ``test_mode``)
    :header-rows: 1
@@ -473,8 +474,8 @@ capture mode every group rises at the edge that enters phase 1.
      - group 0
      - the top's fabric registers
 
-ASAP7 has no clock mux cell, so ``ocu_clk_mux`` is built from an ``INVx1``
-and an ``AO22x1``.
+Because ASAP7 has no clock mux cell, ``ocu_clk_mux`` is built from an
+``INVx1`` and an ``AO22x1``.
 
 
 Scan
@@ -494,7 +495,7 @@ to one flop and no chain crosses a group.
      - Chains (``scan_in``, ``scan_out`` bits)
      - Group clock rises at
    * - 0
-     - ``u_part0``, ``u_part4``, every top register
+     - ``u_part0``, ``u_part4``, all top registers
      - 0 to 7
      - 0 ns
    * - 1
@@ -511,9 +512,10 @@ to one flop and no chain crosses a group.
      - 3.75 ns
 
 In group g, bits 8g to 8g+3 go to ``u_part{g}`` chains 0 to 3 and bits 8g+4
-to 8g+7 to ``u_part{g+4}``. We estimate about 6,700 flops per partition and
-4,400 on the top, which gives chains of about 1,700 flops in groups 1 to 3
-and 2,250 in group 0 (estimates until synthesis).
+to 8g+7 to ``u_part{g+4}``. The first synthesis gave 7,621 flops per
+partition at 32 tracker entries (about 7,950 at 40) and 4,398 on the top.
+The chains are then about 1,990 flops long in groups 1 to 3 and 2,540 in
+group 0.
 
 The synchronizer first stages, the reset synchronizers and the clock
 generator's counter are kept out of the chains. ``ocu_sram`` makes the logic
@@ -530,12 +532,12 @@ Resets
 ------
 
 Each domain's reset (``rst_core_n``, ``rst_fab_n``) is asserted
-asynchronously and released through an ``ocu_reset_sync`` on the top. Every
-other register uses synchronous reset, because the ASAP7 scan flops have no
+asynchronously and released through an ``ocu_reset_sync`` on the top. All
+other registers use synchronous reset, because the ASAP7 scan flops have no
 asynchronous reset. Each partition's ``rst_n`` comes from the core reset
 through one spine register and is registered twice on entry for fan-out.
-Datapath registers that need no reset get none, but every control register
-and valid bit is reset.
+Datapath registers that need no reset get none, but all control registers
+and valid bits are reset.
 
 The egress credit counters reset to the slices' depth, so the slices need not
 grant credits after a reset. The minimum reset lengths and what each reset
@@ -549,31 +551,34 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 The partition area is set at 54% utilization, counted as standard cells, taps
-and macros over the core. We take about 25,000 cells at an average ASAP7 cell
-area of 0.145 um². That average comes from about 6,700 scan flops (an
-``SDFHx1`` is 1.35 x 0.27 um, 0.365 um²) among 25,000 cells, with the other
-cells near 0.065 um².
+and macros over the core. We take 25,000 cells at an average ASAP7 cell area
+of 0.19 um² with scan flops. That average is measured on the first synthesis
+(24,216 cells at 32 tracker entries, 4,596 um² once its 7,621 flops are
+swapped to ``SDFHx1``). Taps, scan ties and timing repair get an allowance of
+10% of the cell area.
 
-.. list-table:: Partition area (estimate before synthesis)
+.. list-table:: Partition area
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Area (um²)
-   * - 25,000 cells at 0.145 um²
-     - 3,625
-   * - taps (25 um spacing)
-     - 60
+   * - 25,000 cells at 0.19 um²
+     - 4,750
+   * - taps, ties and repair (10%)
+     - 475
    * - four macros of 16.72 x 42 um
      - 2,809
    * - total
-     - 6,494
+     - 8,034
    * - core at 54%
-     - 12,026
+     - 14,878
 
-At 2:1 the core is about 155.2 x 77.5 um (287 rows of 0.27 um). The flow
-recomputes the outline from the synthesized area after the scan swap and keeps
-54% and 2:1.
+At 2:1 the core is about 172.5 x 86.3 um. The flow computes the outline from
+the synthesized netlist in the same way, on rows of 0.27 um and sites of
+0.054 um, with a core margin of 1.08 um. At 40 entries the synthesis gave
+25,088 cells (4,220 um² before the scan swap) and the flow a block of
+174.37 x 89.10 um at 54%. Each tracker entry adds about 21 um² of cells.
 
 .. code-block:: text
 
@@ -587,16 +592,18 @@ recomputes the outline from the synthesized area after the scan swap and keeps
     south: no pins
 
 - The four SRAMs stand upright in a row on the south core edge in two facing
-  pairs (W0 MY, W1 R0, W2 MY, W3 R0). Each pair's pin edges share one
-  channel, and the read data rises into the lookup logic above. The macros
-  take 66.9 um of the 155.2 um width and 42 um of the height. Halos and pin
-  channel widths come from the trial placement.
+  pairs (W0 MY, W1 R0, W2 MY, W3 R0). Each pair's pin edges share a 10.8 um
+  channel, the pairs are 2 um apart, and the read data rises into the lookup
+  logic above. The row is 90.5 um wide and 42 um tall and is centred, since
+  the payload passes above it from west to east. A 1 um halo with a placement
+  blockage surrounds each macro.
 - The SRAM pins need about 55 ps of hold (50 ps typical with the 10%
   derate) and are driven straight from the issue register, so the pin
   channels keep room for about five hold buffers per input.
 - The payload pipeline runs above the macros. West and east port registers
   sit at their edges, north port registers along the north edge.
-- Routing uses M1 to M6, and the power pins are on M6 straps.
+- Pins are on M4 on the west and east edges and on M5 on the north edge.
+  Routing uses M2 to M6, and the power pins are on the M6 straps.
 
 .. list-table:: Partition pins by edge
    :header-rows: 1
@@ -609,68 +616,72 @@ recomputes the outline from the synthesized area after the scan swap and keeps
    * - west
      - ``req_``
      - 130
-     - 0.60 um
+     - 0.67 um
    * - east
      - ``chk_``, ``flush_``
      - 187
-     - 0.41 um
+     - 0.46 um
    * - north
      - ``fill_``, ``chg_``, ``vio_``, ``cfg_``, ``bist_``, clock, reset, test
      - 246
-     - 0.63 um
+     - 0.70 um
 
 Top outline
 ~~~~~~~~~~~
 
 The top is a single column of the eight partitions with the spine in the
-middle. Every partition spans the die from west to east, so flits enter and
+middle. Each partition spans the die from west to east, so flits enter and
 leave over short wires. The partitions above the spine are mirrored (MX) so
-that every north edge faces the spine.
+that all north edges face the spine.
 
 .. code-block:: text
 
     west (mesh)                                         east (slices, walker)
     +---------------------------------------------------+
     | u_part0 (MX)                                      |
-    |    channel 10 um, repeaters                       |
+    |    channel 10.8 um, repeaters                     |
     | u_part1 (MX) ... u_part3 (MX)                     |
     |== spine: sequencer, fill arbiter, key table,    ==| walk_
     |== log, AHB, clock generator and muxes, resets   ==|
     | u_part4 (R0) ... u_part7 (R0)                     |
     +---------------------------------------------------+
 
-- Each partition block is about 157 x 79.5 um with the flow's core margin.
-  The top core is 160 um wide, which leaves 1.5 um on each side for the
-  port buffers.
-- The top's own 17,000 cells take about 2,500 um² at the same average. We
-  give the spine a 40 um band (about 40% full), which leaves room for the
-  spine registers' repeaters and the M7 vias coming down from the partitions.
-- Six plain channels of 10 um separate the partitions on each side of the
-  spine. The widest load is the channel next to the spine, which repeats the
-  north signals of three partitions (about 700 lines, 50 um² of buffers). The
-  2 um below the 12 um limit are left to the flow.
-- The height is 8 x 79.5 + 6 x 10 + 40 = 736 um, so the top is about
-  160 x 740 um with its margins.
+- The core is 185.17 um wide, the partition's 174.37 um and a 5.4 um column
+  on the west and east edges for the port buffers.
+- The spine holds the top's own cells at 50% utilization with the same 10%
+  allowance. The first synthesis gave 13,168 cells, 2,445 um² with scan
+  flops, which needs 2,445 x 1.1 / 0.5 / 185.17 = 29.0 um, rounded up to a
+  29.7 um band. The spine registers and their repeaters sit in it, under the
+  M7 lines that come down from the partitions.
+- Six plain channels of 10.8 um separate the partitions. The one next to the
+  spine repeats the north signals of three partitions (about 700 lines,
+  50 um² of buffers), which needs far less than its width. The width is set
+  by the M7 via stacks and the rows for the repeaters, and stays under the
+  12 um limit.
+- The core height is 8 x 89.10 + 6 x 10.8 + 29.7 = 807.3 um plus one row, so
+  the die is 187.33 x 809.73 um with its 1.08 um margins.
 - Signals of partitions away from the spine run vertically on M7 over the
-  partitions nearer to it. The farthest (``u_part0``) runs about 290 um. At
+  partitions nearer to it. The farthest (``u_part0``) runs about 320 um. At
   the platform's M7 RC (12.5 ohm/um, 0.147 fF/um) the wire alone is about
-  60 ps, and with its repeaters about 0.2 ns (estimate). The 700 lines use
-  under a third of the M7 tracks over ``u_part3``.
+  70 ps, and with its repeaters about 0.2 ns (estimate). The 700 lines use
+  about a third of the M7 signal tracks over ``u_part3``.
 - ``req_`` pins sit on the west edge at each partition's row, ``chk_`` and
   ``flush_`` on the east edge at each row. ``walk_`` sits at the east end of
   the spine, and ``ahb_``, ``irq``, clocks, resets, test and scan ports at its
   west end.
-- The top routes on M1 to M7.
+- The top routes on M2 to M7.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
-The partitions carry rails on M1 and M2 and straps up to M6, with the macros
-connected to the M4 and M6 straps. The top joins the partitions' M6 pins with
-M7 straps over them. M8 and M9 form a mesh fed from a 50 um bump array with
-VDD and VSS alternating. On 160 x 740 um the array has 3 columns and 15 rows,
-23 VDD and 22 VSS bumps in a checkerboard, and their places are the power
-sources for the IR analysis.
+The partitions carry rails on M1 and M2 and straps on M5 and M6 at a 5.4 um
+pitch. The SRAMs' supply pins are M4 bars, joined by the M5 straps that cross
+them. The top repeats the M1 to M6 grid in its own rows and lays M7 straps at
+a 10.8 um pitch over everything, landing on the partitions' M6 pins. M8 and
+M9 form a mesh under a 50 um bump array with VDD and VSS alternating. On the
+187.33 x 809.73 um die the array has 3 columns and 16 rows, 24 VDD and 24 VSS
+bumps in a checkerboard. Each bump feeds the M9 strap of its net nearest its
+centre, and these points are the power sources for the IR analysis.
 
 
 Budgets
@@ -682,10 +693,11 @@ Stage delays
 A stage has 833.3 ps less 25 ps of setup uncertainty. The 5% OCV derates the
 data and launch clock late and the capture clock early. With about 60 ps of
 clock path that the two flops do not share, that costs about 6 ps more, and
-the data path then gets (808.3 - 6) / 1.05 = 764 ps. An ``SDFHx1`` at SS
-takes about 105 ps clock-to-output and 35 ps setup, which leaves 624 ps of
-logic and wire, or 12 to 14 gate levels. The SRAM has only a typical view, so
-its 218 ps clock-to-output and 50 ps setup carry a 10% derate.
+the data path then gets (808.3 - 6) / 1.05 = 764 ps. Flops and clock
+buffers are LVT. An LVT ``SDFHx1`` at SS takes about 80 ps clock-to-output
+and 28 ps setup, which leaves 656 ps of logic and wire, or 12 to 14 gate
+levels. The SRAM has only a typical view, so its 218 ps clock-to-output and
+50 ps setup carry a 10% derate.
 
 .. list-table:: Stage delays at SS (estimates before synthesis)
    :header-rows: 1
@@ -697,41 +709,49 @@ its 218 ps clock-to-output and 50 ps setup carry a 10% derate.
      - Slack (ps)
    * - 1
      - port register or buffer head, four-way select, reservation compare
-     - 440
-     - 324
+     - 410
+     - 354
    * - 2
      - issue register to the pins of four macros, hold buffers, SRAM setup
        (55)
-     - 380
-     - 384
-   * - 3
-     - SRAM clock-to-output (240), bypass mux, wire to the raw read register
      - 355
      - 409
+   * - 3
+     - SRAM clock-to-output (240), bypass mux, wire to the raw read register
+     - 350
+     - 414
    * - 4
      - SEC-DED syndrome (6 XOR levels), decode and correct
-     - 590
-     - 174
+     - 560
+     - 204
    * - 5
      - 32-bit tag compare, hit select, domain and key-ID check
-     - 620
-     - 144
+     - 590
+     - 174
    * - 6
      - hazard, change and CAM compare, decision order, tracker allocation
        (LVT cells)
-     - 740
-     - 24
+     - 710
+     - 54
    * - 7
      - verdict into the flit, credit count, wire to the east edge
-     - 390
-     - 374
+     - 360
+     - 404
 
 The decision stage is the tightest. The page compares with the change
 register and the miss buffer are made a stage earlier, and the decision stage
 only corrects for what changed in the last cycle.
 
+The first placement at 40 tracker entries (SS, ideal clocks) misses these
+estimates in three places. The issue register is 88 ps short at the SRAM
+address, behind the operation pick. The decision stage is 79 ps short in the
+search for the lowest free entry over 40 tracker entries, and the east port
+register 71 ps short in the verdict. We restructure the first two in the RTL,
+with the operation pick registered before the SRAM address mux and a
+two-level (8 x 5) search for the free entry.
+
 In shift mode a group clock has 5 ns less 3% (150 ps), and capture uses the
-same 3%. Hold uncertainty is 8 ps in every mode.
+same 3%. Hold uncertainty is 8 ps in all modes.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -739,10 +759,10 @@ Port budgets
 A port budget is the part of the cycle taken outside the block, counted from
 the mean clock arrival at the registers. The ``req_``, ``chk_`` and ``flush_``
 ports run from the top's port to the partition's pin through a port buffer
-and a short wire, which we allow 30 ps, so a partition budget is the top's
-plus 30 ps. The top's other ports (clocks, resets, test and scan) keep the
+and a short wire. We allow them 30 ps, and a partition budget is the top's
+plus these 30 ps. The top's other ports (clocks, resets, test and scan) keep the
 default of 45% of the period for inputs and 40% for outputs. In shift and
-capture every top port takes these shares of its group clock, and the
+capture each top port takes these shares of its group clock, and the
 partition adds 30 ps for the ``req_``, ``chk_`` and ``flush_`` ports and
 400 ps of spine wire for the north and scan ports (2,280 ps in and 2,030 ps
 out, and 2,650 ps in and 2,400 ps out).
@@ -751,7 +771,7 @@ The north ports run between the partition's north port registers and the
 spine registers. We give the top 500 ps of the cycle in both directions,
 because the wire from ``u_part0`` is long. That leaves the partition 308 ps
 between its registers and its pins, for paths that are a clock-to-output and
-a buffer. The top's side needs about 334 ps for the farthest partition.
+a buffer. The top's side needs about 320 ps for the farthest partition.
 
 .. list-table:: Port budgets (input and output delay, ps)
    :header-rows: 1
@@ -799,22 +819,24 @@ Static IR drop
 
 The limit is 3% per rail at 1.25 times peak power, at SS. Static drop is
 linear in current, so at the workload's power it is 3% / 1.25 = 2.4% (15.1 mV
-at 0.63 V). The levels' drops add, so we split it. The partition gets 0.6%
+at 0.63 V). The drops of the two levels add, and we split the 2.4% between them. The partition gets 0.6%
 (3.8 mV) from its M6 pins down, and the top 1.8% (11.3 mV), since it carries
 the current of the whole die from the bumps through M9, M8 and M7.
 
 The functional peak is every partition hitting every cycle while an ownership
 change flushes. The shift peak is random patterns in all four groups. An SRAM
-counts 3 mW when it reads every cycle and 0.3 mW idle, so the 32 SRAMs add
+counts 3 mW when it reads in each cycle and 0.3 mW idle. The 32 SRAMs add
 96 mW at the functional peak.
 
 Cells and throughput
 ~~~~~~~~~~~~~~~~~~~~
 
-We plan about 25,000 cells per partition and 17,000 on the top, 217,000 in
-all. ``TRACKER_ENTRIES`` is set after the first synthesis to bring the
-partition nearest 25,000. SLVT cells stay at or below 28% of cells, and hold
-buffers below 8% of cell area.
+We planned about 25,000 cells per partition and 17,000 on the top, 217,000
+in all. The first synthesis gave 24,216 cells per partition at 32 tracker
+entries and 22,574 at 16, so an entry costs 102.6 cells. ``TRACKER_ENTRIES``
+is therefore 40, which brings the partition to about 25,040 cells. The top's
+own logic came to 13,168 cells, and the block to about 213,500. SLVT cells
+stay at or below 28% of cells, and hold buffers below 8% of cell area.
 
 Eight partitions at one check per core cycle give 8 checks per cycle, which is
 9.6 G checks/s at 833.3 ps. The bench measures it over a steady all-hit window
