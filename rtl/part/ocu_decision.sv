@@ -93,6 +93,7 @@ module ocu_decision
   logic                  pre_hazard;
   logic                  pre_change_match;
   logic                  pre_previous_match;
+  logic                  pre_previous_set_match;
   logic [MISS_SLOTS-1:0] pre_slot_match;
   logic [MISS_SLOTS-1:0] pre_older;
   logic                  hazard_early;
@@ -107,11 +108,12 @@ module ocu_decision
 
   always_ff @(posedge clk) begin
     if (correct_valid) begin
-      pre_hazard         <= hazard_early;
-      pre_change_match   <= change_next_active && (change_next_page == correct_page);
-      pre_previous_match <= (flit_ppn(check_op.flit) == correct_page);
-      pre_slot_match     <= slot_compare_match;
-      pre_older          <= slot_older_row;
+      pre_hazard             <= hazard_early;
+      pre_change_match       <= change_next_active && (change_next_page == correct_page);
+      pre_previous_match     <= (flit_ppn(check_op.flit) == correct_page);
+      pre_previous_set_match <= (flit_set(check_op.flit) == correct_page[SET_WIDTH-1:0]);
+      pre_slot_match         <= slot_compare_match;
+      pre_older              <= slot_older_row;
     end
   end
 
@@ -154,7 +156,9 @@ module ocu_decision
   assign page          = flit_ppn(check_op.flit);
   assign set           = flit_set(check_op.flit);
 
-  assign hazard  = pre_hazard || (history_valid[0] && (history_set[0] == set));
+  // The write in the decision register comes from the operation decided
+  // just before, so its set compare is also taken a cycle early.
+  assign hazard  = pre_hazard || (history_valid[0] && pre_previous_set_match);
   assign blocked = pre_change_match;
 
   // The slot taken by a new request in the previous cycle was compared

@@ -69,19 +69,44 @@ module ocu_issue
   logic                            operation_waiting;
   logic                            request_take;
   logic                            any_take;
-  pipe_op_t                        next_op;
+  logic                            candidate_present;
+  logic                            candidate_load;
+  pipe_op_t                        candidate_op;
   logic [4:0]                      egress_base;
   logic [TRACKER_MARGIN_WIDTH-1:0] tracker_base;
+  logic [TRACKER_MARGIN_WIDTH-1:0] tracker_up;
+  logic [TRACKER_MARGIN_WIDTH-1:0] tracker_down;
+  logic                            tracker_up_select;
+  logic                            tracker_down_select;
+  logic                            tracker_hold_select;
+  logic [SLOT_WIDTH-1:0]           slot_up;
+  logic [SLOT_WIDTH-1:0]           slot_down;
+  logic                            slot_up_select;
+  logic                            slot_down_select;
+  logic                            slot_hold_select;
 
   // RESERVATION
   // Each margin is the free count less the requests already issued that may
   // still claim one. The returns of a decision and the issue of a request
   // are late in the cycle, so they only select among precomputed values.
+  // The selects are written as AND-OR terms so that synthesis keeps the
+  // three sums apart instead of sharing one adder behind a late operand.
   assign request_ok   = (egress_margin != '0) && (tracker_margin != '0);
   assign new_ok       = request_ok && (slot_margin != '0);
   assign request_take = replay_take || new_take;
   assign egress_base  = egress_margin + 5'(egress_return) + 5'(egress_credit);
   assign tracker_base = tracker_margin + TRACKER_MARGIN_WIDTH'(tracker_freed);
+  assign tracker_up   = tracker_base + 1'b1;
+  assign tracker_down = tracker_base - 1'b1;
+  assign slot_up      = slot_margin + 1'b1;
+  assign slot_down    = slot_margin - 1'b1;
+
+  assign tracker_up_select   = tracker_return && !request_take;
+  assign tracker_down_select = !tracker_return && request_take;
+  assign tracker_hold_select = tracker_return == request_take;
+  assign slot_up_select      = slot_return && !new_take;
+  assign slot_down_select    = !slot_return && new_take;
+  assign slot_hold_select    = slot_return == new_take;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -89,17 +114,13 @@ module ocu_issue
       tracker_margin <= TRACKER_MARGIN_WIDTH'(TRACKER_ENTRIES);
       slot_margin    <= SLOT_WIDTH'(MISS_SLOTS);
     end else begin
-      egress_margin <= request_take ? egress_base - 1'b1 : egress_base;
-      case ({tracker_return, request_take})
-        2'b01:   tracker_margin <= tracker_base - 1'b1;
-        2'b10:   tracker_margin <= tracker_base + 1'b1;
-        default: tracker_margin <= tracker_base;
-      endcase
-      case ({slot_return, new_take})
-        2'b01:   slot_margin <= slot_margin - 1'b1;
-        2'b10:   slot_margin <= slot_margin + 1'b1;
-        default: slot_margin <= slot_margin;
-      endcase
+      egress_margin  <= request_take ? egress_base - 1'b1 : egress_base;
+      tracker_margin <= ({TRACKER_MARGIN_WIDTH{tracker_up_select}} & tracker_up)
+                        | ({TRACKER_MARGIN_WIDTH{tracker_down_select}} & tracker_down)
+                        | ({TRACKER_MARGIN_WIDTH{tracker_hold_select}} & tracker_base);
+      slot_margin    <= ({SLOT_WIDTH{slot_up_select}} & slot_up)
+                        | ({SLOT_WIDTH{slot_down_select}} & slot_down)
+                        | ({SLOT_WIDTH{slot_hold_select}} & slot_margin);
     end
   end
 
@@ -113,22 +134,31 @@ module ocu_issue
   assign new_take          = !quiet && !operation_waiting && !replay_valid && new_valid && new_ok;
   assign any_take          = fill_take || invalidate_take || scrub_take || replay_take || new_take;
 
+  // CANDIDATE
+  // The operation and address registers load the highest-priority candidate
+  // whether or not the reservation lets it issue, so the margins and the
+  // take signals stay off the 8-bit address mux and the operation mux. A
+  // candidate that is held back is ignored downstream, because issue_valid
+  // and the SRAM enables still follow the take.
+  assign candidate_present = operation_waiting || replay_valid || new_valid;
+  assign candidate_load    = !quiet && candidate_present;
+
   always_comb begin
-    next_op = '0;
-    if (fill_take) begin
-      next_op = fill_op;
-    end else if (invalidate_take) begin
-      next_op.kind = KIND_INVALIDATE;
-      next_op.flit = FLIT_WIDTH'(invalidate_page) << FLIT_PPN_LSB;
-    end else if (scrub_take) begin
-      next_op = scrub_op;
-    end else if (replay_take) begin
-      next_op.kind = KIND_REPLAY;
-      next_op.slot = replay_slot;
-      next_op.flit = replay_flit;
+    candidate_op = '0;
+    if (fill_ready) begin
+      candidate_op = fill_op;
+    end else if (invalidate_request) begin
+      candidate_op.kind = KIND_INVALIDATE;
+      candidate_op.flit = FLIT_WIDTH'(invalidate_page) << FLIT_PPN_LSB;
+    end else if (scrub_ready) begin
+      candidate_op = scrub_op;
+    end else if (replay_valid) begin
+      candidate_op.kind = KIND_REPLAY;
+      candidate_op.slot = replay_slot;
+      candidate_op.flit = replay_flit;
     end else begin
-      next_op.kind = KIND_NEW;
-      next_op.flit = new_flit;
+      candidate_op.kind = KIND_NEW;
+      candidate_op.flit = new_flit;
     end
   end
 
@@ -158,8 +188,8 @@ module ocu_issue
   end
 
   always_ff @(posedge clk) begin
-    if (any_take) begin
-      issue_op <= next_op;
+    if (candidate_load) begin
+      issue_op <= candidate_op;
     end
   end
 
@@ -170,8 +200,8 @@ module ocu_issue
     end else if (write_valid) begin
       sram_addr  <= write_set;
       sram_wdata <= write_data;
-    end else if (any_take) begin
-      sram_addr  <= flit_set(next_op.flit);
+    end else if (candidate_load) begin
+      sram_addr  <= flit_set(candidate_op.flit);
     end
   end
 

@@ -50,6 +50,8 @@ module ocu_mbist
   logic [2:0]           expect_valid;
   logic [2:0]           expect_ones;
   logic                 mismatch;
+  logic                 read_ones;
+  logic                 read_zeros;
 
   // NORTH PORT REGISTER
   always_ff @(posedge clk) begin
@@ -155,11 +157,17 @@ module ocu_mbist
     expect_ones <= {expect_ones[1:0], !element[0]};
   end
 
+  // Both backgrounds are reduced straight from the read data and the
+  // expected value only picks one at the end, which keeps it from fanning
+  // out to all 256 read bits.
   always_comb begin
-    mismatch = 1'b0;
+    read_ones  = 1'b1;
+    read_zeros = 1'b1;
     for (int way = 0; way < WAYS; way++) begin
-      mismatch = mismatch || (raw_word[way] != {WORD_WIDTH{expect_ones[2]}});
+      read_ones  = read_ones && (raw_word[way] == '1);
+      read_zeros = read_zeros && (raw_word[way] == '0);
     end
+    mismatch = expect_ones[2] ? !read_ones : !read_zeros;
   end
 
   always_ff @(posedge clk) begin

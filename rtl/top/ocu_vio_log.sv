@@ -24,10 +24,11 @@ module ocu_vio_log
   logic [PARTITIONS-1:0][RECORD_WIDTH-1:0] report_record;
   logic [PARTITIONS-1:0]                   grant;
   logic                                    any_report;
-  logic [RECORD_WIDTH-1:0]                 granted_record;
 
+  logic [PARTITIONS-1:0]                   pick_grant;  // registered one-hot grant
   logic                                    pick_valid;
   logic [RECORD_WIDTH-1:0]                 pick_record;
+  logic [PART_WIDTH-1:0]                   pick_part;
 
   logic [LOG_ENTRIES-1:0][RECORD_WIDTH-1:0] log_entry;
   logic [POINTER_WIDTH-1:0]                write_pointer;
@@ -76,26 +77,30 @@ module ocu_vio_log
 
   assign vio_credit = grant;
 
-  always_comb begin
-    granted_record = '0;
-    for (int p = 0; p < PARTITIONS; p++) begin
-      if (grant[p]) begin
-        granted_record = report_record[p];
-        granted_record[LOG_PART_LSB +: PART_WIDTH] = PART_WIDTH'(p);
-      end
-    end
-  end
-
+  // PICK
+  // The grant is registered before the record mux, which feeds the log
+  // entries directly. The long mux wires along the spine then start at a
+  // register, and a record still enters the log two edges after its grant.
+  // A granted record holds for that cycle because its credit has only just
+  // left for the partition.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pick_valid <= 1'b0;
+      pick_grant <= '0;
     end else begin
-      pick_valid <= any_report;
+      pick_grant <= grant;
     end
   end
 
-  always_ff @(posedge clk) begin
-    pick_record <= granted_record;
+  assign pick_valid = (pick_grant != '0);
+
+  always_comb begin
+    pick_record = '0;
+    pick_part   = '0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      pick_record = pick_record | (report_record[p] & {RECORD_WIDTH{pick_grant[p]}});
+      pick_part   = pick_part | (PART_WIDTH'(p) & {PART_WIDTH{pick_grant[p]}});
+    end
+    pick_record[LOG_PART_LSB +: PART_WIDTH] = pick_part;
   end
 
   // LOG FIFO
