@@ -2,20 +2,27 @@ FLOW_THREADS ?= 8
 OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 
 # SOURCES
-# The design lists name the RTL once the levels are frozen. The SRAM model is a simulation view and is never synthesized.
+# The design lists name the RTL once the levels are frozen. The SRAM model is a simulation view and is never
+# synthesized.
 rtl_files = $(filter-out %fakeram_256x64.sv,$(if $(wildcard designs/$(1).json),$(shell jq -r '.files[]' designs/$(1).json),$(2)))
 PART_RTL := $(call rtl_files,ocu_part,$(wildcard rtl/common/*.sv) $(wildcard rtl/part/*.sv))
 TOP_RTL := $(call rtl_files,galop_ocu,$(wildcard rtl/common/*.sv) $(wildcard rtl/part/*.sv) $(wildcard rtl/top/*.sv))
 FLOW_LIB := flow/lib/stage.tcl flow/lib/kit.tcl
+PART_FLOORPLAN := $(addprefix flow/ocu_part/,setup.tcl floorplan.tcl pins.tcl power.tcl)
+TOP_FLOORPLAN := $(addprefix flow/galop_ocu/,setup.tcl floorplan.tcl pins.tcl power.tcl)
+PART_SDC := constraints/ocu_part/func.sdc constraints/ocu_part/environment.sdc
+TOP_SDC := constraints/galop_ocu/func.sdc constraints/galop_ocu/environment.sdc
 
 # STAGE RUNNER
-# A stage runs again when the content of its inputs changes, because the build folder outlives the checkout and file dates
-# mean nothing there. Each stamp holds the hash of the inputs, and the next stage hashes that stamp with its own inputs.
+# A stage runs again when the content of its inputs changes, because the build folder outlives the checkout and file
+# dates mean nothing there. Each stamp holds the hash of the inputs, and the next stage hashes that stamp with its own
+# inputs. The thread count is left out of the hash.
 # $(call stage,BLOCK,STAGE,INPUTS,OUTPUT,COMMAND)
+unthreaded = $(subst -threads $(FLOW_THREADS),,$(subst THREADS=$(FLOW_THREADS),,$(1)))
 define stage
 	@mkdir -p build/$(1)/logs
 	@set -o pipefail; \
-	hash=$$({ cat $(3); echo '$(5)'; } | sha256sum | cut -c1-40); \
+	hash=$$({ cat $(3); echo '$(call unthreaded,$(5))'; } | sha256sum | cut -c1-40); \
 	if [ -f build/$(1)/$(4) ] && [ "$$(cat build/$(1)/$(2).stamp 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1) $(2): inputs unchanged"; \
 	else \
@@ -37,11 +44,11 @@ synth-part:
 	@grep -m1 "cells$$" build/ocu_part/reports/synth_stat.txt
 
 floorplan-part: synth-part
-	$(call stage,ocu_part,floorplan,build/ocu_part/synth.stamp $(FLOW_LIB) flow/lib/scan.tcl flow/ocu_part/*.tcl,floorplan.odb,\
+	$(call stage,ocu_part,floorplan,build/ocu_part/synth.stamp $(FLOW_LIB) flow/lib/scan.tcl $(PART_FLOORPLAN),floorplan.odb,\
 	  $(call flow_env,ocu_part) $(OPENROAD) flow/ocu_part/floorplan.tcl)
 
 global-part: floorplan-part
-	$(call stage,ocu_part,global,build/ocu_part/floorplan.stamp flow/lib/global_place.tcl constraints/ocu_part/*.sdc,global.odb,\
+	$(call stage,ocu_part,global,build/ocu_part/floorplan.stamp flow/lib/global_place.tcl $(PART_SDC),global.odb,\
 	  $(call flow_env,ocu_part) $(OPENROAD) flow/lib/global_place.tcl)
 
 place-part: global-part
@@ -69,11 +76,11 @@ synth-top:
 	@grep -m1 "cells$$" build/galop_ocu/reports/synth_stat.txt
 
 floorplan-top: synth-top views-part
-	$(call stage,galop_ocu,floorplan,build/galop_ocu/synth.stamp build/ocu_part/views.stamp $(FLOW_LIB) flow/lib/scan.tcl flow/galop_ocu/*.tcl,floorplan.odb,\
+	$(call stage,galop_ocu,floorplan,build/galop_ocu/synth.stamp build/ocu_part/views.stamp $(FLOW_LIB) flow/lib/scan.tcl $(TOP_FLOORPLAN),floorplan.odb,\
 	  $(call flow_env,galop_ocu) $(OPENROAD) flow/galop_ocu/floorplan.tcl)
 
 global-top: floorplan-top
-	$(call stage,galop_ocu,global,build/galop_ocu/floorplan.stamp flow/lib/global_place.tcl constraints/galop_ocu/*.sdc,global.odb,\
+	$(call stage,galop_ocu,global,build/galop_ocu/floorplan.stamp flow/lib/global_place.tcl $(TOP_SDC),global.odb,\
 	  $(call flow_env,galop_ocu) $(OPENROAD) flow/lib/global_place.tcl)
 
 place-top: global-top

@@ -28,6 +28,10 @@ proc microns {value} {
 }
 
 # Boxes as {xmin ymin xmax ymax}, in database units.
+proc corners {box {margin 0}} {
+    list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
+
 proc overlaps {box other} {
     lassign $box x1 y1 x2 y2
     lassign $other u1 v1 u2 v2
@@ -96,7 +100,8 @@ set core_area [expr {$core_width * $core_height}]
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" [microns [$die dx]] [microns [$die dy]] $core_width $core_height]
 
 # SCAN FLOPS
-# Reset synchronizer stages clear asynchronously, and no scan flop of the kit does, so they are the only plain flops allowed.
+# Reset synchronizer stages clear asynchronously, and no scan flop of the kit does, so they are the only plain flops
+# allowed.
 set plain {}
 set scan 0
 foreach inst [$block getInsts] {
@@ -177,16 +182,11 @@ if {$block_name eq "ocu_part"} {
     }
 
     # HALOS
-    # Global placement may still overlap the keep-outs, so before legalization the rows and blockages are checked instead of the cells.
-    set keep_outs {}
-    foreach sram $srams {
-        set macro [$sram getBBox]
-        lappend keep_outs [list [expr {[$macro xMin] - $halo}] [expr {[$macro yMin] - $halo}] [expr {[$macro xMax] + $halo}] [expr {[$macro yMax] + $halo}]]
-    }
+    # Global placement may still overlap the keep-outs, so before legalization only the rows are checked, not the cells.
+    set keep_outs [lmap sram $srams {corners [$sram getBBox] $halo}]
     set rows_inside 0
     foreach row [$block getRows] {
-        set box [$row getBBox]
-        set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set box [corners [$row getBBox]]
         foreach keep_out $keep_outs {
             if {[overlaps $box $keep_out]} {
                 incr rows_inside
@@ -200,8 +200,7 @@ if {$block_name eq "ocu_part"} {
             if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
                 continue
             }
-            set box [$inst getBBox]
-            set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set box [corners [$inst getBBox]]
             foreach keep_out $keep_outs {
                 if {[overlaps $box $keep_out]} {
                     lappend intruders [$inst getName]
@@ -215,13 +214,7 @@ if {$block_name eq "ocu_part"} {
     check_pin_sides {req_* west chk_* east flush_* east * north}
 } else {
     # PARTITION COLUMN
-    set parts {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "ocu_part"} {
-            lappend parts [list [$inst getName] $inst]
-        }
-    }
-    set parts [lmap entry [lsort -dictionary -index 0 $parts] {lindex $entry 1}]
+    set parts [instances_of ocu_part]
     result [expr {[llength $parts] == 8}] "[llength $parts] partitions"
     set orientations [lmap part $parts {$part getOrient}]
     result [expr {$orientations eq {MX MX MX MX R0 R0 R0 R0}}] "partition orientation $orientations, mirrored above the spine"

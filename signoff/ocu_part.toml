@@ -1,5 +1,15 @@
 include = "signoff/ocu_part.limits.toml"
 design = "designs/ocu_part.json"
+name = "ocu_part-$power_mode"
+
+# Shift power runs as a variant: -D power_mode=shift -D power_workload=test=shift
+[vars]
+power_mode = "func"
+power_workload = "test=workload"
+
+[power]
+mode = "$power_mode"
+workload = "$power_workload"
 
 [files]
 synth = "build/ocu_part/synth.v"

@@ -16,13 +16,18 @@ set_clock_uncertainty -hold 8 [get_clocks clk_test]
 # Functional mode holds both scan controls low, so every clock mux passes the core or fabric clock.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+# The group gates stay closed in this mode, and their clock arcs are disabled so that clk_test clocks only the clock
+# generator's counter. OpenSTA's clock network ignores the case analysis at the clock muxes and would otherwise give
+# every register a second clock.
+set_disable_timing -from CLK -to GCLK [get_cells -filter "ref_name =~ ICG*" u_clkgen*]
 
 source [file join [file dirname [info script]] environment.sdc]
 set core [at_mean_arrival clk_core]
 set fabric [at_mean_arrival clk_fab]
 
 # AHB BRIDGE CROSSINGS
-# The bridge hands held data over with a toggle through two-flop synchronizers, so both directions are bounded to one core period instead of timed as synchronous paths.
+# The bridge hands held data over with a toggle through two-flop synchronizers, so both directions are bounded to one
+# core period instead of being timed as synchronous paths.
 set_max_delay 833.3 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
 set_max_delay 833.3 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # Hold is not checked across the bridge, because the receiving side samples only after the synchronized toggle.

@@ -56,3 +56,8 @@ foreach group {0 1 2 3} {
 }
 set_input_delay {*}$test -max 563 [get_ports {test_mode scan_en}]
 set_input_delay {*}$test -min 0 [get_ports {test_mode scan_en}]
+
+# FUNCTIONAL CLOCK PORTS
+# The core and fabric clocks reach only the deselected inputs of the clock muxes here, so they are held as plain inputs.
+set_input_delay {*}$test -max 563 [get_ports {clk_core clk_fab}]
+set_input_delay {*}$test -min 0 [get_ports {clk_core clk_fab}]

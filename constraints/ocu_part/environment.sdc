@@ -13,7 +13,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # DRIVERS AND LOADS
-# The timing views are written without driving cells, because write_timing_model would add the clock driver to every arc.
+# The timing views are written without driving cells, because write_timing_model would add the clock driver to every
+# arc.
 if {![info exists ::writing_views] || !$::writing_views} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }

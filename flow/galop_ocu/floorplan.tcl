@@ -15,8 +15,8 @@ set dbu [$block getDbUnitsPerMicron]
 puts "scan flops: [swap_to_scan_flops scan_en TIELOx1_ASAP7_75t_L]"
 
 # OUTLINE
-# The partitions form one column that spans the die from west to east. The spine in the middle holds the top's own cells at
-# the spine utilization, and side columns on the west and east edges hold the port buffers.
+# The partitions form one column that spans the die from west to east. The spine in the middle holds the top's own cells
+# at the spine utilization, and side columns on the west and east edges hold the port buffers.
 set parts {}
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -33,7 +33,6 @@ set part_width [expr {double([$part_master getWidth]) / $dbu}]
 set part_height [expr {double([$part_master getHeight]) / $dbu}]
 
 set row_height 0.27
-set site_width 0.054
 set core_width [expr {$part_width + 2 * $side_column}]
 set spine_height [expr {ceil($cell_area * (1 + $repair_allowance) / $spine_utilization / $core_width / $row_height / 2) * $row_height * 2}]
 # One extra row leaves room for place_macro, which moves each partition up onto the M4 tracks.
@@ -48,7 +47,8 @@ initialize_floorplan -site asap7sc7p5t \
 source $kit/openRoad/make_tracks.tcl
 
 # PARTITIONS
-# u_part0 to u_part3 are mirrored above the spine and u_part4 to u_part7 sit below it, so every north edge faces the spine.
+# u_part0 to u_part3 are mirrored above the spine and u_part4 to u_part7 sit below it, so every north edge faces the
+# spine.
 set x [expr {$core_margin + $side_column}]
 set y [expr {$core_margin + $core_height - $row_height}]
 foreach part $parts orientation {MX MX MX MX R0 R0 R0 R0} gap [list $channel $channel $channel $spine_height $channel $channel $channel 0] {
@@ -61,6 +61,7 @@ foreach part $parts orientation {MX MX MX MX R0 R0 R0 R0} gap [list $channel $ch
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $part_halo -halo_width_y $part_halo
 
 # TIES
+# Every tied scan input gets a tie cell of its own beside its flop.
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 
 # POWER

@@ -1,6 +1,6 @@
 # PIN SIDES
-# Mesh and slice pins sit at their partition's row. The walker enters at the east end of the spine, everything else at its
-# west end.
+# Mesh and slice pins sit at their partition's row. The walker enters at the east end of the spine, everything else at
+# its west end.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set parts {}

@@ -5,8 +5,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMP ARRAY
-# Bumps stand on a square array centred on the die, VDD and VSS alternating. Each M9 strap pair and each M8 strap pair is
-# centred on a bump column or row.
+# Bumps stand on a square array centred on the die, VDD and VSS alternating. Each M9 strap pair and each M8 strap pair
+# is centred on a bump column or row.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

@@ -15,6 +15,7 @@ set dbu [$block getDbUnitsPerMicron]
 puts "scan flops: [swap_to_scan_flops scan_en TIELOx1_ASAP7_75t_L]"
 
 # CORE SIZE
+# The core holds the scan netlist with its repair allowance and the SRAMs at the target utilization.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -41,7 +42,8 @@ initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_right $die_top] 
 source $kit/openRoad/make_tracks.tcl
 
 # SRAMS
-# The four ways stand in a row on the south edge as two facing pairs, W0 MY and W1 R0, then W2 MY and W3 R0, so that each pair's pin edges share one channel.
+# The four ways stand in a row on the south edge as two facing pairs, W0 MY and W1 R0, then W2 MY and W3 R0, so that
+# each pair's pin edges share one channel. The row is centred, since the payload passes above it from west to east.
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -69,7 +71,8 @@ foreach sram $srams {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # TIES
-repair_tie_fanout -separation 1 -max_fanout 32 TIELOx1_ASAP7_75t_L/L
+# Every tied scan input gets a tie cell of its own beside its flop, so no net spans the partition.
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 
 # POWER
 source flow/ocu_part/power.tcl

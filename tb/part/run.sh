@@ -2,7 +2,7 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/../.."
-build=build/bench_part
+build=${BENCH_BUILD:-build/bench_part}
 mkdir -p "$build"
 
 runs=(

@@ -14,6 +14,9 @@ module galop_ocu_tb;
   logic core_drive;                             // just after each clk_core edge
   logic fab_sample;
   logic fab_drive;
+  logic test_sample;                            // just before each clk_test edge
+  wire bus_sample;
+  wire bus_drive;
   bit core_clock_on;
   bit fab_clock_on;
   bit test_clock_on;
@@ -101,8 +104,8 @@ module galop_ocu_tb;
 
   // MODELS
   top_ahb_master u_ahb (
-    .sample    (fab_sample),
-    .drive     (fab_drive),
+    .sample    (bus_sample),
+    .drive     (bus_drive),
     .rst_n     (rst_fab_n),
     .hsel      (ahb_hsel),
     .haddr     (ahb_haddr),
@@ -205,17 +208,75 @@ module galop_ocu_tb;
 
   initial begin
     clk_test = 1'b0;
+    test_sample = 1'b0;
     forever begin
       if (test_clock_on) begin
         clk_test = 1'b1;
         #0.625;
         clk_test = 1'b0;
-        #0.625;
+        #0.575;
+        test_sample = 1'b1;
+        #0.05;
+        test_sample = 1'b0;
       end else begin
         #1.25;
       end
     end
   end
+
+  // GROUP CLOCK MODEL
+  // The bench predicts from the clock generator's rules which group clocks pulse at the next test
+  // clock edge, and judges the partitions' ports only at those edges.
+  int tm_phase;
+  bit tm_dead;
+  bit tm_frame_scan_en;
+  bit tm_counting;
+  longint tm_pulses [4];
+  longint tm_first_credit [PARTS];
+  int tm_credits [PARTS];
+  logic grp_sample;
+  logic grp_drive;
+
+  always @(posedge test_sample) begin
+    bit open [4];
+    for (int g = 0; g < 4; g++)
+      open[g] = test_mode && !tm_dead && (scan_en == tm_frame_scan_en) &&
+                (tm_frame_scan_en ? tm_phase == g : tm_phase == 0);
+    if (tm_counting)
+      for (int p = 0; p < PARTS; p++)
+        if (open[p % 4] && req_credit[p] === 1'b1) begin
+          if (tm_first_credit[p] < 0)
+            tm_first_credit[p] = tm_pulses[p % 4];
+          tm_credits[p]++;
+        end
+    for (int g = 0; g < 4; g++)
+      if (open[g])
+        tm_pulses[g]++;
+    if (!test_mode) begin
+      tm_phase = 0;
+      tm_dead = 1'b1;
+      tm_frame_scan_en = scan_en;
+    end else begin
+      if (tm_phase == 3) begin
+        tm_dead = (scan_en != tm_frame_scan_en);
+        tm_frame_scan_en = scan_en;
+      end
+      tm_phase = (tm_phase + 1) % 4;
+    end
+    if (open[0]) begin
+      grp_sample = 1'b1;
+      @(posedge clk_test);
+      grp_sample = 1'b0;
+      #0.1;
+      grp_drive = 1'b1;
+      #0.5;
+      grp_drive = 1'b0;
+    end
+  end
+
+  // The register port follows group clock 0 in test mode.
+  assign bus_sample = test_mode ? grp_sample : fab_sample;
+  assign bus_drive = test_mode ? grp_drive : fab_drive;
 
   always @(posedge clk_core)
     cyc <= cyc + 1;
@@ -315,10 +376,10 @@ module galop_ocu_tb;
   endfunction
 
   // Pages of partition p use sets {p, index}, so no set ever holds more than four bench pages.
-  function automatic logic [39:0] rw_page(int part, int index, int variant = 0);
+  function automatic logic [39:0] rw_page(int part, int index, int variant = 0, logic [31:0] high = '0);
     logic [39:0] ppn;
     for (int attempt = 0; attempt < 4096; attempt++) begin
-      ppn = {32'h0001_0000 + 32'(variant * 8192 + attempt), 3'(part), 5'(index)};
+      ppn = {(32'h0001_0000 + 32'(variant * 8192 + attempt)) ^ high, 3'(part), 5'(index)};
       if (default_entry(ppn)[43:42] == 2'b01 && !owner_override.exists(ppn))
         return ppn;
     end
@@ -444,6 +505,50 @@ module galop_ocu_tb;
     if (status != AHB_ERROR)
       bench_fail($sformatf("%s of %h size %0d gave status %0d, expected ERROR",
                            write ? "write" : "read", addr, size, status));
+  endtask
+
+  task automatic reg_pair(logic [11:0] first_addr, bit first_write, logic [2:0] first_size,
+                          logic [31:0] first_wdata, logic [11:0] second_addr, bit second_write,
+                          logic [2:0] second_size, logic [31:0] second_wdata,
+                          output logic [31:0] first_data, output int first_status,
+                          output logic [31:0] second_data, output int second_status);
+    u_ahb.request_addr = first_addr;
+    u_ahb.request_write = first_write;
+    u_ahb.request_size = first_size;
+    u_ahb.request_wdata = first_wdata;
+    u_ahb.second_addr = second_addr;
+    u_ahb.second_write = second_write;
+    u_ahb.second_size = second_size;
+    u_ahb.second_wdata = second_wdata;
+    u_ahb.request_pair = 1'b1;
+    u_ahb.request = 1'b1;
+    wait (!u_ahb.request);
+    u_ahb.request_pair = 1'b0;
+    first_data = u_ahb.response_data;
+    first_status = u_ahb.response_status;
+    second_data = u_ahb.second_data;
+    second_status = u_ahb.second_status;
+  endtask
+
+  // Both transfers of a pair must end as they would alone.
+  task automatic expect_pair(logic [11:0] first_addr, bit first_write, logic [2:0] first_size,
+                             logic [31:0] first_wdata, int first_expected, logic [31:0] first_read,
+                             logic [11:0] second_addr, bit second_write, logic [2:0] second_size,
+                             logic [31:0] second_wdata, int second_expected, logic [31:0] second_read);
+    logic [31:0] first_data;
+    logic [31:0] second_data;
+    int first_status;
+    int second_status;
+    reg_pair(first_addr, first_write, first_size, first_wdata, second_addr, second_write, second_size,
+             second_wdata, first_data, first_status, second_data, second_status);
+    if (first_status != first_expected || second_status != second_expected)
+      bench_fail($sformatf("pipelined pair %h then %h ended %0d and %0d, expected %0d and %0d",
+                           first_addr, second_addr, first_status, second_status, first_expected,
+                           second_expected));
+    if (first_status == AHB_OKAY && !first_write && first_data !== first_read)
+      bench_fail($sformatf("pipelined read of %h gave %h, expected %h", first_addr, first_data, first_read));
+    if (second_status == AHB_OKAY && !second_write && second_data !== second_read)
+      bench_fail($sformatf("pipelined read of %h gave %h, expected %h", second_addr, second_data, second_read));
   endtask
 
   task automatic key_write(int index, logic [4:0] value);
@@ -778,7 +883,7 @@ module galop_ocu_tb;
     // Each partition in turn acknowledges last, and the walk is held long enough to outlast the acks.
     walk_ready_pct = 40;
     for (int k = 0; k < 24; k++) begin
-      racing = rw_page(k % 8, 22 + k / 8);
+      racing = rw_page(k % 8, 22 + k / 8, 0, 32'hFF00_0000 | rnd());
       for (int p = 0; p < PARTS; p++)
         flush_ack_extra[p] = (p == k % 8) ? 150 : 0;
       walk_hold[racing] = 1'b1;
@@ -786,10 +891,12 @@ module galop_ocu_tb;
 
       // In the first rounds the walker stalls behind two other misses, so the racing walk
       // waits in the arbiter's partition queue when the block arrives.
-      if (k < 8) begin
+      if (k < 8 || k >= 16) begin
         walk_ready_pct = 0;
         send((k + 1) % 8, allowed_flit(rw_page((k + 1) % 8, 30, 30 + k)));
         send((k + 2) % 8, allowed_flit(rw_page((k + 2) % 8, 31, 30 + k)));
+        if (k >= 16)
+          send(k % 8, allowed_flit(rw_page(k % 8, 29, 30 + k)));
         core_wait(20);
       end
       fork
@@ -830,8 +937,37 @@ module galop_ocu_tb;
   task automatic run_keyremap();
     logic [39:0] page;
     logic [4:0] steps [6];
+    longint held_base;
     power_on();
     load_keys();
+
+    // completions held, so indexes up to 35 are given out, then returned in random order
+    for (int p = 0; p < PARTS; p++)
+      for (int i = 0; i < 4; i++)
+        send(p, allowed_flit(rw_page(p, i)));
+    drain();
+    held_base = out_count;
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < PARTS; p++) begin
+        completion_hold[p] = 1'b1;
+        for (int i = 0; i < 36; i++)
+          send(p, allowed_flit(rw_page(p, i % 4)));
+      end
+      for (int waited = 0; out_count < 8 * 36 * (round + 1) + held_base; waited++) begin
+        core_wait(1);
+        if (waited > 2000)
+          bench_fail($sformatf("%0d flits left with completions held", out_count - held_base));
+      end
+      core_wait(20);
+      for (int p = 0; p < PARTS; p++) begin
+        completion_shuffle[p] = 1'b1;
+        completion_hold[p] = 1'b0;
+      end
+      core_wait(120);
+      for (int p = 0; p < PARTS; p++)
+        completion_shuffle[p] = 1'b0;
+    end
+
     page = rw_page(0, 9);
     set_entry(page, 4'd3, 6'd9, 2'b01);
     key_write(9, {1'b1, 4'd3});
@@ -962,6 +1098,25 @@ module galop_ocu_tb;
     reg_write(REG_LOG_POP, 32'd0);
     expect_log_totals(2);
     check_irq(1'b0);
+
+    // five denials back to back fill one partition's report queue, and all reach the log in order
+    for (int p = 0; p < PARTS; p++) begin
+      denial_log[p].delete();
+      denial_total = 0;
+      for (int i = 0; i < 5; i++)
+        send(p, denied_flit(rw_page(p, 8 + i)));
+      drain();
+      core_wait(20);
+      expect_log_totals(0);
+      for (int i = 0; i < 5; i++) begin
+        read_log_head(entry);
+        if (entry !== denial_log[p][i])
+          bench_fail($sformatf("log entry %0d of a burst from partition %0d is %h, expected %h", i, p,
+                               entry, denial_log[p][i]));
+        reg_write(REG_LOG_POP, 32'd0);
+      end
+    end
+    reg_expect(REG_LOG_STATUS, 32'd0);
     finish_run();
   endtask
 
@@ -1033,6 +1188,24 @@ module galop_ocu_tb;
     end
     reg_expect(REG_ID, ID_VALUE);
 
+    // pipelined pairs: the second address phase waits through the first one's OKAY or ERROR
+    reg_expect(REG_KEY + 12'(4 * 9), {27'd0, key_table[9]});
+    expect_pair(12'h008, 1'b0, 3'd2, 32'd0, AHB_ERROR, 32'd0, REG_ID, 1'b0, 3'd2, 32'd0, AHB_OKAY, ID_VALUE);
+    expect_pair(REG_KEY + 12'(4 * 3), 1'b1, 3'd1, 32'h1F, AHB_ERROR, 32'd0,
+                REG_KEY + 12'(4 * 3), 1'b0, 3'd2, 32'd0, AHB_OKAY, {27'd0, key_table[3]});
+    expect_pair(REG_ID, 1'b0, 3'd2, 32'd0, AHB_OKAY, ID_VALUE, 12'h0FC, 1'b0, 3'd2, 32'd0, AHB_ERROR, 32'd0);
+    key_table[5] = 5'h13;
+    expect_pair(REG_KEY + 12'(4 * 5), 1'b1, 3'd2, 32'h13, AHB_OKAY, 32'd0,
+                REG_KEY + 12'(4 * 5), 1'b0, 3'd2, 32'd0, AHB_OKAY, 32'h13);
+    expect_pair(12'h200, 1'b1, 3'd2, 32'd0, AHB_ERROR, 32'd0, REG_ID, 1'b0, 3'd0, 32'd0, AHB_ERROR, 32'd0);
+    key_table[6] = 5'h0A;
+    expect_pair(REG_CHG_PAGE_HI, 1'b0, 3'd3, 32'd0, AHB_ERROR, 32'd0,
+                REG_KEY + 12'(4 * 6), 1'b1, 3'd2, 32'h0A, AHB_OKAY, 32'd0);
+    expect_pair(REG_KEY + 12'(4 * 6), 1'b0, 3'd2, 32'd0, AHB_OKAY, 32'h0A,
+                REG_CHG_PAGE_LO, 1'b0, 3'd2, 32'd0, AHB_OKAY, 32'h5A5A_A5A5);
+    for (int k = 0; k < 64; k++)
+      reg_expect(REG_KEY + 12'(4 * k), {27'd0, key_table[k]});
+
     // a fabric reset alone keeps every register
     reg_write(REG_IRQ_EN, 32'd1);
     reg_write(REG_CHG_PAGE_LO, 32'h0BAD_F00D);
@@ -1077,6 +1250,7 @@ module galop_ocu_tb;
   // S2: the mesh, slice and walker models drop their side of every link with the reset.
   task automatic run_core_reset();
     logic [39:0] page;
+    logic [4:0] old_keys [64];
     logic [31:0] data;
     int status;
     power_on();
@@ -1184,6 +1358,27 @@ module galop_ocu_tb;
     for (int p = 0; p < PARTS; p++)
       foreach (stream_pages[p][i])
         send(p, allowed_flit(stream_pages[p][i]));
+    drain();
+
+    // every key copy is cleared by the reset, the last key written before it too
+    for (int k = 0; k < 64; k++) begin
+      old_keys[k] = {1'b1, 4'(rnd())};
+      key_write((k + 23) % 64, old_keys[(k + 23) % 64]);
+    end
+    for (int k = 0; k < 64; k++) begin
+      page = rw_page(k % 8, 24 + k / 8, 7);
+      set_entry(page, old_keys[k][3:0], 6'(k), 2'b01);
+    end
+    core_wait(16);
+    assert_core_reset();
+    #40.0;
+    release_core_reset();
+    wait_ready();
+    for (int k = 0; k < 64; k++) begin
+      page = rw_page(k % 8, 24 + k / 8, 7);
+      for (int p = 0; p < PARTS; p++)
+        send(p, make_flit(page, old_keys[k][3:0], 6'(k), 1'b0));
+    end
     finish_run();
   endtask
 
@@ -1424,6 +1619,8 @@ module galop_ocu_tb;
 
   task automatic run_mbist();
     logic [31:0] data;
+    longint first;
+    longint last;
     power_on();
     load_keys();
     for (int p = 0; p < PARTS; p++) begin
@@ -1468,17 +1665,103 @@ module galop_ocu_tb;
     if (data !== 32'h0000_00FE)
       bench_fail($sformatf("BIST_STATUS reads %h after a restart of partition 0", data));
     wait_bist(8'hFF);
+    drain();
+
+    // all partitions started by one write resume issue in the same cycle, shown by the walks of
+    // flits that waited in their ingress buffers
+    reg_write(REG_BIST_CTRL, 32'h0000_00FF);
+    core_wait(100);
+    for (int p = 0; p < PARTS; p++)
+      send(p, allowed_flit(rw_page(p, 5, 90)));
+    wait_bist(8'hFF);
+    drain();
+    first = walk_accept_cycle[{3'd0, rw_page(0, 5, 90)}];
+    last = first;
+    for (int p = 1; p < PARTS; p++) begin
+      if (walk_accept_cycle[{3'(p), rw_page(p, 5, 90)}] < first)
+        first = walk_accept_cycle[{3'(p), rw_page(p, 5, 90)}];
+      if (walk_accept_cycle[{3'(p), rw_page(p, 5, 90)}] > last)
+        last = walk_accept_cycle[{3'(p), rw_page(p, 5, 90)}];
+    end
+    if (last - first > PARTS - 1)
+      bench_fail($sformatf("walks after a common MBIST run spread over %0d cycles, expected at most %0d",
+                           last - first, PARTS - 1));
     finish_run();
   endtask
 
   // SCAN SHIFT
   // S4: clk_test runs four cycles with test_mode low before it rises. Functional clocks stay quiet.
+  // Waits for a falling test clock edge inside the given counter phase.
+  task automatic test_wait_phase(int phase);
+    do
+      @(negedge clk_test);
+    while (tm_phase != phase);
+  endtask
+
   task automatic run_shift();
-    rst_core_n = 1'b1;
-    rst_fab_n = 1'b1;
+    longint expected;
+
+    // functional reset first, to count the core edges to the first ingress credit
+    power_on();
+    expected = first_credit_cycle[0] - core_release_cycle;
+    for (int p = 1; p < PARTS; p++)
+      if (first_credit_cycle[p] - core_release_cycle != expected)
+        bench_fail($sformatf("partition %0d granted its first credit %0d edges after reset, partition 0 after %0d",
+                             p, first_credit_cycle[p] - core_release_cycle, expected));
+
+    // capture mode: the same count in group clock pulses, with scan_en moved twice on the way
+    quiet_check = 1'b0;
+    assert_core_reset();
+    rst_fab_n = 1'b0;
+    core_clock_on = 1'b0;
+    fab_clock_on = 1'b0;
+    #10.0;
     test_clock_on = 1'b1;
     repeat (8) @(negedge clk_test);
     test_mode = 1'b1;
+    repeat (240) @(negedge clk_test);
+    for (int g = 0; g < 4; g++)
+      tm_pulses[g] = 0;
+    for (int p = 0; p < PARTS; p++) begin
+      tm_first_credit[p] = -1;
+      tm_credits[p] = 0;
+    end
+    tm_counting = 1'b1;
+    rst_fab_n = 1'b1;
+    rst_core_n = 1'b1;
+
+    // scan_en high across phase 0 alone: the gates close, so that frame has no capture pulse
+    repeat (160) @(negedge clk_test);
+    test_wait_phase(0);
+    scan_en = 1'b1;
+    @(negedge clk_test);
+    scan_en = 1'b0;
+
+    // scan_en high across a wrap and low again across the next: two closed frames
+    repeat (160) @(negedge clk_test);
+    test_wait_phase(2);
+    scan_en = 1'b1;
+    repeat (4) @(negedge clk_test);
+    scan_en = 1'b0;
+
+    for (int waited = 0; tm_pulses[3] < expected + 40; waited++) begin
+      @(negedge clk_test);
+      if (waited > 8 * int'(expected))
+        bench_fail("group clocks stopped in capture mode");
+    end
+    for (int p = 0; p < PARTS; p++)
+      if (tm_first_credit[p] != expected || tm_credits[p] != REQ_CREDITS)
+        bench_fail($sformatf("capture mode: partition %0d gave %0d ingress credits, the first after %0d group clock pulses, expected %0d after %0d",
+                             p, tm_credits[p], tm_first_credit[p], REQ_CREDITS, expected));
+    tm_counting = 1'b0;
+
+    // the register port runs on group clock 0
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, 32'd1);
+    reg_expect_error(12'h00C, 1'b0, 3'd2);
+    reg_expect(REG_ID, ID_VALUE);
+
+    // shift power workload
     repeat (8) @(negedge clk_test);
     scan_en = 1'b1;
     repeat (8) @(negedge clk_test);
@@ -1502,11 +1785,125 @@ module galop_ocu_tb;
   task automatic run_races();
     logic [39:0] page;
     logic [39:0] neighbour;
+    logic [39:0] ways [4];
+    logic [39:0] damaged;
+    logic [39:0] late;
+    logic [127:0] damaged_flit [PARTS];
     logic [63:0] entry;
     logic [31:0] data;
     int found;
+    bit seen [PARTS];
     power_on();
     load_keys();
+
+    // fill arbiter: with every partition's queue full, grants go round in partition order
+    walk_ready_pct = 0;
+    core_wait(8);
+    for (int p = 0; p < PARTS; p++)
+      for (int i = 0; i < 3; i++)
+        send(p, allowed_flit(rw_page(p, 12 + i, 5)));
+    core_wait(80);
+    walk_order.delete();
+    walk_order_on = 1'b1;
+    walk_ready_pct = 100;
+    for (int waited = 0; walk_order.size() < 3 * PARTS; waited++) begin
+      core_wait(1);
+      if (waited > 1000)
+        bench_fail($sformatf("only %0d of %0d walks taken", walk_order.size(), 3 * PARTS));
+    end
+    walk_order_on = 1'b0;
+    for (int i = 1; i < 3 * PARTS; i++)
+      if (walk_order[i] != (walk_order[i - 1] + 1) % PARTS)
+        bench_fail($sformatf("fill arbiter granted partition %0d after partition %0d with all partitions waiting",
+                             walk_order[i], walk_order[i - 1]));
+    drain();
+
+    // four fills of one set land back to back, so replays of one page meet the next fill's write
+    for (int p = 0; p < PARTS; p++) begin
+      for (int i = 0; i < 4; i++)
+        walk_hold[rw_page(p, 14, 80 + i)] = 1'b1;
+      for (int r = 0; r < 3; r++)
+        for (int i = 0; i < 4; i++)
+          send(p, allowed_flit(rw_page(p, 14, 80 + i)));
+      for (int i = 0; i < 4; i++)
+        wait_walk(p, rw_page(p, 14, 80 + i));
+      core_wait(20);
+      walk_hold.delete();
+      drain();
+      for (int i = 0; i < 4; i++)
+        if (walks_of(p, rw_page(p, 14, 80 + i)) != 1)
+          bench_fail($sformatf("partition %0d walked page %h %0d times in a fill burst", p,
+                               rw_page(p, 14, 80 + i), walks_of(p, rw_page(p, 14, 80 + i))));
+    end
+
+    // scrub of an uncorrectable way, seen through later reads of its set. Way k is emptied by a
+    // change before the damaged entry lands in it, and way 0 before the clean one arrives.
+    empty_log();
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++)
+        ways[j] = rw_page(k, 12, 60 + 8 * k + j);
+      damaged = rw_page(k, 12, 64 + 8 * k);
+      late = rw_page(k, 12, 65 + 8 * k);
+      for (int j = 0; j < 4; j++) begin
+        for (int p = 0; p < PARTS; p++)
+          send(p, allowed_flit(ways[j]));
+        drain();
+      end
+      change_page(ways[k]);
+      walk_double_flip[damaged] = PARTS;
+      walk_pass[damaged] = PARTS;
+      for (int p = 0; p < PARTS; p++) begin
+        damaged_flit[p] = allowed_flit(damaged);
+        send(p, damaged_flit[p]);
+      end
+      for (int p = 0; p < PARTS; p++)
+        for (int waited = 0; walks_of(p, damaged) < 2; waited++) begin
+          core_wait(1);
+          if (waited > 2000)
+            bench_fail($sformatf("partition %0d never walked damaged page %h again", p, damaged));
+        end
+      if (k > 0)
+        change_page(ways[0]);
+      walk_pass.delete(damaged);
+      drain();
+      if (k > 0) begin
+        for (int p = 0; p < PARTS; p++)
+          send(p, allowed_flit(late));
+        drain();
+      end
+      for (int p = 0; p < PARTS; p++) begin
+        for (int j = 1; j < 4; j++)
+          if (j != k)
+            send(p, allowed_flit(ways[j]));
+        send(p, allowed_flit(damaged));
+        if (k > 0)
+          send(p, allowed_flit(late));
+      end
+      drain();
+      for (int p = 0; p < PARTS; p++) begin
+        for (int j = 1; j < 4; j++)
+          if (j != k && walks_of(p, ways[j]) != 1)
+            bench_fail($sformatf("partition %0d lost page %h of way %0d to the scrub of way %0d", p,
+                                 ways[j], j, k));
+        if (walks_of(p, damaged) != 2 || (k > 0 && walks_of(p, late) != 1))
+          bench_fail($sformatf("partition %0d walked the damaged page %0d times and the late one %0d times",
+                               p, walks_of(p, damaged), walks_of(p, late)));
+      end
+
+      // one reason 3 report per partition, for the damaged page alone
+      reg_expect(REG_LOG_STATUS, 32'(PARTS));
+      for (int p = 0; p < PARTS; p++)
+        seen[p] = 1'b0;
+      for (int i = 0; i < PARTS; i++) begin
+        read_log_head(entry);
+        if (entry !== log_entry(int'(entry[54:52]), damaged_flit[entry[54:52]], 2'd3) || seen[entry[54:52]])
+          bench_fail($sformatf("log entry %h after the scrub of way %0d, expected one reason 3 report of page %h per partition",
+                               entry, k, damaged));
+        seen[entry[54:52]] = 1'b1;
+        reg_write(REG_LOG_POP, 32'd0);
+      end
+    end
+
     walk_ready_pct = 70;
 
     // R1: a missing page and a cached page of the same set, interleaved back to back
@@ -1728,6 +2125,32 @@ module galop_ocu_tb;
       drain();
     end
     flush_ack_delay = 5;
+
+    // each stale response is followed at once by a good one for the next partition, which is written
+    page = rw_page(0, 13, 200);
+    walk_hold[page] = 1'b1;
+    for (int p = 0; p < PARTS; p++) begin
+      other = rw_page((p + 1) % PARTS, 13, 201 + p);
+      walk_hold[other] = 1'b1;
+      send(p, allowed_flit(page));
+      wait_walk(p, page);
+      send((p + 1) % PARTS, allowed_flit(other));
+      wait_walk((p + 1) % PARTS, other);
+    end
+    change_prepare(page);
+    change_go();
+    core_wait(100);
+    walk_hold.delete();
+    wait_held();
+    rekey(page);
+    change_release();
+    drain();
+    for (int p = 0; p < PARTS; p++) begin
+      other = rw_page((p + 1) % PARTS, 13, 201 + p);
+      if (walks_of((p + 1) % PARTS, other) != 1 || walks_of(p, page) != 2)
+        bench_fail($sformatf("after stale responses partition %0d walked page %h %0d times, and partition %0d the stale page %0d times",
+                             (p + 1) % PARTS, other, walks_of((p + 1) % PARTS, other), p, walks_of(p, page)));
+    end
     finish_run();
   endtask
 
@@ -1744,6 +2167,12 @@ module galop_ocu_tb;
     core_clock_on = 1'b0;
     fab_clock_on = 1'b0;
     test_clock_on = 1'b0;
+    tm_phase = 0;
+    tm_dead = 1'b1;
+    tm_frame_scan_en = 1'b0;
+    tm_counting = 1'b0;
+    grp_sample = 1'b0;
+    grp_drive = 1'b0;
     rst_core_n = 1'b0;
     rst_fab_n = 1'b0;
     test_mode = 1'b0;
@@ -1766,6 +2195,10 @@ module galop_ocu_tb;
     poke_after_reset = 1'b0;
     walk_seen.delete();
     walk_hold.delete();
+    walk_pass.delete();
+    walk_order.delete();
+    walk_order_on = 1'b0;
+    walk_accept_cycle.delete();
     walk_double_flip.delete();
     owner_override.delete();
     for (int p = 0; p < PARTS; p++) begin
@@ -1774,6 +2207,8 @@ module galop_ocu_tb;
       mesh_credits[p] = 0;
       slice_occupancy[p] = 0;
       slice_stall[p] = 1'b0;
+      completion_hold[p] = 1'b0;
+      completion_shuffle[p] = 1'b0;
       flush_ack_extra[p] = 0;
     end
     clear_core_state();

@@ -3,7 +3,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-build=build/bench_top
+build=${BENCH_BUILD:-build/bench_top}
 mkdir -p "$build"
 period_ns=0.8333
 

@@ -290,7 +290,11 @@ package top_ref_pkg;
   int walk_seen [logic [42:0]];
   int walk_total;
   bit walk_hold [logic [39:0]];
-  bit walk_double_flip [logic [39:0]];
+  int walk_pass [logic [39:0]];                 // responses let through before the page is held
+  int walk_double_flip [logic [39:0]];          // responses still to be damaged
+  int walk_order [$];                           // partition of each accepted walk, in order
+  longint walk_accept_cycle [logic [42:0]];     // {partition, ppn} -> cycle of its last walk
+  bit walk_order_on;
   int walk_single_flip_pct;
   int walk_ready_pct = 100;
 
@@ -302,6 +306,8 @@ package top_ref_pkg;
   longint first_credit_cycle [PARTS];
   int slice_occupancy [PARTS];
   bit slice_stall [PARTS];
+  bit completion_hold [PARTS];
+  bit completion_shuffle [PARTS];
   int flush_ack_delay = 5;
   int flush_ack_extra [PARTS];                  // per-partition skew of the acknowledge
   bit poke_after_reset;

@@ -136,6 +136,7 @@ module top_slice_model #(
   // Right after a core reset the slice can pulse every input once, which the partition must ignore.
   always @(posedge drive) begin
     completion_t completion;
+    int pick;
     if (!rst_n) begin
       chk_credit <= 1'b0;
       chk_cpl_valid <= 1'b0;
@@ -161,8 +162,13 @@ module top_slice_model #(
         chk_credit <= 1'b0;
       end
 
-      if (completion_due.size() > 0 && completion_due[0].at <= cyc) begin
-        completion = completion_due.pop_front();
+      // A held slice keeps its completions, and a shuffled one returns them in random order.
+      pick = 0;
+      if (completion_shuffle[PART] && completion_due.size() > 1)
+        pick = rnd_range(0, completion_due.size() - 1);
+      if (!completion_hold[PART] && completion_due.size() > 0 && completion_due[pick].at <= cyc) begin
+        completion = completion_due[pick];
+        completion_due.delete(pick);
         busy[completion.index] = 1'b0;
         freed_edge[completion.index] = cyc + 1;
         chk_cpl_valid <= 1'b1;

@@ -72,12 +72,15 @@ module top_walker_model (
     // The table is read when the walk is taken, so an answer that arrives late carries the old owner.
     walk.entry = table_entry(walk.ppn);
     walk_outstanding[key] = cyc;
+    walk_accept_cycle[key] = cyc;
     slot_busy[{part, slot}] = 1'b1;
     if (walk_seen.exists(key))
       walk_seen[key]++;
     else
       walk_seen[key] = 1;
     walk_total++;
+    if (walk_order_on)
+      walk_order.push_back(int'(part));
     walk.due = cyc + longint'(rnd_range(10, 40));
     if (walk.due <= last_due)
       walk.due = last_due + 1;
@@ -92,7 +95,9 @@ module top_walker_model (
     int second;
     first = rnd_range(0, 63);
     if (walk_double_flip.exists(ppn)) begin
-      walk_double_flip.delete(ppn);
+      walk_double_flip[ppn]--;
+      if (walk_double_flip[ppn] <= 0)
+        walk_double_flip.delete(ppn);
       second = (first + rnd_range(1, 63)) % 64;
       word[first] = ~word[first];
       word[second] = ~word[second];
@@ -136,9 +141,12 @@ module top_walker_model (
       walk_rsp_valid <= 1'b0;
     end else begin
       walk_req_ready <= rnd_range(0, 99) < walk_ready_pct;
-      if (!presenting && queue.size() > 0 && queue[0].due <= cyc && !walk_hold.exists(queue[0].ppn)) begin
+      if (!presenting && queue.size() > 0 && queue[0].due <= cyc && !walk_hold.exists(queue[0].ppn) &&
+          !(walk_pass.exists(queue[0].ppn) && walk_pass[queue[0].ppn] <= 0)) begin
         presented = flip_bits(queue[0].entry, queue[0].ppn);
         presenting = 1'b1;
+        if (walk_pass.exists(queue[0].ppn))
+          walk_pass[queue[0].ppn]--;
       end
       walk_rsp_valid <= presenting;
       walk_rsp_entry <= presenting ? presented : {rnd(), rnd()};

@@ -1,0 +1,54 @@
+# SCAN, CLOCK TREE, ROUTING AND HAND-OFF
+# $(call backend,BLOCK,LEVEL) defines the stages from the placed database to the hand-off views of one level.
+define backend
+scan-$(2): place-$(2) $(if $(filter top,$(2)),views-final-part)
+	$$(call stage,$(1),scan,build/$(1)/place.stamp $$(FLOW_LIB) flow/lib/scan_stitch.tcl flow/$(1)/scan.tcl constraints/$(1)/*.sdc,scan.odb,\
+	  $$(call flow_env,$(1)) $$(OPENROAD) flow/lib/scan_stitch.tcl)
+
+clock-tree-$(2): scan-$(2)
+	$$(call stage,$(1),clock_tree,build/$(1)/scan.stamp flow/lib/clock_tree.tcl,clock_tree.odb,\
+	  $$(call flow_env,$(1)) $$(OPENROAD) flow/lib/clock_tree.tcl)
+
+global-route-$(2): clock-tree-$(2)
+	$$(call stage,$(1),global_route,build/$(1)/clock_tree.stamp flow/lib/global_route.tcl,global_route.odb,\
+	  $$(call flow_env,$(1)) $$(OPENROAD) flow/lib/global_route.tcl)
+
+route-$(2): global-route-$(2)
+	$$(call stage,$(1),route,build/$(1)/global_route.stamp flow/lib/detail_route.tcl,route.odb,\
+	  $$(call flow_env,$(1)) $$(OPENROAD) flow/lib/detail_route.tcl)
+
+final-$(2): route-$(2)
+	$$(call stage,$(1),final,build/$(1)/route.stamp flow/lib/finish.tcl,final/$(1).gds,\
+	  $$(call flow_env,$(1)) $$(OPENROAD) flow/lib/finish.tcl)
+
+# One session for each corner and each mode.
+views-final-$(2): final-$(2)
+	$$(call stage,$(1),views_final,build/$(1)/final.stamp flow/lib/views_final.tcl,final/$(1)_TT.lib,\
+	  for corner in SS FF TT; do $$(call flow_env,$(1)) CORNER=$$$$corner $$(OPENROAD) flow/lib/views_final.tcl || exit 1; done; \
+	  for mode in func shift capture; do $$(call flow_env,$(1)) CORNER=SS MODE=$$$$mode $$(OPENROAD) flow/lib/views_final.tcl || exit 1; done)
+
+.PHONY: scan-$(2) clock-tree-$(2) global-route-$(2) route-$(2) final-$(2) views-final-$(2)
+endef
+
+$(eval $(call backend,ocu_part,part))
+$(eval $(call backend,galop_ocu,top))
+
+# SIGN-OFF
+# Every level is rebuilt to its hand-off views, then judged in the functional and the shift variant. A miss that is not
+# listed in signoff/pending fails the target.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT := build/signoff
+shift_vars := -D power_mode=shift -D power_workload=test=shift
+
+signoff-part: views-final-part
+	signoff run signoff/ocu_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ocu_part-func
+	signoff run signoff/ocu_part.toml -j $(SIGNOFF_JOBS) $(shift_vars) --out $(SIGNOFF_OUT)/ocu_part-shift
+
+signoff-top: views-final-top signoff-part
+	signoff run signoff/galop_ocu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/galop_ocu-func
+	signoff run signoff/galop_ocu.toml -j $(SIGNOFF_JOBS) $(shift_vars) \
+	  -D part_report=$(SIGNOFF_OUT)/ocu_part-shift/report.json --out $(SIGNOFF_OUT)/galop_ocu-shift
+
+signoff: signoff-part signoff-top
+
+.PHONY: signoff signoff-part signoff-top

@@ -1,0 +1,149 @@
+source flow/lib/stage.tcl
+set corners {SS FF}
+open_stage scan flow
+set block [ord::get_db_block]
+
+# SRAM CLOCKS
+# SRAM clock pins come off the clock net while the tree is built, because the tree builder would give them a macro
+# tree of their own that runs well ahead of the flops. They are hung on the register tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+        set iterm [$inst findITerm clk]
+        lappend sram_clocks [list $inst [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the tree is routed, in place of the platform's average clock wire. Dummy
+# loads are left out, because the builder picks inverters for them that have no layout in the kit's LEF.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each SRAM takes the leaf buffer of its old clock net nearest to its clock pin.
+proc tree_root {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaves [list $inst [[tree_root $net] getName]]
+            break
+        }
+    }
+}
+foreach entry $sram_clocks {
+    lassign $entry sram net
+    set pin [[$sram findITerm clk] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf buffer root
+        if {$root ne [$net getName]} {
+            continue
+        }
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $buffer
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        puts "clock roots: [lsort -unique [lmap leaf $leaves {lindex $leaf 1}]]"
+        error "no leaf buffer of [$net getName] for [$sram getName]"
+    }
+    [$sram findITerm clk] connect [[$best findITerm Y] getNet]
+    puts "clock: [$sram getName] on [$best getName], [expr {$best_distance / 1000.0}] um away"
+}
+
+# TIMING REPAIR
+# The constraints are read again with the tree built, so that port budgets count from the mean clock arrival. Hold
+# keeps 15 ps in hand, because flat timing at the top reads a partition 4 to 6 ps worse than alone and extraction adds
+# some more.
+set ::clock_tree_built 1
+read_sdc constraints/$design/flow.sdc
+estimate_parasitics -placement
+
+# PARTITION CLOCK PINS
+# A group clock mux that feeds only two partitions gets no tree from the builder, so its long wire is repeated here.
+# Then every partition pin is delayed to the latest pin arrival, so that the eight partitions, whose own trees are
+# equal, see the core clock together. u_part0 and u_part4 hang on the mux 0 tree, which the builder balances against
+# the insertion delay of the partition's view.
+proc pin_arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+proc delay_pin {pin count} {
+    global block
+    lassign [split $pin /] instance terminal
+    set box [[[$block findInst $instance] findITerm $terminal] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    for {set index 0} {$index < $count} {incr index} {
+        set name [string map {/ _} $pin]_delay[incr ::delay_buffers]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] -location $location -buffer_name $name -net_name $name
+    }
+    estimate_parasitics -placement
+}
+if {[llength $hardened]} {
+    set ::delay_buffers 0
+    repair_clock_nets -max_wire_length 60
+    estimate_parasitics -placement
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $hardened} {
+            lappend pins [$inst getName]/clk
+        }
+    }
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {pin_arrival $pin}]]
+    foreach pin $pins {
+        set before [pin_arrival $pin]
+        if {$latest - $before > 10} {
+            delay_pin $pin 1
+            set step [expr {max(5.0, [pin_arrival $pin] - $before)}]
+            delay_pin $pin [expr {max(0, round(($latest - [pin_arrival $pin]) / $step))}]
+        }
+        puts [format "clock: %s from %.1f to %.1f ps, latest pin %.1f ps" $pin $before [pin_arrival $pin] $latest]
+    }
+}
+
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_setup clock_tree
+report_checks -path_delay min -group_path_count 20 -digits 1 > $build/reports/clock_tree.hold.rpt
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_clock_skew -digits 1
+
+save_stage clock_tree

@@ -1,0 +1,33 @@
+source flow/lib/stage.tcl
+set corners {SS FF}
+open_stage clock_tree flow
+set ::clock_tree_built 1
+read_sdc constraints/$design/flow.sdc
+
+# GLOBAL ROUTE
+# Lower layers keep a quarter of their tracks for pin access and the router's detours.
+set_global_routing_layer_adjustment M2-M3 0.3
+set_global_routing_layer_adjustment M4-[lindex [split $signal_layers -] 1] 0.2
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+# Repair runs on the routed estimate, and the touched nets are routed again incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_setup global_route
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+save_stage global_route

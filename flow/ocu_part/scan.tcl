@@ -1,0 +1,10 @@
+set unscanned_patterns {}
+set scan_column_width 4.32
+
+# CHAINS
+# Four chains, scan_in[k] to scan_out[k]. The partition does not know its shift group, so the map leaves it open.
+set chains {}
+set chain_rows {}
+foreach chain {0 1 2 3} {
+    lappend chains [dict create chain $chain group - source "scan_in\[$chain\]" sink "scan_out\[$chain\]" tail {}]
+}

@@ -1,0 +1,110 @@
+Runs
+====
+
+Every run of the flow that decided something, in order. Slack is setup at SS
+(0.63 V, 100 C) in ``func`` with 25 ps uncertainty and 5% OCV; before the
+clock tree it is with ideal clocks. Hold, overflow and DRC are given from the
+stage that measures them on. "RTL" names the commit, or the working tree that
+preceded it where the run came before the commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 16 10 9 10 9 9 9 10
+
+   * - run
+     - level
+     - RTL
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+   * - P1
+     - ocu_part
+     - tree before 4f39be1, 32 entries
+     - placed
+     - -81.5
+     - -6,715
+     - n/a
+     - n/a
+     - n/a
+     - 25,057
+   * - P2
+     - ocu_part
+     - tree before 4f39be1
+     - placed
+     - -48.7
+     - -1,695
+     - n/a
+     - n/a
+     - n/a
+     - 25,057
+   * - P3
+     - ocu_part
+     - tree before 4f39be1
+     - placed
+     - -25.8
+     - -55
+     - n/a
+     - n/a
+     - n/a
+     - 24,507
+   * - P4
+     - ocu_part
+     - 4f39be1, 32 entries
+     - placed
+     - -14.3
+     - -28.3
+     - n/a
+     - n/a
+     - n/a
+     - 24,216
+   * - T1
+     - galop_ocu
+     - tree before 4f39be1
+     - placed
+     - -11.5
+     - -11.5
+     - n/a
+     - n/a
+     - n/a
+     - 13,168 own
+   * - T2
+     - galop_ocu
+     - 4f39be1, views of P4
+     - placed
+     - -70.0
+     - -444
+     - n/a
+     - n/a
+     - n/a
+     - 13,168 own
+   * - P5
+     - ocu_part
+     - 8c1eb8f, 40 entries
+     - placed
+     - -88.0
+     - -1,184
+     - n/a
+     - n/a
+     - n/a
+     - 25,088
+   * - T3
+     - galop_ocu
+     - tree committed as a3b4732, views of P5
+     - placed
+     - -61.2
+     - -430
+     - n/a
+     - n/a
+     - n/a
+     - 13,218 own
+
+Cell counts are the synthesized netlist before the scan swap, ties and
+repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
+174.37 x 89.10 um die at 54% utilization.
+
+Records: ``part_replay_pick.rst`` (P1 to P4), ``tracker_size.rst`` (the
+choice of 40 entries, P5), ``top_walker_port.rst`` (T1 to T3).

@@ -1,0 +1,166 @@
+# OWN CHECKS
+# Targets that signoff does not measure, run on the final database of each level or, before routing, on the latest.
+OWN := build/own_checks
+OWN_THREADS ?= 4
+OWN_OPENROAD := openroad -exit -no_init -threads $(OWN_THREADS)
+stages = final/$(1).odb route.odb global_route.odb clock_tree.odb scan.odb place.odb
+latest_odb = $(or $(firstword $(wildcard $(addprefix build/$(1)/,$(2)))),build/$(1)/final/$(1).odb)
+OWN_PART_ODB ?= $(call latest_odb,ocu_part,$(call stages,ocu_part))
+OWN_TOP_ODB ?= $(call latest_odb,galop_ocu,$(call stages,galop_ocu))
+
+# Chains exist from the scan stage on, and a clock tree from the clock tree stage on.
+OWN_PART_SCAN_ODB ?= $(call latest_odb,ocu_part,$(filter-out place.odb,$(call stages,ocu_part)))
+OWN_TOP_SCAN_ODB ?= $(call latest_odb,galop_ocu,$(filter-out place.odb,$(call stages,galop_ocu)))
+OWN_PART_TREE_ODB ?= $(call latest_odb,ocu_part,$(filter-out scan.odb place.odb,$(call stages,ocu_part)))
+OWN_TOP_TREE_ODB ?= $(call latest_odb,galop_ocu,$(filter-out scan.odb place.odb,$(call stages,galop_ocu)))
+
+# Sign-off's extraction, else the flow's, serves the clock check only on the final database that it was made from.
+final_spef = $(if $(filter %/final/$(1).odb,$(2)),$(firstword $(wildcard build/signoff/$(1)-func/parasitics/SS.spef \
+  build/$(1)/final/$(1).spef)))
+
+# $(call own_run,LOG,COMMAND) keeps the log and prints its verdict lines
+define own_run
+	@mkdir -p $(dir $(1))
+	@$(2) > $(1) 2>&1; status=$$?; grep -E "^ *(PASS|FAIL|SHIFT chain)" $(1); \
+	  if [ $$status -ne 0 ]; then echo "failed, log in $(1)"; exit 1; fi
+endef
+
+own-targets-part:
+	$(call own_run,$(OWN)/ocu_part/targets.log,CHECK_LEVEL=ocu_part CHECK_ODB=$(OWN_PART_ODB) \
+	  CHECK_FIGURES=$(OWN)/ocu_part/targets.txt $(OWN_OPENROAD) scripts/checks/targets.tcl)
+
+# The total cell count takes the partition's figures.
+own-targets-top:
+	$(call own_run,$(OWN)/galop_ocu/targets.log,CHECK_LEVEL=galop_ocu CHECK_ODB=$(OWN_TOP_ODB) \
+	  CHECK_FIGURES=$(OWN)/galop_ocu/targets.txt PART_FIGURES=$(OWN)/ocu_part/targets.txt $(OWN_OPENROAD) \
+	  scripts/checks/targets.tcl)
+
+own-clock-part:
+	$(call own_run,$(OWN)/ocu_part/clock.log,CHECK_LEVEL=ocu_part CHECK_ODB=$(OWN_PART_TREE_ODB) \
+	  CHECK_SPEF=$(call final_spef,ocu_part,$(OWN_PART_TREE_ODB)) CHECK_FIGURES=$(OWN)/ocu_part/clock.txt $(OWN_OPENROAD) \
+	  scripts/checks/clock_tree.tcl)
+
+# Flat alignment and insertion take the partition's clock figures.
+own-clock-top:
+	$(call own_run,$(OWN)/galop_ocu/clock.log,CHECK_LEVEL=galop_ocu CHECK_ODB=$(OWN_TOP_TREE_ODB) \
+	  CHECK_SPEF=$(call final_spef,galop_ocu,$(OWN_TOP_TREE_ODB)) CHECK_FIGURES=$(OWN)/galop_ocu/clock.txt \
+	  PART_FIGURES=$(OWN)/ocu_part/clock.txt $(OWN_OPENROAD) scripts/checks/clock_tree.tcl)
+
+own-xcheck-part:
+	$(call own_run,$(OWN)/ocu_part/xcheck.log,scripts/checks/xcheck.sh ocu_part $(OWN)/ocu_part/xcheck \
+	  build/ocu_part/synth.v)
+
+own-xcheck-top:
+	$(call own_run,$(OWN)/galop_ocu/xcheck.log,scripts/checks/xcheck.sh galop_ocu $(OWN)/galop_ocu/xcheck \
+	  build/galop_ocu/synth.v build/ocu_part/synth.v)
+
+# Flat timing reads the final netlists and parasitics of both levels, from their sign-off runs once these exist, one
+# mode and corner a session. ASAP7 has one set of extraction rules, so the flow's single SPEF serves both corners.
+FLAT_MODES := func shift capture
+FLAT_CORNERS := SS FF
+final_netlist = $(or $(wildcard build/signoff/$(1)-func/layout/final.v),build/$(1)/final/$(1).v)
+final_parasitics = $(or $(wildcard build/signoff/$(1)-func/parasitics/$(2).spef),build/$(1)/final/$(1).spef)
+flat_env = FLAT_TOP_NETLIST=$(call final_netlist,galop_ocu) FLAT_PART_NETLIST=$(call final_netlist,ocu_part) \
+  FLAT_TOP_SPEF=$(call final_parasitics,galop_ocu,$(2)) FLAT_PART_SPEF=$(call final_parasitics,ocu_part,$(2)) \
+  FLAT_MODE=$(1) FLAT_CORNER=$(2)
+
+own-flat:
+	@mkdir -p $(OWN)/flat
+	@status=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  $(call flat_env,$$mode,$$corner) sta -no_init -exit scripts/checks/flat_timing.tcl \
+	    > $(OWN)/flat/$$mode.$$corner.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)" $(OWN)/flat/$$mode.$$corner.log || { echo "FAIL own_flat_timing $$mode $$corner did not run"; status=1; }; \
+	done; done; exit $$status
+
+# The chain map for the test team lists each of the 32 top chains with its partition chain.
+own-chain-map:
+	$(call own_run,$(OWN)/ocu_part/chain_map.log,python3 scripts/checks/chain_map.py --part build/ocu_part/scan \
+	  --out $(OWN)/ocu_part/chain_map.tsv)
+	$(call own_run,$(OWN)/chain_map.log,python3 scripts/checks/chain_map.py --part build/ocu_part/scan \
+	  --top build/galop_ocu/scan --out $(OWN)/chain_map.tsv)
+
+own-scan-shift-part: own-chain-map
+	$(call own_run,$(OWN)/ocu_part/scan_shift.log,scripts/checks/scan_shift.sh ocu_part $(OWN)/ocu_part/shift \
+	  $(OWN)/ocu_part/chain_map.tsv $(OWN_PART_SCAN_ODB))
+
+own-scan-shift-top: own-chain-map
+	$(call own_run,$(OWN)/galop_ocu/scan_shift.log,scripts/checks/scan_shift.sh galop_ocu $(OWN)/galop_ocu/shift \
+	  $(OWN)/chain_map.tsv $(OWN_TOP_SCAN_ODB) $(OWN_PART_SCAN_ODB))
+
+OWN_CHECKS := own-targets-part own-targets-top own-clock-part own-clock-top own-xcheck-part own-xcheck-top own-flat \
+  own-chain-map own-scan-shift-part own-scan-shift-top
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# BAD CASES
+# Each check runs on its bad input and must fail, for the reasons that the input plants.
+BAD := $(OWN)/bad
+
+# $(call own_bad,LOG,COMMAND,REASONS...) passes only when COMMAND fails and every reason is in its log
+define own_bad
+	@mkdir -p $(dir $(1))
+	@if $(2) > $(1) 2>&1; then echo "bad case passed its check: $(1)"; exit 1; fi
+	@for reason in $(3); do \
+	  grep -q -E "$$reason" $(1) || { echo "bad case not caught for its planted reason: $$reason, log in $(1)"; exit 1; }; \
+	done
+	@echo "caught: $(1)"
+endef
+
+own-bad-targets:
+	$(call own_bad,$(BAD)/targets_part.log,CHECK_LEVEL=ocu_part CHECK_ODB=$(OWN_PART_ODB) \
+	  CHECK_FIGURES=$(BAD)/targets_part.txt CHECK_DAMAGE=tests/cases/targets_bad.tcl $(OWN_OPENROAD) \
+	  scripts/checks/targets.tcl,"FAIL own_slvt_share_ocu_part" "FAIL own_hold_buffer_area_ocu_part" \
+	  "FAIL own_utilization_ocu_part")
+	$(call own_bad,$(BAD)/targets_top.log,CHECK_LEVEL=galop_ocu CHECK_ODB=$(OWN_TOP_ODB) \
+	  CHECK_FIGURES=$(BAD)/targets_top.txt PART_FIGURES=$(BAD)/targets_part.txt CHECK_DAMAGE=tests/cases/targets_bad.tcl \
+	  $(OWN_OPENROAD) scripts/checks/targets.tcl,"FAIL own_channel_width.*u_part0 to u_part1")
+
+own-bad-clock:
+	$(call own_bad,$(BAD)/clock.log,CHECK_LEVEL=ocu_part CHECK_ODB=$(OWN_PART_TREE_ODB) CHECK_FIGURES=$(BAD)/clock.txt \
+	  CHECK_DAMAGE=tests/cases/clock_tree_bad.tcl $(OWN_OPENROAD) scripts/checks/clock_tree.tcl,\
+	  "FAIL own_clock_skew_ocu_part func.*latest planted_late_flop")
+
+own-bad-xcheck:
+	$(call own_bad,$(BAD)/xcheck.log,XCHECK_DAMAGE=tests/cases/xcheck_bad.py scripts/checks/xcheck.sh ocu_part \
+	  $(BAD)/xcheck build/ocu_part/synth.v,"FAIL own_xcheck_ocu_part netlist.*req_credit")
+
+# Before the sign-off runs the bad case times netlists of the latest databases, without parasitics.
+own-bad-flat:
+	@mkdir -p $(BAD)
+	CHECK_ODB=$(OWN_PART_ODB) CHECK_NETLIST=$(BAD)/ocu_part.v $(OWN_OPENROAD) scripts/checks/write_netlist.tcl \
+	  > $(BAD)/ocu_part.netlist.log 2>&1
+	CHECK_ODB=$(OWN_TOP_ODB) CHECK_NETLIST=$(BAD)/galop_ocu.v $(OWN_OPENROAD) scripts/checks/write_netlist.tcl \
+	  > $(BAD)/galop_ocu.netlist.log 2>&1
+	$(call own_bad,$(BAD)/flat.log,FLAT_EXTRA_SDC=tests/cases/flat_timing_bad.sdc \
+	  FLAT_TOP_NETLIST=$(or $(wildcard $(call final_netlist,galop_ocu)),$(BAD)/galop_ocu.v) \
+	  FLAT_PART_NETLIST=$(or $(wildcard $(call final_netlist,ocu_part)),$(BAD)/ocu_part.v) \
+	  FLAT_TOP_SPEF=$(call final_parasitics,galop_ocu,SS) FLAT_PART_SPEF=$(call final_parasitics,ocu_part,SS) \
+	  FLAT_MODE=func FLAT_CORNER=SS sta -no_init -exit scripts/checks/flat_timing.tcl,"FAIL own_flat_timing func SS setup WNS -")
+
+own-bad-chains:
+	@rm -rf $(BAD)/chains && python3 tests/cases/chains_bad.py $(BAD)/chains
+	$(call own_bad,$(BAD)/chain_map.log,python3 scripts/checks/chain_map.py --part $(BAD)/chains/map/part \
+	  --out $(BAD)/chain_map.tsv,"FAIL own_chain_map .*chain 2 has length 6 and 5 registers listed")
+	$(call own_bad,$(BAD)/chain_balance.log,python3 scripts/checks/chain_map.py --part $(BAD)/chains/balance/part \
+	  --top $(BAD)/chains/balance/top --out $(BAD)/chain_balance.tsv,"FAIL own_chain_balance group 0.*spread 2" \
+	  "FAIL own_chain_balance chain 9 of group 1 holds spine_planted_reg")
+
+own-bad-scan-shift: own-chain-map
+	$(call own_bad,$(BAD)/scan_shift.log,SCAN_LISTS=build/ocu_part/scan CHECK_DAMAGE=tests/cases/scan_shift_bad.tcl \
+	  scripts/checks/scan_shift.sh ocu_part $(BAD)/shift $(OWN)/ocu_part/chain_map.tsv $(OWN_PART_SCAN_ODB),\
+	  "FAIL own_scan_shift_ocu_part SHIFT chain 1: .* 100 of 100 bits wrong" "FAIL own_scan_shift_ocu_part SHIFT chain 2:")
+
+OWN_BAD := own-bad-targets own-bad-clock own-bad-xcheck own-bad-flat own-bad-chains own-bad-scan-shift
+
+own-checks-bad:
+	@failed=""; \
+	for case in $(OWN_BAD); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$case || failed="$$failed $$case"; done; \
+	if [ -n "$$failed" ]; then echo "bad cases not shown failing:$$failed"; exit 1; fi; \
+	echo "every own check failed on its bad input"
+
+.PHONY: $(OWN_CHECKS) own-checks $(OWN_BAD) own-checks-bad
