@@ -12,5 +12,7 @@ help:
 -include model/model.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/own_checks.mk
+-include flow/backend.mk
 
 .PHONY: help

@@ -101,10 +101,30 @@ preceded it where the run came before the commit.
      - n/a
      - n/a
      - 13,218 own
+   * - P6
+     - ocu_part
+     - 8e57694, 40 entries
+     - placed
+     - +17.9
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 25,133
+   * - T4
+     - galop_ocu
+     - 8e57694, views of P6
+     - placed
+     - -64.6
+     - -216
+     - n/a
+     - n/a
+     - n/a
+     - 13,043 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
 174.37 x 89.10 um die at 54% utilization.
 
 Records: ``part_replay_pick.rst`` (P1 to P4), ``tracker_size.rst`` (the
-choice of 40 entries, P5), ``top_walker_port.rst`` (T1 to T3).
+choice of 40 entries, P5 and P6), ``top_walker_port.rst`` (T1 to T4).

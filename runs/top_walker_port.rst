@@ -24,3 +24,12 @@ In T3 the walker paths pass, and the worst path moved to the violation log::
       18 fF across the spine -> u_log.pick_record[*]_reg          -61.2 ps
 
 The fix is to register the one-hot grant before the 56-bit record mux.
+
+The log grant was registered in commit 8e57694. In T4 the worst top path is
+the synchronous core reset::
+
+    core_rst_n_reg -> reset buffer tree (about 4,400 loads; BUFx2 at 213 ps
+      slew) -> AND2x2 driving 27 fF -> spine_bist_done[7]_reg      -64.6 ps
+
+This stage has no setup repair, so the reset tree is left to the repair after
+the clock tree, which buffers it by timing rather than by load alone.

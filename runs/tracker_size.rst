@@ -27,6 +27,10 @@ completion latency of up to 32 cycles.
      - 25,088
      - 4,220
      - -88.0 (P5)
+   * - 40, after the RTL fixes
+     - 25,133
+     - 4,220 (rounded, 4.22E+03)
+     - +17.9 (P6)
 
 At 40 entries placement missed by 88 ps (``runs/excerpts/part_place_t40_setup.txt``)::
 
@@ -36,10 +40,13 @@ At 40 entries placement missed by 88 ps (``runs/excerpts/part_place_t40_setup.tx
                                                   tracker_margin[5]  -79 ps
 
 The tracker search grew with the entry count, and the operation pick in
-front of the SRAM address mux sits on 14 levels. Both are RTL fixes (a
-two-level find-first and a registered operation pick); the figures after
-them are in the run table once the partition is placed again.
+front of the SRAM address mux sits on 14 levels. Both were fixed in
+the RTL (commit 8e57694): the tracker keeps a registered one-hot candidate
+found by an 8 x 5 lowest-free search, and the issue register loads the
+highest-priority operation from readiness bits alone, so the reservation
+margins leave the address mux select. Placed again (P6), the partition has
++17.9 ps of slack with 25,133 cells.
 
-The total is 8 x 25,088 + 13,218 = 213,922 cells against the planned
-217,000. The top's own 13,218 cells are fewer than the planned 17,000 because
+The total is 8 x 25,133 + 13,043 = 214,107 cells against the planned
+217,000. The top's own 13,043 cells are fewer than the planned 17,000 because
 its units need no more; no logic is added to reach a size.
