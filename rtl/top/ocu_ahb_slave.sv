@@ -42,11 +42,16 @@ module ocu_ahb_slave
   localparam logic [1:0] TRANS_SEQ    = 2'b11;
 
   state_t state;
+  state_t state_next;
+  logic   in_data_phase;   // state is LAUNCH or WAIT
+  logic   in_error_first;  // state is ERROR_FIRST
   logic   core_ready;
   logic   ack_sync;
   logic   handshake_idle;
   logic   address_valid;
   logic   address_error;
+  logic   reset_address;
+  logic   reset_error;
 
   // CROSSINGS FROM THE CORE DOMAIN
   // These synchronizers are never cleared, so that their outputs are already
@@ -84,83 +89,91 @@ module ocu_ahb_slave
   end
 
   // DATA PHASE
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE,
+      ERROR_LAST: begin
+        if (address_valid && address_error) begin
+          state_next = ERROR_FIRST;
+        end else if (address_valid) begin
+          state_next = LAUNCH;
+        end else begin
+          state_next = IDLE;
+        end
+      end
+      LAUNCH: begin
+        if (!core_ready) begin
+          state_next = ERROR_FIRST;
+        end else if (handshake_idle) begin
+          state_next = WAIT;
+        end
+      end
+      WAIT: begin
+        if (!core_ready) begin
+          state_next = ERROR_FIRST;
+        end else if (handshake_idle) begin
+          state_next = IDLE;
+        end
+      end
+      ERROR_FIRST: begin
+        state_next = ERROR_LAST;
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  // STATE IN RESET
+  // A data phase cut by the reset, or an address phase during it, ends with
+  // ERROR, because the master may not share this reset. The reset terms read
+  // copies of the state that have reset values of their own, never the state
+  // register itself, which would stay X in gate simulation. The address
+  // phase needs no state term, since hready is low during an ERROR response.
+  assign reset_address = ahb_hsel && ahb_hready &&
+                         ((ahb_htrans == TRANS_NONSEQ) || (ahb_htrans == TRANS_SEQ));
+
+  assign reset_error = in_data_phase || reset_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_error) begin
+        state <= ERROR_FIRST;
+      end else if (in_error_first) begin
+        state <= ERROR_LAST;
+      end else begin
+        state <= IDLE;
+      end
+      in_data_phase  <= 1'b0;
+      in_error_first <= reset_error;
+      ahb_hreadyout  <= !reset_error;
+      ahb_hresp      <= reset_error || in_error_first;
+    end else begin
+      state          <= state_next;
+      in_data_phase  <= (state_next == LAUNCH) || (state_next == WAIT);
+      in_error_first <= (state_next == ERROR_FIRST);
+      ahb_hreadyout  <= (state_next == IDLE) || (state_next == ERROR_LAST);
+      ahb_hresp      <= (state_next == ERROR_FIRST) || (state_next == ERROR_LAST);
+    end
+  end
+
+  // RESPONSE DATA AND REQUEST TOGGLE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ahb_hrdata     <= '0;
       request_toggle <= 1'b0;
-
-      // The master may not share this reset, or may leave it first, so a
-      // transfer in its data phase or starting during the reset is refused
-      // with ERROR instead of completing with reset data.
-      if ((state == LAUNCH) || (state == WAIT)) begin
-        state         <= ERROR_FIRST;
-        ahb_hreadyout <= 1'b0;
-        ahb_hresp     <= 1'b1;
-      end else if (state == ERROR_FIRST) begin
-        state         <= ERROR_LAST;
-        ahb_hreadyout <= 1'b1;
-        ahb_hresp     <= 1'b1;
-      end else if (address_valid) begin
-        state         <= ERROR_FIRST;
-        ahb_hreadyout <= 1'b0;
-        ahb_hresp     <= 1'b1;
-      end else begin
-        state         <= IDLE;
-        ahb_hreadyout <= 1'b1;
-        ahb_hresp     <= 1'b0;
-      end
     end else begin
-      case (state)
-        IDLE,
-        ERROR_LAST: begin
-          if (address_valid && address_error) begin
-            state         <= ERROR_FIRST;
-            ahb_hreadyout <= 1'b0;
-            ahb_hresp     <= 1'b1;
-          end else if (address_valid) begin
-            state         <= LAUNCH;
-            ahb_hreadyout <= 1'b0;
-            ahb_hresp     <= 1'b0;
-          end else begin
-            state         <= IDLE;
-            ahb_hreadyout <= 1'b1;
-            ahb_hresp     <= 1'b0;
-          end
-        end
-        LAUNCH: begin
-          if (!core_ready) begin
-            state     <= ERROR_FIRST;
-            ahb_hresp <= 1'b1;
-          end else if (handshake_idle) begin
-            state          <= WAIT;
-            request_toggle <= !request_toggle;
-          end
-        end
-        WAIT: begin
-          if (!core_ready) begin
-            state     <= ERROR_FIRST;
-            ahb_hresp <= 1'b1;
-          end else if (handshake_idle) begin
-            state         <= IDLE;
-            ahb_hreadyout <= 1'b1;
-            ahb_hrdata    <= response_data;
-          end
-        end
-        ERROR_FIRST: begin
-          state         <= ERROR_LAST;
-          ahb_hreadyout <= 1'b1;
-        end
-        default: begin
-          state         <= IDLE;
-          ahb_hreadyout <= 1'b1;
-          ahb_hresp     <= 1'b0;
-        end
-      endcase
+      if ((state == WAIT) && core_ready && handshake_idle) begin
+        ahb_hrdata <= response_data;
+      end
 
       // A core reset abandons the handshake. The core half comes out of
       // reset with its own toggle clear, so both sides restart from zero.
       if (!core_ready) begin
         request_toggle <= 1'b0;
+      end else if ((state == LAUNCH) && handshake_idle) begin
+        request_toggle <= !request_toggle;
       end
     end
   end

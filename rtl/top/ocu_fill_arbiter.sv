@@ -30,19 +30,22 @@ module ocu_fill_arbiter
   input  logic [WORD_WIDTH-1:0]                 walk_rsp_entry
 );
 
-  localparam int QUEUE_DEPTH   = FILL_REQ_CREDITS;
   localparam int PART_WIDTH    = 3;
   localparam int POINTER_WIDTH = 4;
 
   // REQUEST QUEUES
-  logic [PARTITIONS-1:0][QUEUE_DEPTH-1:0][PPN_WIDTH-1:0]  queue_ppn;
-  logic [PARTITIONS-1:0][QUEUE_DEPTH-1:0][SLOT_WIDTH-1:0] queue_slot;
-  logic [PARTITIONS-1:0][QUEUE_DEPTH-1:0]                 queue_stale;
-  logic [PARTITIONS-1:0][QUEUE_DEPTH-1:0]                 queue_valid;
-  logic [PARTITIONS-1:0][QUEUE_DEPTH-1:0]                 queue_stale_now;
+  logic [PARTITIONS-1:0][PPN_WIDTH-1:0]  front_ppn;
+  logic [PARTITIONS-1:0][SLOT_WIDTH-1:0] front_slot;
+  logic [PARTITIONS-1:0]                 front_stale;
+  logic [PARTITIONS-1:0]                 front_valid;
+  logic [PARTITIONS-1:0]                 front_stale_now;
+  logic [PARTITIONS-1:0][PPN_WIDTH-1:0]  back_ppn;
+  logic [PARTITIONS-1:0][SLOT_WIDTH-1:0] back_slot;
+  logic [PARTITIONS-1:0]                 back_stale;
+  logic [PARTITIONS-1:0]                 back_valid;
+  logic [PARTITIONS-1:0]                 back_stale_now;
 
   // ARBITRATION
-  logic [PARTITIONS-1:0]    queue_request;
   logic [PARTITIONS-1:0]    grant;
   logic [PARTITIONS-1:0]    take;
   logic                     room;
@@ -96,49 +99,47 @@ module ocu_fill_arbiter
   // arrive before the release are both caught. Marks are sticky.
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      for (int e = 0; e < QUEUE_DEPTH; e++) begin
-        queue_stale_now[p][e] = queue_stale[p][e] ||
-                                (change_active && (queue_ppn[p][e] == change_ppn));
-      end
+      front_stale_now[p] = front_stale[p] || (change_active && (front_ppn[p] == change_ppn));
+      back_stale_now[p]  = back_stale[p] || (change_active && (back_ppn[p] == change_ppn));
     end
   end
 
   // REQUEST QUEUES
-  always_comb begin
-    for (int p = 0; p < PARTITIONS; p++) begin
-      queue_request[p] = queue_valid[p][0];
-    end
-  end
-
+  // Each partition's queue has a front and a back entry, kept in separate
+  // arrays indexed by partition alone, because Icarus rejects a select below
+  // a variable index of a three-dimensional packed array.
   assign take = grant & {PARTITIONS{advance}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_valid <= '0;
-      queue_stale <= '0;
+      front_valid <= '0;
+      front_stale <= '0;
+      back_valid  <= '0;
+      back_stale  <= '0;
     end else begin
+      front_stale <= front_stale_now;
+      back_stale  <= back_stale_now;
       for (int p = 0; p < PARTITIONS; p++) begin
-        queue_stale[p] <= queue_stale_now[p];
         if (take[p]) begin
-          queue_ppn[p][0]   <= queue_valid[p][1] ? queue_ppn[p][1] : fill_req_ppn[p];
-          queue_slot[p][0]  <= queue_valid[p][1] ? queue_slot[p][1] : fill_req_slot[p];
-          queue_stale[p][0] <= queue_valid[p][1] && queue_stale_now[p][1];
-          queue_valid[p][0] <= queue_valid[p][1] || fill_req_valid[p];
-          queue_ppn[p][1]   <= fill_req_ppn[p];
-          queue_slot[p][1]  <= fill_req_slot[p];
-          queue_stale[p][1] <= 1'b0;
-          queue_valid[p][1] <= queue_valid[p][1] && fill_req_valid[p];
+          front_ppn[p]   <= back_valid[p] ? back_ppn[p] : fill_req_ppn[p];
+          front_slot[p]  <= back_valid[p] ? back_slot[p] : fill_req_slot[p];
+          front_stale[p] <= back_valid[p] && back_stale_now[p];
+          front_valid[p] <= back_valid[p] || fill_req_valid[p];
+          back_ppn[p]    <= fill_req_ppn[p];
+          back_slot[p]   <= fill_req_slot[p];
+          back_stale[p]  <= 1'b0;
+          back_valid[p]  <= back_valid[p] && fill_req_valid[p];
         end else if (fill_req_valid[p]) begin
-          if (!queue_valid[p][0]) begin
-            queue_ppn[p][0]   <= fill_req_ppn[p];
-            queue_slot[p][0]  <= fill_req_slot[p];
-            queue_stale[p][0] <= 1'b0;
-            queue_valid[p][0] <= 1'b1;
+          if (!front_valid[p]) begin
+            front_ppn[p]   <= fill_req_ppn[p];
+            front_slot[p]  <= fill_req_slot[p];
+            front_stale[p] <= 1'b0;
+            front_valid[p] <= 1'b1;
           end else begin
-            queue_ppn[p][1]   <= fill_req_ppn[p];
-            queue_slot[p][1]  <= fill_req_slot[p];
-            queue_stale[p][1] <= 1'b0;
-            queue_valid[p][1] <= 1'b1;
+            back_ppn[p]    <= fill_req_ppn[p];
+            back_slot[p]   <= fill_req_slot[p];
+            back_stale[p]  <= 1'b0;
+            back_valid[p]  <= 1'b1;
           end
         end
       end
@@ -147,14 +148,14 @@ module ocu_fill_arbiter
 
   // ARBITRATION
   assign room    = !out_valid[1] && (walk_count != (POINTER_WIDTH+1)'(WALK_OUTSTANDING));
-  assign advance = room && (queue_request != '0);
+  assign advance = room && (front_valid != '0);
 
   ocu_round_robin #(
     .WIDTH (PARTITIONS)
   ) u_round_robin (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (queue_request),
+    .request (front_valid),
     .advance (advance),
     .grant   (grant)
   );
@@ -167,9 +168,9 @@ module ocu_fill_arbiter
     for (int p = 0; p < PARTITIONS; p++) begin
       if (grant[p]) begin
         head_part  = PART_WIDTH'(p);
-        head_ppn   = head_ppn | queue_ppn[p][0];
-        head_slot  = head_slot | queue_slot[p][0];
-        head_stale = head_stale | queue_stale_now[p][0];
+        head_ppn   = head_ppn | front_ppn[p];
+        head_slot  = head_slot | front_slot[p];
+        head_stale = head_stale | front_stale_now[p];
       end
     end
   end
@@ -338,12 +339,9 @@ module ocu_fill_arbiter
   end
 
   // STALE WALKS PENDING
-  always_comb begin
-    stale_pending = hold_valid && hold_stale;
-    for (int p = 0; p < PARTITIONS; p++) begin
-      stale_pending = stale_pending || ((queue_valid[p] & queue_stale[p]) != '0);
-    end
-    stale_pending = stale_pending || ((walk_valid & walk_stale) != '0);
-  end
+  assign stale_pending = (hold_valid && hold_stale) ||
+                         ((front_valid & front_stale) != '0) ||
+                         ((back_valid & back_stale) != '0) ||
+                         ((walk_valid & walk_stale) != '0);
 
 endmodule
