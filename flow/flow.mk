@@ -56,11 +56,6 @@ place-part: global-part
 	  $(call flow_env,ocu_part) $(OPENROAD) flow/lib/place.tcl)
 	@grep -E "^(worst slack|tns|Design area)" build/ocu_part/logs/place.log
 
-# Abstract and timing views of the placed partition for the top, one session per corner.
-views-part: place-part
-	$(call stage,ocu_part,views,build/ocu_part/place.stamp flow/lib/views.tcl,ocu_part_TT.lib,\
-	  for corner in SS FF TT; do $(call flow_env,ocu_part) CORNER=$$corner $(OPENROAD) flow/lib/views.tcl || exit 1; done)
-
 # Trial synthesis at another tracker size, in the build folder only.
 ENTRIES ?= 16
 synth-part-entries:
@@ -75,8 +70,8 @@ synth-top:
 	  $(call flow_env,galop_ocu) PARAMETERS="" RTL_FILES="$(TOP_RTL)" yosys -c flow/synth.tcl)
 	@grep -m1 "cells$$" build/galop_ocu/reports/synth_stat.txt
 
-floorplan-top: synth-top views-part
-	$(call stage,galop_ocu,floorplan,build/galop_ocu/synth.stamp build/ocu_part/views.stamp $(FLOW_LIB) flow/lib/scan.tcl $(TOP_FLOORPLAN),floorplan.odb,\
+floorplan-top: synth-top views-final-part
+	$(call stage,galop_ocu,floorplan,build/galop_ocu/synth.stamp build/ocu_part/views_final.stamp $(FLOW_LIB) flow/lib/scan.tcl $(TOP_FLOORPLAN),floorplan.odb,\
 	  $(call flow_env,galop_ocu) $(OPENROAD) flow/galop_ocu/floorplan.tcl)
 
 global-top: floorplan-top
@@ -110,5 +105,7 @@ check-floorplan-bad: place-part
 	done
 	@grep FAIL build/ocu_part/logs/check_floorplan_bad.log
 
-.PHONY: synth-part floorplan-part global-part place-part views-part synth-part-entries synth-top floorplan-top global-top \
+.PHONY: synth-part floorplan-part global-part place-part synth-part-entries synth-top floorplan-top global-top \
 	place-top check-flow check-floorplan check-floorplan-bad
+
+include flow/backend.mk

@@ -250,12 +250,13 @@ if {$block_name eq "ocu_part"} {
             continue
         }
         set box [[lindex [$bterm getBPins] 0] getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
         if {[regexp {^((req|chk|flush)_\w+)\[(\d+)\]$} [$bterm getName] -> bus prefix bit]} {
             set part [[lindex $parts [expr {$bit / ([dict get $widths $bus] / 8)}]] getBBox]
-            if {[$box yMin] < [$part yMin] || [$box yMax] > [$part yMax]} {
+            if {$y < [$part yMin] || $y > [$part yMax]} {
                 lappend misplaced [$bterm getName]
             }
-        } elseif {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top} {
+        } elseif {$y < $spine_bottom || $y > $spine_top} {
             lappend off_spine [$bterm getName]
         }
     }

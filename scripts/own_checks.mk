@@ -35,16 +35,21 @@ own-targets-top:
 	  CHECK_FIGURES=$(OWN)/galop_ocu/targets.txt PART_FIGURES=$(OWN)/ocu_part/targets.txt $(OWN_OPENROAD) \
 	  scripts/checks/targets.tcl)
 
-own-clock-part:
-	$(call own_run,$(OWN)/ocu_part/clock.log,CHECK_LEVEL=ocu_part CHECK_ODB=$(OWN_PART_TREE_ODB) \
-	  CHECK_SPEF=$(call final_spef,ocu_part,$(OWN_PART_TREE_ODB)) CHECK_FIGURES=$(OWN)/ocu_part/clock.txt $(OWN_OPENROAD) \
-	  scripts/checks/clock_tree.tcl)
+# Shift runs on the capture tree. The timer passes no edge through a clock gate whose SE is held at 1, so shift mode
+# would leave every gated register out.
+CLOCK_MODES := func capture
 
-# Flat alignment and insertion take the partition's clock figures.
+own-clock-part:
+	$(call own_run,$(OWN)/ocu_part/clock.log,{ failed=; for mode in $(CLOCK_MODES); do CHECK_MODE=$$mode CHECK_LEVEL=ocu_part \
+	  CHECK_ODB=$(OWN_PART_TREE_ODB) CHECK_SPEF=$(call final_spef,ocu_part,$(OWN_PART_TREE_ODB)) \
+	  CHECK_FIGURES=$(OWN)/ocu_part/clock_$$mode.txt $(OWN_OPENROAD) scripts/checks/clock_tree.tcl || failed=1; done; test -z "$$failed"; })
+
+# Flat alignment and insertion take the partition's clock figures of the same mode.
 own-clock-top:
-	$(call own_run,$(OWN)/galop_ocu/clock.log,CHECK_LEVEL=galop_ocu CHECK_ODB=$(OWN_TOP_TREE_ODB) \
-	  CHECK_SPEF=$(call final_spef,galop_ocu,$(OWN_TOP_TREE_ODB)) CHECK_FIGURES=$(OWN)/galop_ocu/clock.txt \
-	  PART_FIGURES=$(OWN)/ocu_part/clock.txt $(OWN_OPENROAD) scripts/checks/clock_tree.tcl)
+	$(call own_run,$(OWN)/galop_ocu/clock.log,{ failed=; for mode in $(CLOCK_MODES); do CHECK_MODE=$$mode CHECK_LEVEL=galop_ocu \
+	  CHECK_ODB=$(OWN_TOP_TREE_ODB) CHECK_SPEF=$(call final_spef,galop_ocu,$(OWN_TOP_TREE_ODB)) \
+	  CHECK_FIGURES=$(OWN)/galop_ocu/clock_$$mode.txt PART_FIGURES=$(OWN)/ocu_part/clock_$$mode.txt $(OWN_OPENROAD) \
+	  scripts/checks/clock_tree.tcl || failed=1; done; test -z "$$failed"; })
 
 own-xcheck-part:
 	$(call own_run,$(OWN)/ocu_part/xcheck.log,scripts/checks/xcheck.sh ocu_part $(OWN)/ocu_part/xcheck \
@@ -121,7 +126,7 @@ own-bad-targets:
 	  $(OWN_OPENROAD) scripts/checks/targets.tcl,"FAIL own_channel_width.*u_part0 to u_part1")
 
 own-bad-clock:
-	$(call own_bad,$(BAD)/clock.log,CHECK_LEVEL=ocu_part CHECK_ODB=$(OWN_PART_TREE_ODB) CHECK_FIGURES=$(BAD)/clock.txt \
+	$(call own_bad,$(BAD)/clock.log,CHECK_MODE=func CHECK_LEVEL=ocu_part CHECK_ODB=$(OWN_PART_TREE_ODB) CHECK_FIGURES=$(BAD)/clock.txt \
 	  CHECK_DAMAGE=tests/cases/clock_tree_bad.tcl $(OWN_OPENROAD) scripts/checks/clock_tree.tcl,\
 	  "FAIL own_clock_skew_ocu_part func.*latest planted_late_flop")
 

@@ -16,8 +16,8 @@ power_workload = "test=workload"
 [power]
 mode = "$power_mode"
 workload = "$power_workload"
-sources.VDD = [["M9", 44.463, 29.865], ["M9", 44.463, 129.865], ["M9", 44.463, 229.865], ["M9", 44.463, 329.865], ["M9", 44.463, 429.865], ["M9", 44.463, 529.865], ["M9", 44.463, 629.865], ["M9", 44.463, 729.865], ["M9", 94.463, 79.865], ["M9", 94.463, 179.865], ["M9", 94.463, 279.865], ["M9", 94.463, 379.865], ["M9", 94.463, 479.865], ["M9", 94.463, 579.865], ["M9", 94.463, 679.865], ["M9", 94.463, 779.865], ["M9", 144.463, 29.865], ["M9", 144.463, 129.865], ["M9", 144.463, 229.865], ["M9", 144.463, 329.865], ["M9", 144.463, 429.865], ["M9", 144.463, 529.865], ["M9", 144.463, 629.865], ["M9", 144.463, 729.865]]
-sources.VSS = [["M9", 41.263, 79.865], ["M9", 41.263, 179.865], ["M9", 41.263, 279.865], ["M9", 41.263, 379.865], ["M9", 41.263, 479.865], ["M9", 41.263, 579.865], ["M9", 41.263, 679.865], ["M9", 41.263, 779.865], ["M9", 91.263, 29.865], ["M9", 91.263, 129.865], ["M9", 91.263, 229.865], ["M9", 91.263, 329.865], ["M9", 91.263, 429.865], ["M9", 91.263, 529.865], ["M9", 91.263, 629.865], ["M9", 91.263, 729.865], ["M9", 141.263, 79.865], ["M9", 141.263, 179.865], ["M9", 141.263, 279.865], ["M9", 141.263, 379.865], ["M9", 141.263, 479.865], ["M9", 141.263, 579.865], ["M9", 141.263, 679.865], ["M9", 141.263, 779.865]]
+sources.VDD = [["M9", 44.544, 29.595], ["M9", 44.544, 129.595], ["M9", 44.544, 229.595], ["M9", 44.544, 329.595], ["M9", 44.544, 429.595], ["M9", 44.544, 529.595], ["M9", 44.544, 629.595], ["M9", 44.544, 729.595], ["M9", 94.544, 79.595], ["M9", 94.544, 179.595], ["M9", 94.544, 279.595], ["M9", 94.544, 379.595], ["M9", 94.544, 479.595], ["M9", 94.544, 579.595], ["M9", 94.544, 679.595], ["M9", 94.544, 779.595], ["M9", 144.544, 29.595], ["M9", 144.544, 129.595], ["M9", 144.544, 229.595], ["M9", 144.544, 329.595], ["M9", 144.544, 429.595], ["M9", 144.544, 529.595], ["M9", 144.544, 629.595], ["M9", 144.544, 729.595]]
+sources.VSS = [["M9", 41.344, 79.595], ["M9", 41.344, 179.595], ["M9", 41.344, 279.595], ["M9", 41.344, 379.595], ["M9", 41.344, 479.595], ["M9", 41.344, 579.595], ["M9", 41.344, 679.595], ["M9", 41.344, 779.595], ["M9", 91.344, 29.595], ["M9", 91.344, 129.595], ["M9", 91.344, 229.595], ["M9", 91.344, 329.595], ["M9", 91.344, 429.595], ["M9", 91.344, 529.595], ["M9", 91.344, 629.595], ["M9", 91.344, 729.595], ["M9", 141.344, 79.595], ["M9", 141.344, 179.595], ["M9", 141.344, 279.595], ["M9", 141.344, 379.595], ["M9", 141.344, 479.595], ["M9", 141.344, 579.595], ["M9", 141.344, 679.595], ["M9", 141.344, 779.595]]
 
 [files]
 synth = "build/galop_ocu/synth.v"

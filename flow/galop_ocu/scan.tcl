@@ -1,5 +1,6 @@
 set unscanned_patterns {u_clkgen.* *sync_stage1_reg}
 set scan_column_width 4.32
+set scan_link_length 10.0     ;# um, longer shift links get a buffer at their driver
 
 # PARTITION CHAINS
 set partition_chains {}

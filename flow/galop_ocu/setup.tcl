@@ -1,7 +1,11 @@
 set design galop_ocu
 set corners {SS}
-set block_lefs {build/ocu_part/ocu_part.lef}
-set block_libs {SS build/ocu_part/ocu_part_SS.lib FF build/ocu_part/ocu_part_FF.lib TT build/ocu_part/ocu_part_TT.lib}
+
+# The partition is seen through the views of its routed database. PART_VIEWS names an earlier stage's views, so that
+# the top can start while the partition is routed.
+set part_views [expr {[info exists ::env(PART_VIEWS)] ? $::env(PART_VIEWS) : "build/ocu_part/final"}]
+set block_lefs [list $part_views/ocu_part.lef]
+set block_libs [dict create SS $part_views/ocu_part_SS.lib FF $part_views/ocu_part_FF.lib TT $part_views/ocu_part_TT.lib]
 
 # SYNTHESIS
 set vt_list {LVT RVT}

@@ -23,7 +23,7 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM takes the leaf buffer of its old clock net nearest to its clock pin.
+# Each SRAM starts from the leaf buffer of its old clock net nearest to its clock pin.
 proc tree_root {net} {
     while 1 {
         set driver ""
@@ -74,8 +74,24 @@ foreach entry $sram_clocks {
         puts "clock roots: [lsort -unique [lmap leaf $leaves {lindex $leaf 1}]]"
         error "no leaf buffer of [$net getName] for [$sram getName]"
     }
+
+    # The SRAM is clocked two tree levels above the flops that feed it. Its inputs then get their hold time with few
+    # buffers, and the read, which takes most of a cycle, starts early. The address and write data have a cycle with
+    # no logic, so they keep their setup slack.
+    for {set level 0} {$level < 2} {incr level} {
+        set parent ""
+        foreach iterm [[[$best findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set parent [$iterm getInst]
+            }
+        }
+        if {$parent eq ""} {
+            break
+        }
+        set best $parent
+    }
     [$sram findITerm clk] connect [[$best findITerm Y] getNet]
-    puts "clock: [$sram getName] on [$best getName], [expr {$best_distance / 1000.0}] um away"
+    puts "clock: [$sram getName] on [$best getName]"
 }
 
 # TIMING REPAIR
@@ -119,10 +135,22 @@ if {[llength $hardened]} {
     set latest [tcl::mathfunc::max {*}[lmap pin $pins {pin_arrival $pin}]]
     foreach pin $pins {
         set before [pin_arrival $pin]
-        if {$latest - $before > 10} {
-            delay_pin $pin 1
-            set step [expr {max(5.0, [pin_arrival $pin] - $before)}]
-            delay_pin $pin [expr {max(0, round(($latest - [pin_arrival $pin]) / $step))}]
+
+        # The first buffer also sharpens the edge at the pin, so the delay of one stage is taken from the second.
+        set added 0
+        set step 0
+        while {$latest - [pin_arrival $pin] > 10 && $added < 40} {
+            set arrival [pin_arrival $pin]
+            if {$added == 2 && $step > 5} {
+                set count [expr {max(1, int(($latest - $arrival) / $step))}]
+            } else {
+                set count 1
+            }
+            delay_pin $pin $count
+            incr added $count
+            if {$added == 2} {
+                set step [expr {[pin_arrival $pin] - $arrival}]
+            }
         }
         puts [format "clock: %s from %.1f to %.1f ps, latest pin %.1f ps" $pin $before [pin_arrival $pin] $latest]
     }

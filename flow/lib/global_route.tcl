@@ -5,8 +5,10 @@ set ::clock_tree_built 1
 read_sdc constraints/$design/flow.sdc
 
 # GLOBAL ROUTE
-# Lower layers keep a quarter of their tracks for pin access and the router's detours.
-set_global_routing_layer_adjustment M2-M3 0.3
+# M2 keeps half its tracks for pin access, because the first detailed routing left most of its violations there
+# (end-of-line keep-outs and shorts beside the cell pins) at 40% global usage.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-[lindex [split $signal_layers -] 1] 0.2
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
 

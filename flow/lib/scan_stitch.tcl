@@ -93,7 +93,7 @@ foreach chain $chains {
 
     # Flops behind one clock gate follow each other, because a shift path between two gated branches loses the whole
     # tree below the gate to on-chip variation and needs hold buffers. The gated groups of the strip are taken from
-    # north to south.
+    # north to south, with the northernmost last, so that both ends of the chain lie near the scan ports.
     set groups {}
     foreach entry [lrange $sorted $first [expr {$first + $count - 1}]] {
         lassign $entry inst x y
@@ -106,7 +106,8 @@ foreach chain $chains {
         lappend ranked [list $members $top]
     }
     set order {}
-    foreach group [lsort -integer -decreasing -index 1 $ranked] {
+    set ranked [lsort -integer -decreasing -index 1 $ranked]
+    foreach group [concat [lrange $ranked 1 end] [lrange $ranked 0 0]] {
         set strip {}
         foreach member [lindex $group 0] {
             lassign $member inst x y
@@ -125,15 +126,21 @@ set map [open $build/scan/chains.tsv w]
 puts $map "chain\tgroup\tlength\tfirst\tlast\tparity"
 foreach chain $chains flops $orders {
     set net [chain_source [dict get $chain source]]
+    set previous ""
     foreach flop $flops {
         move_pin [$flop findITerm SI] $net
+        if {$previous ne ""} {
+            lappend links [list $previous [$flop findITerm SI]]
+        }
         set net [[$flop findITerm QN] getNet]
+        set previous $flop
     }
 
     # The sink is the scan input of a partition, or an output port fed through its buffer if it has one.
     set sink [dict get $chain sink]
     if {[regexp {^(\w+)/(\S+)$} $sink -> instance pin]} {
         move_pin [[$block findInst $instance] findITerm $pin] $net
+        lappend links [list $previous [[$block findInst $instance] findITerm $pin]]
     } else {
         set bterm [$block findBTerm $sink]
         set driver ""
@@ -144,6 +151,7 @@ foreach chain $chains flops $orders {
         }
         if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
             move_pin [$driver findITerm A] $net
+            lappend links [list $previous [$driver findITerm A]]
         } else {
             set old [$bterm getNet]
             $bterm disconnect
@@ -165,6 +173,22 @@ foreach row [lsort -integer -index 0 $chain_rows] {
 }
 close $map
 puts [exec cat $build/scan/chains.tsv]
+
+# LONG SHIFT LINKS
+# A shift link that leaves its neighbourhood gets a buffer beside its driver, so that the long wire loads the buffer
+# and not the flop's functional output.
+set isolated 0
+foreach link $links {
+    lassign $link driver load
+    lassign [center $driver] driver_x driver_y
+    lassign [center [$load getInst]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $scan_link_length * $dbu} {
+        set name scan_link[incr isolated]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+            -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] -buffer_name $name -net_name $name
+    }
+}
+puts "scan: $isolated long shift links buffered"
 
 # PORT BUFFERS
 # Every scan port that now switches gets a buffer, unless a buffer already stands at it.

@@ -1,10 +1,22 @@
 source flow/lib/stage.tcl
 set corner $::env(CORNER)
 set corners [list $corner]
-set final $build/final
-read_db $final/$design.odb
-read_timing_views
-read_spef $final/$design.spef
+
+# Views of an earlier stage, with estimated wires, let the top start while the partition is routed.
+if {[info exists ::env(VIEW_STAGE)]} {
+    set final $build/views_$::env(VIEW_STAGE)
+    file mkdir $final
+    read_db $build/$::env(VIEW_STAGE).odb
+    read_timing_views
+    source $kit/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+} else {
+    set final $build/final
+    read_db $final/$design.odb
+    read_timing_views
+    read_spef $final/$design.spef
+}
 set ::clock_tree_built 1
 
 # MODE CONSTRAINTS

@@ -101,9 +101,8 @@ if {$level eq "galop_ocu"} {
     }
 }
 
-# Shift runs on the capture tree. The timer passes no edge through a clock gate whose SE is held at 1, so shift mode
-# would leave every gated register out.
-foreach mode {func capture} {
+# One mode a session, because the modes' constraints do not undo each other.
+foreach mode [list $::env(CHECK_MODE)] {
     read_sdc constraints/$level/$mode.sdc
     set_propagated_clock [all_clocks]
     if {$spef ne ""} {

@@ -879,10 +879,39 @@ module ocu_part_tb;
     set_latency(10, 40);
   endtask
 
+  // A block of another page lands as a fill response arrives, and that fill is still written.
+  task automatic fill_beside_block();
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [39:0] page;
+      logic [39:0] other;
+      page = fresh_page(fresh_set());
+      other = fresh_page(fresh_set());
+      own(page, 6'd3, STATE_RW);
+      own(other, 6'd4, STATE_RW);
+      set_latency(2, 2);
+      u_fill.hold = 1;
+      void'(send_owner(page));
+      while (u_ref.fills_for(page) == 0)
+        tick();
+      tick(4);
+      u_fill.allow = 1;
+      tick(offset);
+      block(other);
+      wait_change_ack();
+      release_page(other);
+      u_fill.hold = 0;
+      void'(send_owner(page));
+      wait_quiet();
+      expect_count("fill requests for a page whose fill met the block of another page", u_ref.fills_for(page), 1);
+    end
+    set_latency(10, 40);
+  endtask
+
   task automatic test_change_races();
     start_up();
     dropped_at_release();
     fill_across_change();
+    fill_beside_block();
   endtask
 
   // R1, S5: misses, fills and replays, then the replacement order and random traffic.

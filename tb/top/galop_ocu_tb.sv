@@ -889,21 +889,20 @@ module galop_ocu_tb;
       walk_hold[racing] = 1'b1;
       change_prepare(racing);
 
-      // In the first rounds the walker stalls behind two other misses, so the racing walk
-      // waits in the arbiter's partition queue when the block arrives.
-      if (k < 8 || k >= 16) begin
-        walk_ready_pct = 0;
-        send((k + 1) % 8, allowed_flit(rw_page((k + 1) % 8, 30, 30 + k)));
-        send((k + 2) % 8, allowed_flit(rw_page((k + 2) % 8, 31, 30 + k)));
-        if (k >= 16)
-          send(k % 8, allowed_flit(rw_page(k % 8, 29, 30 + k)));
-        core_wait(20);
-      end
+      // The walker stalls behind two other misses, so the racing walk waits in the arbiter's
+      // partition queue when the block arrives. In the last rounds a miss of its own partition
+      // stands ahead of it in that queue.
+      walk_ready_pct = 0;
+      send((k + 1) % 8, allowed_flit(rw_page((k + 1) % 8, 30, 30 + k)));
+      send((k + 2) % 8, allowed_flit(rw_page((k + 2) % 8, 31, 30 + k)));
+      if (k >= 16)
+        send(k % 8, allowed_flit(rw_page(k % 8, 29, 30 + k)));
+      core_wait(20);
       fork
         change_go();
         begin
           wait (ahb_htrans == 2'b10);
-          core_wait(k);
+          core_wait((k + 3 * (k / 8)) % 8);
           send(k % 8, allowed_flit(racing));
         end
       join
@@ -995,9 +994,9 @@ module galop_ocu_tb;
       drain();
     end
 
-    // every key entry reaches every copy
+    // every key entry reaches every copy, enabled so that a lost entry shows as a denial
     for (int k = 16; k < 64; k++)
-      key_write(k, 5'(rnd()));
+      key_write(k, {1'b1, 4'(rnd())});
     core_wait(16);
     for (int k = 16; k < 64; k++) begin
       page = rw_page(k % 8, 10 + k / 8);
@@ -1099,12 +1098,18 @@ module galop_ocu_tb;
     expect_log_totals(2);
     check_irq(1'b0);
 
-    // five denials back to back fill one partition's report queue, and all reach the log in order
-    for (int p = 0; p < PARTS; p++) begin
+    // five denials back to back fill one partition's report queue, and all reach the log in order.
+    // Then five more at uneven spacing, so each report is sent from a different queue state.
+    for (int n = 0; n < 2 * PARTS; n++) begin
+      int p;
+      p = n % PARTS;
       denial_log[p].delete();
       denial_total = 0;
-      for (int i = 0; i < 5; i++)
+      for (int i = 0; i < 5; i++) begin
         send(p, denied_flit(rw_page(p, 8 + i)));
+        if (n >= PARTS)
+          core_wait(1 + (i + n) % 4);
+      end
       drain();
       core_wait(20);
       expect_log_totals(0);
@@ -1665,6 +1670,8 @@ module galop_ocu_tb;
     if (data !== 32'h0000_00FE)
       bench_fail($sformatf("BIST_STATUS reads %h after a restart of partition 0", data));
     wait_bist(8'hFF);
+    for (int p = 0; p < PARTS; p++)
+      stream_on[p] = 1'b0;
     drain();
 
     // all partitions started by one write resume issue in the same cycle, shown by the walks of
@@ -1801,7 +1808,7 @@ module galop_ocu_tb;
     core_wait(8);
     for (int p = 0; p < PARTS; p++)
       for (int i = 0; i < 3; i++)
-        send(p, allowed_flit(rw_page(p, 12 + i, 5)));
+        send(p, allowed_flit(rw_page(p, 8 + i, 5)));
     core_wait(80);
     walk_order.delete();
     walk_order_on = 1'b1;
