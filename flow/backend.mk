@@ -34,8 +34,8 @@ $(eval $(call backend,ocu_part,part))
 $(eval $(call backend,galop_ocu,top))
 
 # SIGN-OFF
-# Every level is rebuilt to its hand-off views, then judged in the functional and the shift variant. A miss that is not
-# listed in signoff/pending fails the target.
+# Every level is rebuilt to its hand-off views, then judged in the functional and the shift variant, and the project's
+# own checks run on the result. A miss that is not listed in signoff/pending fails the target.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff
 shift_vars := -D power_mode=shift -D power_workload=test=shift
@@ -49,6 +49,6 @@ signoff-top: views-final-top signoff-part
 	signoff run signoff/galop_ocu.toml -j $(SIGNOFF_JOBS) $(shift_vars) \
 	  -D part_report=$(SIGNOFF_OUT)/ocu_part-shift/report.json --out $(SIGNOFF_OUT)/galop_ocu-shift
 
-signoff: signoff-part signoff-top
+signoff: signoff-part signoff-top own-checks
 
 .PHONY: signoff signoff-part signoff-top

@@ -107,5 +107,3 @@ check-floorplan-bad: place-part
 
 .PHONY: synth-part floorplan-part global-part place-part synth-part-entries synth-top floorplan-top global-top \
 	place-top check-flow check-floorplan check-floorplan-bad
-
-include flow/backend.mk

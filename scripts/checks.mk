@@ -5,14 +5,14 @@ CI_OUT := build/ci
 
 check-sources:
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/ocu_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ocu_part
-	signoff run signoff/galop_ocu.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/galop_ocu
+	signoff run signoff/ocu_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ocu_part
+	signoff run signoff/galop_ocu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/galop_ocu
 
 check-early: check-flow synth-top
 	signoff run signoff/ocu_part.toml --early build/ocu_part/global.odb --out $(CI_OUT)/ocu_part.early
 	signoff run signoff/galop_ocu.toml --early build/galop_ocu/synth.v --out $(CI_OUT)/galop_ocu.early
 
-check: check-sources check-flow check-early
-	@echo "check: sources, benches, mutants, partition flow through global placement and early constraints passed"
+check: check-sources check-flow check-floorplan-bad check-early
+	@echo "check: sources, benches, mutants, the partition flow through placement with its floorplan checks, and early constraints passed"
 
 .PHONY: check check-sources check-early

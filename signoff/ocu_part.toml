@@ -79,3 +79,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the netlist after synthesis; the RTL ties scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["vio_record[52]", "vio_record[53]", "vio_record[54]", "vio_record[55]"]
+reason = "bits 55:52 of the violation record are a zero field, which the top fills with the partition number"

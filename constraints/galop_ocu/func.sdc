@@ -77,3 +77,10 @@ set_input_delay {*}$core -max 375 [get_ports {test_mode scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en scan_in*}]
 set_output_delay {*}$core -max 334 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# SCAN PATHS THROUGH THE PARTITIONS
+# With scan_en held low no register samples a scan input, but the partition's timing view has no such condition, so
+# the setup of its scan inputs and of paths from its scan outputs is cut here. Shift mode times them, and hold stays
+# checked in every mode.
+set_false_path -setup -to [get_pins u_part*/scan_in*]
+set_false_path -setup -through [get_pins u_part*/scan_out*]

@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] func.sdc]
 
-# SCAN ENABLE
-# The flow times the shift paths at the core clock with scan_en free, so that they get hold repair. Their setup is not
-# a real path, because scan_en settles for a whole frame before the shift starts.
+# SCAN CONTROLS
+# The flow times the shift paths at the core clock with scan_en and test_mode free, so that they get hold repair and
+# the SRAM observation registers, whose clock gate opens only in test mode, are clocked while the tree is built. Setup
+# from scan_en is not a real path, because scan_en settles for a whole frame before the shift starts.
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 set_false_path -setup -from [get_ports scan_en]

@@ -133,6 +133,15 @@ if {[llength $hardened]} {
         }
     }
     set latest [tcl::mathfunc::max {*}[lmap pin $pins {pin_arrival $pin}]]
+
+    # The partition's registers sit behind the insertion delay of its view, so the pins go no earlier than the top
+    # registers' mean arrival less that delay.
+    set file [open [dict get $block_libs SS]]
+    regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} [read $file] -> insertion
+    close $file
+    set mean [mean_clock_arrival clk_core SS]
+    set latest [expr {max($latest, $mean - $insertion)}]
+    puts [format "clock: top registers at %.1f ps on average, partition insertion %.1f ps" $mean $insertion]
     foreach pin $pins {
         set before [pin_arrival $pin]
 

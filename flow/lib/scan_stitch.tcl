@@ -217,9 +217,11 @@ foreach inst [$block getInsts] {
 puts "scan: $ties tie cells left"
 
 # REPAIR AND LEGALIZATION
+# Wires longer than 150 um get repeaters. At the top a chain runs from the spine to the farthest partitions over the
+# others, and its repeaters are legalized into the channels between them.
 read_sdc constraints/$design/flow.sdc
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 150
 detailed_placement
 check_placement
 estimate_parasitics -placement

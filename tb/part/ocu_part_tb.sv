@@ -881,7 +881,7 @@ module ocu_part_tb;
 
   // A block of another page lands as a fill response arrives, and that fill is still written.
   task automatic fill_beside_block();
-    for (int offset = 0; offset < 8; offset++) begin
+    for (int offset = -4; offset < 8; offset++) begin
       logic [39:0] page;
       logic [39:0] other;
       page = fresh_page(fresh_set());
@@ -894,9 +894,15 @@ module ocu_part_tb;
       while (u_ref.fills_for(page) == 0)
         tick();
       tick(4);
-      u_fill.allow = 1;
-      tick(offset);
-      block(other);
+      if (offset >= 0) begin
+        u_fill.allow = 1;
+        tick(offset);
+        block(other);
+      end else begin
+        block(other);
+        tick(-offset - 1);
+        u_fill.allow = 1;
+      end
       wait_change_ack();
       release_page(other);
       u_fill.hold = 0;

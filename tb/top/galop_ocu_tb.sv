@@ -967,6 +967,40 @@ module galop_ocu_tb;
         completion_shuffle[p] = 1'b0;
     end
 
+    // Each tracker entry keeps its own page while later flits claim other entries. The page that
+    // holds index k in every partition changes owner, and the slice fails a flush that comes
+    // before that completion.
+    for (int k = 0; k < 39; k++) begin
+      page = rw_page(0, 5, k);
+      for (int p = 0; p < PARTS; p++)
+        send(p, allowed_flit(page));
+      drain();
+      held_base = out_count;
+      for (int p = 0; p < PARTS; p++) begin
+        completion_hold[p] = 1'b1;
+        for (int i = 0; i < k + 2; i++)
+          send(p, allowed_flit(i == k ? page : rw_page(p, i % 4)));
+      end
+      for (int waited = 0; out_count < PARTS * (k + 2) + held_base; waited++) begin
+        core_wait(1);
+        if (waited > 2000)
+          bench_fail($sformatf("%0d flits left with completions held", out_count - held_base));
+      end
+      change_prepare(page);
+      change_go();
+      core_wait(60);
+      for (int p = 0; p < PARTS; p++) begin
+        completion_shuffle[p] = 1'b1;
+        completion_hold[p] = 1'b0;
+      end
+      wait_held();
+      rekey(page);
+      change_release();
+      for (int p = 0; p < PARTS; p++)
+        completion_shuffle[p] = 1'b0;
+      drain();
+    end
+
     page = rw_page(0, 9);
     set_entry(page, 4'd3, 6'd9, 2'b01);
     key_write(9, {1'b1, 4'd3});
@@ -1366,10 +1400,10 @@ module galop_ocu_tb;
     drain();
 
     // every key copy is cleared by the reset, the last key written before it too
-    for (int k = 0; k < 64; k++) begin
+    for (int k = 0; k < 64; k++)
       old_keys[k] = {1'b1, 4'(rnd())};
+    for (int k = 0; k < 64; k++)
       key_write((k + 23) % 64, old_keys[(k + 23) % 64]);
-    end
     for (int k = 0; k < 64; k++) begin
       page = rw_page(k % 8, 24 + k / 8, 7);
       set_entry(page, old_keys[k][3:0], 6'(k), 2'b01);
