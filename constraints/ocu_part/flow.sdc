@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] func.sdc]
 # SCAN CONTROLS
 # The flow times the shift paths at the core clock with scan_en and test_mode free, so that they get hold repair and
 # the SRAM observation registers, whose clock gate opens only in test mode, are clocked while the tree is built. Setup
-# from scan_en is not a real path, because scan_en settles for a whole frame before the shift starts.
+# from either control is not a real path, because test_mode is static and scan_en settles for a whole frame before
+# the shift starts.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-set_false_path -setup -from [get_ports scan_en]
+set_false_path -setup -from [get_ports {scan_en test_mode}]
