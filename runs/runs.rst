@@ -121,10 +121,43 @@ preceded it where the run came before the commit.
      - n/a
      - n/a
      - 13,043 own
+   * - P7 (r2)
+     - ocu_part
+     - 8e57694, flow of 21:30
+     - routed, signed off
+     - -30.7
+     - -397
+     - -304.5 (shift, SS)
+     - 0
+     - 0
+     - 32,604 placed
+   * - P8 (r3)
+     - ocu_part
+     - 8e57694, flow of 23:00
+     - global route
+     - -1.1
+     - -1.1
+     - +14.8 (func); +12.0 (shift, placement wires)
+     - 0
+     - n/a
+     - not counted
+   * - T5 (r2)
+     - galop_ocu
+     - e999541, views of the P7 global route
+     - clock tree
+     - -378.9
+     - -6,345
+     - -132.9
+     - not converged
+     - n/a
+     - 13,048 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
 174.37 x 89.10 um die at 54% utilization.
 
 Records: ``part_replay_pick.rst`` (P1 to P4), ``tracker_size.rst`` (the
-choice of 40 entries, P5 and P6), ``top_walker_port.rst`` (T1 to T4).
+choice of 40 entries, P5 and P6), ``top_walker_port.rst`` (T1 to T4),
+``part_route_signoff.rst`` (P7, P8) and ``top_clock_tree.rst`` (T5).
+From P7 on, slack is read with propagated clocks and, for P7, from the
+extracted layout by sign-off.

@@ -39,7 +39,7 @@ for file in "${sources[@]}"; do
 done
 
 # BUILD
-# Package files must come first, so the rtl and tb packages lead the list.
+# Package files must come first, so the rtl and tb packages come first.
 stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 cells=()
 for file in "$stdcell"/asap7sc7p5t_*.v; do

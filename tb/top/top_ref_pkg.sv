@@ -80,7 +80,7 @@ package top_ref_pkg;
   endfunction
 
   // SEC-DED (64,57)
-  // The pure helpers below stay out of line, because Verilator would otherwise copy them into
+  // The pure functions below stay out of line, because Verilator would otherwise copy them into
   // every caller and the bench build would grow past a few minutes.
   // Check bit i covers the data bits whose Hamming position has bit i set.
   function automatic logic [56:0] check_mask(int index);
