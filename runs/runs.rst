@@ -151,6 +151,26 @@ preceded it where the run came before the commit.
      - not converged
      - n/a
      - 13,048 own
+   * - T6a
+     - galop_ocu
+     - e999541, views of P7
+     - placed, no setup repair
+     - -23.9
+     - -563.9
+     - n/a
+     - n/a
+     - n/a
+     - 13,048 own
+   * - T6b
+     - galop_ocu
+     - e999541, views of P7
+     - placed, setup repair
+     - +11.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 13,048 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -158,6 +178,7 @@ repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
 
 Records: ``part_replay_pick.rst`` (P1 to P4), ``tracker_size.rst`` (the
 choice of 40 entries, P5 and P6), ``top_walker_port.rst`` (T1 to T4),
-``part_route_signoff.rst`` (P7, P8) and ``top_clock_tree.rst`` (T5).
+``part_route_signoff.rst`` (P7, P8), ``top_clock_tree.rst`` (T5) and
+``top_walker_port.rst`` (T6).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.

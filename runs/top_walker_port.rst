@@ -31,5 +31,28 @@ the synchronous core reset::
     core_rst_n_reg -> reset buffer tree (about 4,400 loads; BUFx2 at 213 ps
       slew) -> AND2x2 driving 27 fF -> spine_bist_done[7]_reg      -64.6 ps
 
-This stage has no setup repair, so the reset tree is left to the repair after
-the clock tree, which buffers it by timing rather than by load alone.
+The placement stage had no setup repair, so repair_design buffered the reset
+tree by load alone. T6 placed the top of commit e999541 (the global placement
+of run T5, with the routed partition's views) twice from the same global
+placement. Without setup repair it missed by 23.9 ps on the arbiter's request
+queue select (``u_fill.front_valid[1]_reg`` to ``u_fill.front_ppn[38]_reg``,
+``runs/excerpts/top_place_e999541_norepair.txt``); with ``repair_timing
+-setup`` after repair_design it has +11.8 ps and no failing endpoint
+(``runs/excerpts/top_place_e999541_repair.txt``). The placement stage now
+runs that repair at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placement stage
+     - WNS (ps)
+     - TNS (ps)
+   * - T6a
+     - repair_design only
+     - -23.9
+     - -563.9
+   * - T6b
+     - repair_design and repair_timing -setup
+     - +11.8
+     - 0

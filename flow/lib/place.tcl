@@ -12,6 +12,9 @@ foreach port {test_mode scan_en} {
 estimate_parasitics -placement
 repair_design
 
+# Setup repair here buffers the synchronous reset trees by timing, which repair_design sizes by load alone.
+repair_timing -setup -skip_pin_swap
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
