@@ -21,7 +21,7 @@ are listed in `runs/runs.rst`.
 |---|---|---|---|
 | throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s (RTL) | 548b7d3, top bench `+test=workload` |
 | hit latency | at most 7 cycles west to east | exactly 7 (RTL) | 548b7d3, both benches' workload runs |
-| core clock, setup at SS, func | 833.3 ps, no negative slack | partition -30.7 ps routed (P7); top -64.6 ps placed (T4), -378.9 ps after its clock tree (T5) | 8e57694 and e999541, `runs/runs.rst` |
+| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +17.9 ps placed (P6), -30.7 ps routed and extracted (P7); top +11.8 ps placed (T6b), -378.9 ps after its clock tree (T5) | 8e57694 and e999541, `runs/runs.rst` |
 | hold at SS and FF | no negative slack in any mode | partition -304.5 ps in shift and capture (P7), +12.0 ps after the fix (P8, unrouted); top -132.9 ps (T5) | as above |
 | partition utilization and shape | 54%, about 2:1 | 54.3% placed, 57.1% routed; 172.37 x 86.94 um core (1.98) | P6, P7 |
 | top channels | at most 12 um | 10.8 um | T4 floorplan |
