@@ -60,7 +60,8 @@
       "+test=resets",
       "+test=mbist",
       "+test=inflight_trigger",
-      "+test=change_races"
+      "+test=change_races",
+      "+test=shift"
     ],
     "timescale": "1ns/1ps"
   },

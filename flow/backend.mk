@@ -1,4 +1,7 @@
 # SCAN, CLOCK TREE, ROUTING AND HAND-OFF
+# A level with a clock script of its own uses it in place of the library's.
+clock_script = $(or $(wildcard flow/$(1)/clock.tcl),flow/lib/clock_tree.tcl)
+
 # $(call backend,BLOCK,LEVEL) defines the stages from the placed database to the hand-off views of one level.
 define backend
 scan-$(2): place-$(2) $(if $(filter top,$(2)),views-final-part)
@@ -6,8 +9,8 @@ scan-$(2): place-$(2) $(if $(filter top,$(2)),views-final-part)
 	  $$(call flow_env,$(1)) $$(OPENROAD) flow/lib/scan_stitch.tcl)
 
 clock-tree-$(2): scan-$(2)
-	$$(call stage,$(1),clock_tree,build/$(1)/scan.stamp flow/lib/clock_tree.tcl,clock_tree.odb,\
-	  $$(call flow_env,$(1)) $$(OPENROAD) flow/lib/clock_tree.tcl)
+	$$(call stage,$(1),clock_tree,build/$(1)/scan.stamp $(call clock_script,$(1)),clock_tree.odb,\
+	  $$(call flow_env,$(1)) $$(OPENROAD) $(call clock_script,$(1)))
 
 global-route-$(2): clock-tree-$(2)
 	$$(call stage,$(1),global_route,build/$(1)/clock_tree.stamp flow/lib/global_route.tcl,global_route.odb,\
@@ -38,7 +41,7 @@ $(eval $(call backend,galop_ocu,top))
 # own checks run on the result. A miss that is not listed in signoff/pending fails the target.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff
-shift_vars := -D power_mode=shift -D power_workload=test=shift
+shift_vars := -D power_mode=shift -D power_workload=test=shift -D power_from=shift_from_ns -D power_to=shift_to_ns
 
 signoff-part: views-final-part
 	signoff run signoff/ocu_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ocu_part-func

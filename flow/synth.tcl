@@ -54,7 +54,32 @@ foreach module $hardened {
 }
 
 # GENERIC SYNTHESIS
-synth -top $design -flatten -run :fine
+# The coarse steps are spelled out, so that no state machine is recoded, no register array is widened and no
+# output register is merged into a memory read. Every flop then keeps the name of the RTL register bit that it holds,
+# which the comparison with the RTL needs.
+synth -top $design -flatten -nofsm -run :coarse
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+opt_mem
+opt_mem_priority
+opt_mem_feedback
+memory_bmux2rom
+opt_clean
+memory_share -nowiden
+opt_clean
+memory_collect
+opt_clean
 synth -top $design -noabc -run fine:check
 opt_clean -purge
 

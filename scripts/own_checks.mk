@@ -78,6 +78,19 @@ own-flat:
 	  grep -E "^(PASS|FAIL)" $(OWN)/flat/$$mode.$$corner.log || { echo "FAIL own_flat_timing $$mode $$corner did not run"; status=1; }; \
 	done; done; exit $$status
 
+# The scan_en settle check reads the same final netlists and slow-corner parasitics, the partition alone and the top
+# flat with its partitions.
+own-scan-en-settle-part:
+	$(call own_run,$(OWN)/ocu_part/scan_en_settle.log,SETTLE_LEVEL=ocu_part \
+	  SETTLE_PART_NETLIST=$(call final_netlist,ocu_part) SETTLE_PART_SPEF=$(call final_parasitics,ocu_part,SS) \
+	  sta -no_init -exit scripts/checks/scan_en_settle.tcl)
+
+own-scan-en-settle-top:
+	$(call own_run,$(OWN)/galop_ocu/scan_en_settle.log,SETTLE_LEVEL=galop_ocu \
+	  SETTLE_TOP_NETLIST=$(call final_netlist,galop_ocu) SETTLE_PART_NETLIST=$(call final_netlist,ocu_part) \
+	  SETTLE_TOP_SPEF=$(call final_parasitics,galop_ocu,SS) SETTLE_PART_SPEF=$(call final_parasitics,ocu_part,SS) \
+	  sta -no_init -exit scripts/checks/scan_en_settle.tcl)
+
 # The chain map for the test team lists each of the 32 top chains with its partition chain.
 own-chain-map:
 	$(call own_run,$(OWN)/ocu_part/chain_map.log,python3 scripts/checks/chain_map.py --part build/ocu_part/scan \
@@ -94,7 +107,7 @@ own-scan-shift-top: own-chain-map
 	  $(OWN)/chain_map.tsv $(OWN_TOP_SCAN_ODB) $(OWN_PART_SCAN_ODB))
 
 OWN_CHECKS := own-targets-part own-targets-top own-clock-part own-clock-top own-xcheck-part own-xcheck-top own-flat \
-  own-chain-map own-scan-shift-part own-scan-shift-top
+  own-scan-en-settle-part own-scan-en-settle-top own-chain-map own-scan-shift-part own-scan-shift-top
 
 own-checks:
 	@failed=""; \
@@ -147,6 +160,17 @@ own-bad-flat:
 	  FLAT_TOP_SPEF=$(call final_parasitics,galop_ocu,SS) FLAT_PART_SPEF=$(call final_parasitics,ocu_part,SS) \
 	  FLAT_MODE=func FLAT_CORNER=SS sta -no_init -exit scripts/checks/flat_timing.tcl,"FAIL own_flat_timing func SS setup WNS -")
 
+# One SE pin is cut from the tree and the first buffer is made 5 ns slow, and a SPEF that is not there must stop the
+# check.
+own-bad-scan-en-settle:
+	$(call own_bad,$(BAD)/scan_en_settle.log,SETTLE_DAMAGE=tests/cases/scan_en_settle_bad.tcl SETTLE_LEVEL=ocu_part \
+	  SETTLE_PART_NETLIST=$(call final_netlist,ocu_part) SETTLE_PART_SPEF=$(call final_parasitics,ocu_part,SS) \
+	  sta -no_init -exit scripts/checks/scan_en_settle.tcl,"FAIL own_scan_en_settle_ocu_part .* 1 not reached: " \
+	  "FAIL own_scan_en_settle_ocu_part SS .*latest arrival")
+	$(call own_bad,$(BAD)/scan_en_settle_unread.log,SETTLE_LEVEL=ocu_part SETTLE_PART_NETLIST=$(call final_netlist,ocu_part) \
+	  SETTLE_PART_SPEF=$(BAD)/missing.spef sta -no_init -exit scripts/checks/scan_en_settle.tcl,\
+	  "FAIL own_scan_en_settle_ocu_part cannot read parasitics")
+
 own-bad-chains:
 	@rm -rf $(BAD)/chains && python3 tests/cases/chains_bad.py $(BAD)/chains
 	$(call own_bad,$(BAD)/chain_map.log,python3 scripts/checks/chain_map.py --part $(BAD)/chains/map/part \
@@ -160,7 +184,8 @@ own-bad-scan-shift: own-chain-map
 	  scripts/checks/scan_shift.sh ocu_part $(BAD)/shift $(OWN)/ocu_part/chain_map.tsv $(OWN_PART_SCAN_ODB),\
 	  "FAIL own_scan_shift_ocu_part SHIFT chain 1: .* 100 of 100 bits wrong" "FAIL own_scan_shift_ocu_part SHIFT chain 2:")
 
-OWN_BAD := own-bad-targets own-bad-clock own-bad-xcheck own-bad-flat own-bad-chains own-bad-scan-shift
+OWN_BAD := own-bad-targets own-bad-clock own-bad-xcheck own-bad-flat own-bad-scan-en-settle own-bad-chains \
+  own-bad-scan-shift
 
 own-checks-bad:
 	@failed=""; \

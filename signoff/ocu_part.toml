@@ -2,14 +2,19 @@ include = "signoff/ocu_part.limits.toml"
 design = "designs/ocu_part.json"
 name = "ocu_part-$power_mode"
 
-# Shift power runs as a variant: -D power_mode=shift -D power_workload=test=shift
+# Shift power runs as a variant over the shift window:
+# -D power_mode=shift -D power_workload=test=shift -D power_from=shift_from_ns -D power_to=shift_to_ns
 [vars]
 power_mode = "func"
 power_workload = "test=workload"
+power_from = "workload_from_ns"
+power_to = "workload_to_ns"
 
 [power]
 mode = "$power_mode"
 workload = "$power_workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [files]
 synth = "build/ocu_part/synth.v"

@@ -15,6 +15,18 @@ foreach inst [$block getInsts] {
     }
 }
 
+# HARDENED BLOCK CLOCKS
+# Block clock pins also come off the tree while it is built. The builder would otherwise balance the registers against
+# the insertion delay of the block's view on one macro tree, which pushed them half a cycle late.
+set block_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $hardened} {
+        set iterm [$inst findITerm clk]
+        lappend block_clocks [list $inst [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+
 # CLOCK TREE
 # Clock wires are estimated on M5, where the tree is routed, in place of the platform's average clock wire. Dummy
 # loads are left out, because the builder picks inverters for them that have no layout in the kit's LEF.
@@ -91,84 +103,34 @@ foreach entry $sram_clocks {
         set best $parent
     }
     [$sram findITerm clk] connect [[$best findITerm Y] getNet]
+
+    # The SRAM's clock pin loads 25 fF, about fifty flop clock pins, so it gets a buffer of its own at the pin. Hung
+    # on the tree directly, it would slow every leaf below the shared buffer.
+    set dbu [$block getDbUnitsPerMicron]
+    set name [$sram getName]_clock
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins [$sram getName]/clk] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
     puts "clock: [$sram getName] on [$best getName]"
 }
 
 # TIMING REPAIR
 # The constraints are read again with the tree built, so that port budgets count from the mean clock arrival. Hold
 # keeps 15 ps in hand, because flat timing at the top reads a partition 4 to 6 ps worse than alone and extraction adds
-# some more.
+# some more. Setup keeps 30 ps, because the routed partition read 23 ps worse at sign-off than at global route.
+set setup_margin 30
 set ::clock_tree_built 1
 read_sdc constraints/$design/flow.sdc
 estimate_parasitics -placement
 
-# PARTITION CLOCK PINS
-# A group clock mux that feeds only two partitions gets no tree from the builder, so its long wire is repeated here.
-# Then every partition pin is delayed to the latest pin arrival, so that the eight partitions, whose own trees are
-# equal, see the core clock together. u_part0 and u_part4 hang on the mux 0 tree, which the builder balances against
-# the insertion delay of the partition's view.
-proc pin_arrival {pin} {
-    get_property [get_pins $pin] arrival_max_rise
-}
-proc delay_pin {pin count} {
-    global block
-    lassign [split $pin /] instance terminal
-    set box [[[$block findInst $instance] findITerm $terminal] getBBox]
-    set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    for {set index 0} {$index < $count} {incr index} {
-        set name [string map {/ _} $pin]_delay[incr ::delay_buffers]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] -location $location -buffer_name $name -net_name $name
-    }
-    estimate_parasitics -placement
-}
+# HARDENED BLOCK CLOCK PINS
 if {[llength $hardened]} {
-    set ::delay_buffers 0
-    repair_clock_nets -max_wire_length 60
-    estimate_parasitics -placement
-    set pins {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] in $hardened} {
-            lappend pins [$inst getName]/clk
-        }
-    }
-    set latest [tcl::mathfunc::max {*}[lmap pin $pins {pin_arrival $pin}]]
-
-    # The partition's registers sit behind the insertion delay of its view, so the pins go no earlier than the top
-    # registers' mean arrival less that delay.
-    set file [open [dict get $block_libs SS]]
-    regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} [read $file] -> insertion
-    close $file
-    set mean [mean_clock_arrival clk_core SS]
-    set latest [expr {max($latest, $mean - $insertion)}]
-    puts [format "clock: top registers at %.1f ps on average, partition insertion %.1f ps" $mean $insertion]
-    foreach pin $pins {
-        set before [pin_arrival $pin]
-
-        # The first buffer also sharpens the edge at the pin, so the delay of one stage is taken from the second.
-        set added 0
-        set step 0
-        while {$latest - [pin_arrival $pin] > 10 && $added < 40} {
-            set arrival [pin_arrival $pin]
-            if {$added == 2 && $step > 5} {
-                set count [expr {max(1, int(($latest - $arrival) / $step))}]
-            } else {
-                set count 1
-            }
-            delay_pin $pin $count
-            incr added $count
-            if {$added == 2} {
-                set step [expr {[pin_arrival $pin] - $arrival}]
-            }
-        }
-        puts [format "clock: %s from %.1f to %.1f ps, latest pin %.1f ps" $pin $before [pin_arrival $pin] $latest]
-    }
+    source flow/$design/clock_pins.tcl
 }
 
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 
 # DETAILED PLACEMENT

@@ -18,10 +18,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR
-# Repair runs on the routed estimate, and the touched nets are routed again incrementally.
+# Repair runs on the routed estimate, and the touched nets are routed again incrementally. Setup keeps the margin of
+# the clock tree stage, which detailed routing and extraction use up.
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt

@@ -63,6 +63,7 @@ module ocu_part_ref #(
   longint rise_edge = 0;
   longint first_credit = 0;
   int initial_credits = 0;
+  bit shifting = 0;  // scan moves the output registers, even in reset
 
   // SCOREBOARD
   flit_record_t pending[int unsigned];
@@ -354,7 +355,7 @@ module ocu_part_ref #(
       high_count = 0;
       reset_seen = 1;
       track_payloads();
-      if (low_count >= 3)
+      if (low_count >= 3 && !shifting)
         idle_outputs("in reset");
     end else if (reset_seen) begin
       low_count = 0;

@@ -8,11 +8,16 @@ module ocu_part_tb;
   logic clk = 1'b0;
   longint cycle = 0;
   longint watchdog = 60000;
+  localparam real SHIFT_PERIOD_NS = 5.0;  // shift group clock
 
+  // The shift run keeps the group clock whatever +period_ns says, because its power is signed off
+  // at the shift mode's period.
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    if (test_name == "shift")
+      period_ns = SHIFT_PERIOD_NS;
     forever begin
       #(period_ns / 2.0);
       clk = !clk;
@@ -463,8 +468,10 @@ module ocu_part_tb;
       tick();
     tick(20);
     u_ref.start_window();
+    $display("FIGURE workload_from_ns %0.1f", $realtime);
     tick(2100);
     rate = u_ref.stop_window(cycles);
+    $display("FIGURE workload_to_ns %0.1f", $realtime);
     $display("FIGURE checks_per_cycle %0.3f", rate);
     $display("window %0d cycles, %0d checks", cycles, u_ref.measure_exits);
     expect_count("checks in the all-hit window", u_ref.measure_exits, cycles);
@@ -1752,6 +1759,115 @@ module ocu_part_tb;
     wait_quiet();
   endtask
 
+  // SCAN SHIFT
+  localparam int SHIFT_CYCLES = 6000;
+  localparam int SHIFT_COMPARED = 1000;  // fewest bits that must match to accept a chain length
+
+  logic [3:0] shifted_in [SHIFT_CYCLES];
+  logic [3:0] shifted_out [SHIFT_CYCLES];
+  bit outputs_moved;
+
+  // scan_out after edge t + length repeats scan_in captured at edge t + 1, inverted or not.
+  function automatic int chain_length(int chain, output bit inverted);
+    for (int length = 1; length <= SHIFT_CYCLES - SHIFT_COMPARED; length++) begin
+      bit polarity;
+      int t;
+      polarity = shifted_out[length][chain] ^ shifted_in[0][chain];
+      t = 1;
+      while (t + length < SHIFT_CYCLES && (shifted_out[t + length][chain] ^ shifted_in[t][chain]) == polarity)
+        t++;
+      if (t + length == SHIFT_CYCLES) begin
+        inverted = polarity;
+        return length;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic check_chains();
+    logic [3:0] moved;
+    int shortest;
+    int longest;
+
+    moved = '0;
+    for (int t = 1; t < SHIFT_CYCLES; t++)
+      moved |= shifted_out[t] ^ shifted_out[0];
+
+    // The RTL ties scan_out low, and chains exist only in the stitched netlist. Without chains the
+    // partition only sits in reset, so its outputs must stay idle.
+    if (moved == '0) begin
+      if (shifted_out[0] != '0)
+        fail($sformatf("scan_out stuck at %b through the shift", shifted_out[0]));
+      else if (outputs_moved)
+        fail("outputs active in reset during the shift, with no chains to move them");
+      else
+        $display("scan_out stays low: no chains in this netlist, so reset and recovery are checked alone");
+      return;
+    end
+    if (moved != '1) begin
+      fail($sformatf("scan_out bits %b move while the others stay at %b", moved, shifted_out[0] & ~moved));
+      return;
+    end
+
+    shortest = SHIFT_CYCLES;
+    longest = 0;
+    for (int chain = 0; chain < 4; chain++) begin
+      int length;
+      bit inverted;
+      length = chain_length(chain, inverted);
+      if (length < 0) begin
+        fail($sformatf("chain %0d: scan_out does not repeat scan_in at any length up to %0d",
+                       chain, SHIFT_CYCLES - SHIFT_COMPARED));
+        return;
+      end
+      $display("chain %0d: %0d flops, %s", chain, length, inverted ? "inverted" : "not inverted");
+      shortest = (length < shortest) ? length : shortest;
+      longest = (length > longest) ? length : longest;
+    end
+    if (longest - shortest > 1)
+      fail($sformatf("chain lengths %0d to %0d, balanced chains differ by one flop at most", shortest, longest));
+  endtask
+
+  // Random patterns through all four chains give the shift power workload. The partition is held in
+  // reset, because scan moves the output registers and the models must not take that as traffic.
+  task automatic test_shift();
+    logic [39:0] hot[$];
+
+    u_ref.shifting = 1;
+    test_mode <= 1'b1;
+    tick(4);
+    scan_en <= 1'b1;
+    tick(4);
+
+    $display("FIGURE shift_from_ns %0.1f", $realtime);
+    outputs_moved = 0;
+    for (int t = 0; t < SHIFT_CYCLES; t++) begin
+      shifted_out[t] = scan_out;
+      if (req_credit || chk_valid || flush_valid || fill_req_valid || fill_rsp_credit || chg_ack || vio_valid
+          || vio_drop || bist_done || bist_fail)
+        outputs_moved = 1;
+      shifted_in[t] = 4'(random.next());
+      scan_in <= shifted_in[t];
+      tick();
+    end
+    $display("FIGURE shift_to_ns %0.1f", $realtime);
+
+    scan_en <= 1'b0;
+    scan_in <= '0;
+    tick(4);
+    test_mode <= 1'b0;
+    tick(8);
+    u_ref.shifting = 0;
+    check_chains();
+
+    // Shift leaves random state and SRAM words behind, and one reset must clear them
+    start_up();
+    make_hot_set(hot, 8);
+    warm(hot);
+    stream_hits(hot, 16);
+    wait_quiet();
+  endtask
+
   // RUN
   initial begin
     owners = new(seed);
@@ -1770,6 +1886,7 @@ module ocu_part_tb;
       "mbist": test_mbist();
       "inflight_trigger": test_inflight_trigger();
       "change_races": test_change_races();
+      "shift": test_shift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     tick(10);

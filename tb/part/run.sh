@@ -17,7 +17,14 @@ runs=(
   "+test=mbist"
   "+test=inflight_trigger"
   "+test=change_races"
+  "+test=shift"
 )
+if (($# > 0)); then
+  runs=()
+  for name in "$@"; do
+    runs+=("+test=$name")
+  done
+fi
 period_ns=0.8333
 
 # BUILD

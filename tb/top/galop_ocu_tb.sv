@@ -26,6 +26,9 @@ module galop_ocu_tb;
   logic scan_en;
   logic [31:0] scan_in;
   wire [31:0] scan_out;
+  logic [31:0] scan_shift_data;                 // chain data in test mode
+  logic [31:0] scan_noise;                      // scan_in in functional runs
+  bit scan_noise_on;
 
   // DUT PORTS
   wire [7:0] req_valid;
@@ -277,6 +280,31 @@ module galop_ocu_tb;
   // The register port follows group clock 0 in test mode.
   assign bus_sample = test_mode ? grp_sample : fab_sample;
   assign bus_drive = test_mode ? grp_drive : fab_drive;
+
+  // SCAN INPUT NOISE
+  // Functional runs give scan_in a new value after every core edge, from a generator of its own so that the other
+  // stimuli keep their sequences. The functional constraints cut setup to the partitions' scan inputs because no
+  // register samples them while scan_en is low, and with this noise the scoreboard shows it at every output.
+  function automatic logic [31:0] next_noise(logic [31:0] value);
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    return value;
+  endfunction
+
+  assign scan_in = scan_noise_on ? scan_noise : scan_shift_data;
+
+  always @(posedge core_drive)
+    if (scan_noise_on)
+      scan_noise <= next_noise(scan_noise);
+
+  a_scan_controls_low: assert property (@(posedge clk_core) scan_noise_on |-> !test_mode && !scan_en)
+    else bench_fail($sformatf("test_mode %b, scan_en %b in a functional run", test_mode, scan_en));
+
+  // A nonzero xorshift state never repeats on the next step, so a held value means the noise stopped.
+  a_scan_in_fresh: assert property (@(posedge clk_core)
+      scan_noise_on && $past(scan_noise_on) |-> scan_in != $past(scan_in))
+    else bench_fail($sformatf("scan_in held %h across a core cycle of a functional run", scan_in));
 
   always @(posedge clk_core)
     cyc <= cyc + 1;
@@ -1756,6 +1784,7 @@ module galop_ocu_tb;
     rst_fab_n = 1'b0;
     core_clock_on = 1'b0;
     fab_clock_on = 1'b0;
+    scan_noise_on = 1'b0;
     #10.0;
     test_clock_on = 1'b1;
     repeat (8) @(negedge clk_test);
@@ -1809,7 +1838,7 @@ module galop_ocu_tb;
     $display("FIGURE shift_from_ns %0.1f", $realtime);
     repeat (3200) begin
       @(negedge clk_test);
-      scan_in = rnd();
+      scan_shift_data = rnd();
     end
     $display("FIGURE shift_to_ns %0.1f", $realtime);
     repeat (4) @(negedge clk_test);
@@ -2218,7 +2247,9 @@ module galop_ocu_tb;
     rst_fab_n = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
-    scan_in = '0;
+    scan_shift_data = '0;
+    scan_noise = 32'hC2B2_AE35;
+    scan_noise_on = 1'b1;
     quiet_check = 1'b0;
     core_reset_cycle = 0;
     core_release_cycle = 0;

@@ -1,0 +1,254 @@
+source flow/lib/stage.tcl
+set corners {SS FF}
+open_stage scan flow
+set block [ord::get_db_block]
+
+# PARTITION CLOCKS
+# Partition clock pins come off the tree while it is built. The builder would otherwise balance the registers against
+# the insertion delay of the partition's view on one macro tree, which pushed them half a cycle late. The pins are
+# driven by repeater chains of their own afterwards.
+set block_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $hardened} {
+        set iterm [$inst findITerm clk]
+        lappend block_clocks [list $inst [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+
+# CLOCK TREE
+# Clock wires are estimated on M5 in place of the platform's average clock wire. Dummy loads are left out, because the
+# builder picks inverters for them that have no layout in the kit's LEF. Level balancing keeps the registers behind the
+# 59 clock gates within about 250 ps of the free ones, where they spread over 400 ps without it.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+
+# UPSTREAM DELAY BUFFERS
+# The builder balances the group muxes' clock inputs against the register tree below mux 0, and so put up to 45
+# delay buffers ahead of muxes 1 to 3, whose partitions it could not see. They are taken out, so that every mux
+# output starts together.
+proc upstream_delay_buffers {iterm} {
+    set found {}
+    while 1 {
+        set driver ""
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $found
+        }
+        if {[string match delaybuf* [$driver getName]]} {
+            lappend found [$driver getName]
+        }
+        set iterm [$driver findITerm A]
+    }
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "no driver on [$net getName]"
+}
+set muxes [lsort -unique [lmap entry $block_clocks {net_driver [lindex $entry 1]}]]
+set delay_buffers {}
+foreach mux $muxes {
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend delay_buffers {*}[upstream_delay_buffers $iterm]
+        }
+    }
+}
+set delay_buffers [lsort -unique $delay_buffers]
+puts "clock: [llength $delay_buffers] delay buffers ahead of the group muxes removed"
+if {[llength $delay_buffers]} {
+    remove_buffers {*}$delay_buffers
+}
+
+# REGISTER TREE ROOTS
+# Loads of the mux outputs other than partition pins; only mux 0 drives registers.
+set roots {}
+foreach mux $muxes {
+    foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $hardened} {
+            lappend roots [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+
+
+# PARTITION PINS BACK
+foreach entry $block_clocks {
+    lassign $entry inst net
+    [$inst findITerm clk] connect $net
+}
+
+# TIMING
+# The constraints are read again with the tree built, so that port budgets count from the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc constraints/$design/flow.sdc
+estimate_parasitics -placement
+
+# PARTITION CLOCK WIRES
+# Every mux gets a strong buffer at its output, because the kit cell behind it is an AO22x1. Each pin then gets a
+# repeater chain of its own: one on the spine below the pin and one in every channel between the spine and the pin,
+# since the wire crosses the partitions on M7 and no cell can stand on them.
+set dbu [$block getDbUnitsPerMicron]
+set part_boxes [lsort -real -index 1 [lmap entry $block_clocks {
+    set box [[lindex $entry 0] getBBox]
+    list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+}]]
+set gaps {}
+foreach lower [lrange $part_boxes 0 end-1] upper [lrange $part_boxes 1 end] {
+    lappend gaps [list [lindex $lower 3] [lindex $upper 1]]
+}
+set spine [lindex [lsort -real -decreasing -index 2 [lmap gap $gaps {list {*}$gap [expr {[lindex $gap 1] - [lindex $gap 0]}]}]] 0]
+set spine_y [expr {([lindex $spine 0] + [lindex $spine 1]) / 2}]
+puts [format "clock: spine from %.2f to %.2f um" [lindex $spine 0] [lindex $spine 1]]
+
+# insert_buffer appends a number to the names that it is given, so the new buffer is found as the pin's driver.
+proc pin_driver {pin} {
+    global block
+    lassign [split $pin /] instance terminal
+    net_driver [[[$block findInst $instance] findITerm $terminal] getNet]
+}
+proc buffer_ahead {pin x y} {
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [get_pins $pin] -location [list $x $y] \
+        -buffer_name clock_repeater -net_name clock_repeater
+    return [[pin_driver $pin] getName]/A
+}
+foreach mux $muxes {
+    set loads {}
+    foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    lassign [$mux getLocation] mux_x mux_y
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [get_pins $loads] \
+        -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]] -buffer_name clock_mux_buffer -net_name clock_mux_buffer
+}
+foreach entry $block_clocks {
+    lassign $entry inst net
+    set box [[$inst findITerm clk] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set stops {}
+    foreach gap $gaps {
+        set middle [expr {([lindex $gap 0] + [lindex $gap 1]) / 2}]
+        if {($middle > $spine_y && $middle <= $pin_y + 1) || ($middle < $spine_y && $middle >= $pin_y - 1)} {
+            lappend stops $middle
+        }
+    }
+    set stops [lsort -real [expr {$pin_y > $spine_y ? "-decreasing" : "-increasing"}] $stops]
+    set load [$inst getName]/clk
+    foreach y $stops {
+        set load [buffer_ahead $load $pin_x $y]
+    }
+    buffer_ahead $load $pin_x $spine_y
+}
+estimate_parasitics -placement
+
+proc pin_arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+
+# Buffers in series ahead of the given load pins, placed at the first pin.
+proc delay_loads {pins count} {
+    global block dbu
+    lassign [split [lindex $pins 0] /] instance terminal
+    set box [[[$block findInst $instance] findITerm $terminal] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] -location $location \
+            -buffer_name clock_delay -net_name clock_delay
+        set pins [list [[pin_driver [lindex $pins 0]] getName]/A]
+    }
+    estimate_parasitics -placement
+    return $pins
+}
+
+# Adds buffers ahead of the pins until the first of them reaches the target arrival. The first buffer also sharpens
+# the edge, so the delay of one stage is taken from the second.
+proc delay_to {pins target} {
+    set added 0
+    set step 0
+    set probe [lindex $pins 0]
+    while {$target - [pin_arrival $probe] > 10 && $added < 40} {
+        set arrival [pin_arrival $probe]
+        if {$added == 2 && $step > 5} {
+            set count [expr {max(1, int(($target - $arrival) / $step))}]
+        } else {
+            set count 1
+        }
+        set pins [delay_loads $pins $count]
+        incr added $count
+        if {$added == 2} {
+            set step [expr {[pin_arrival $probe] - $arrival}]
+        }
+    }
+    return $added
+}
+
+# REGISTER TREE AGAINST THE PARTITIONS
+# A partition's registers sit behind its own tree, whose mean is taken as midway between the shortest and the longest
+# clock path of its view, as sign-off measures a mean arrival. The top's register tree starts late enough that its
+# mean arrival equals the latest partition pin plus that delay, so paths between spine and partitions see no skew.
+set file [open [dict get $block_libs SS]]
+set text [read $file]
+close $file
+regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $text -> shortest
+regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $text -> longest
+set insertion [expr {($shortest + $longest) / 2}]
+set pins [lmap entry $block_clocks {string cat [[lindex $entry 0] getName] /clk}]
+foreach pin $pins {
+    puts [format "clock: %s at %.1f ps" $pin [pin_arrival $pin]]
+}
+set latest [tcl::mathfunc::max {*}[lmap pin $pins {pin_arrival $pin}]]
+set mean [mean_clock_arrival clk_core SS]
+puts [format "clock: top registers at %.1f ps on average, partition pins up to %.1f ps, insertion %.1f ps" $mean $latest $insertion]
+
+set shortfall [expr {$latest + $insertion - $mean}]
+if {$shortfall > 10 && [llength $roots]} {
+    # A delay at the roots moves every register of the tree by the same amount.
+    set count [delay_to $roots [expr {[pin_arrival [lindex $roots 0]] + $shortfall}]]
+    puts [format "clock: %d buffers ahead of %s" $count $roots]
+    set mean [mean_clock_arrival clk_core SS]
+}
+
+# PARTITION PINS TOGETHER
+# Every pin is delayed to the latest one, or to the registers' mean less the partition's mean tree delay if that is
+# later.
+set latest [expr {max($latest, $mean - $insertion)}]
+foreach pin $pins {
+    set before [pin_arrival $pin]
+    delay_to [list $pin] $latest
+    puts [format "clock: %s from %.1f to %.1f ps, target %.1f ps" $pin $before [pin_arrival $pin] $latest]
+}
+puts [format "clock: top registers at %.1f ps on average, partition registers at %.1f ps" [mean_clock_arrival clk_core SS] [expr {$latest + $insertion}]]
+
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+# REPAIR
+# Hold keeps 15 ps in hand and setup 30 ps, as in the partition.
+repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_setup clock_tree
+report_checks -path_delay min -group_path_count 20 -digits 1 > $build/reports/clock_tree.hold.rpt
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_clock_skew -digits 1
+
+save_stage clock_tree
