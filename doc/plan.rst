@@ -768,10 +768,14 @@ partition adds 30 ps for the ``req_``, ``chk_`` and ``flush_`` ports and
 out, and 2,650 ps in and 2,400 ps out).
 
 The north ports run between the partition's north port registers and the
-spine registers. We give the top 500 ps of the cycle in both directions,
-because the wire from ``u_part0`` is long. That leaves the partition 308 ps
-between its registers and its pins, for paths that are a clock-to-output and
-a buffer. The top's side needs about 320 ps for the farthest partition.
+spine registers. We give the top 450 ps of the cycle toward the partition
+and 500 ps from it, because the wire from ``u_part0`` is long. That leaves
+the partition 308 ps between its registers and its output pins, for paths
+that are a clock-to-output and a buffer, and 358 ps from its input pins. The
+inputs need the larger share, because a few of them (``fill_rsp_valid``)
+drive a clock gate's enable, whose clock runs about 160 ps ahead of the
+registers. The first routed partition missed setup there by 17 ps at 500 ps.
+The top's side needs about 320 ps for the farthest partition.
 
 .. list-table:: Port budgets (input and output delay, ps)
    :header-rows: 1
@@ -811,7 +815,7 @@ a buffer. The top's side needs about 320 ps for the farthest partition.
        test and scan ports)
      - none
      - none
-     - 500
+     - 450
      - 500
 
 Static IR drop

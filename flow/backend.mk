@@ -1,6 +1,7 @@
 # SCAN, CLOCK TREE, ROUTING AND HAND-OFF
-# A level with a clock script of its own uses it in place of the library's.
+# A level with a clock or global route script of its own uses it in place of the library's.
 clock_script = $(or $(wildcard flow/$(1)/clock.tcl),flow/lib/clock_tree.tcl)
+global_route_script = $(or $(wildcard flow/$(1)/global_route.tcl),flow/lib/global_route.tcl)
 
 # $(call backend,BLOCK,LEVEL) defines the stages from the placed database to the hand-off views of one level.
 define backend
@@ -13,8 +14,8 @@ clock-tree-$(2): scan-$(2)
 	  $$(call flow_env,$(1)) $$(OPENROAD) $(call clock_script,$(1)))
 
 global-route-$(2): clock-tree-$(2)
-	$$(call stage,$(1),global_route,build/$(1)/clock_tree.stamp flow/lib/global_route.tcl,global_route.odb,\
-	  $$(call flow_env,$(1)) $$(OPENROAD) flow/lib/global_route.tcl)
+	$$(call stage,$(1),global_route,build/$(1)/clock_tree.stamp $(call global_route_script,$(1)),global_route.odb,\
+	  $$(call flow_env,$(1)) $$(OPENROAD) $(call global_route_script,$(1)))
 
 route-$(2): global-route-$(2)
 	$$(call stage,$(1),route,build/$(1)/global_route.stamp flow/lib/detail_route.tcl,route.odb,\

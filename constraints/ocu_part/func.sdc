@@ -32,7 +32,7 @@ set_output_delay {*}$core -min 0 [get_ports {flush_valid flush_ppn*}]
 # SPINE, NORTH EDGE
 set north_inputs [get_ports -filter "direction == input" {fill_* chg_* vio_* cfg_* bist_* rst_n test_mode scan_en scan_in*}]
 set north_outputs [get_ports -filter "direction == output" {fill_* chg_* vio_* bist_* scan_out*}]
-set_input_delay {*}$core -max 500 $north_inputs
+set_input_delay {*}$core -max 450 $north_inputs
 set_input_delay {*}$core -min 0 $north_inputs
 set_output_delay {*}$core -max 500 $north_outputs
 set_output_delay {*}$core -min 0 $north_outputs

@@ -87,10 +87,10 @@ foreach entry $block_clocks {
     [$inst findITerm clk] connect $net
 }
 
-# TIMING
-# The constraints are read again with the tree built, so that port budgets count from the mean clock arrival.
-set ::clock_tree_built 1
-read_sdc constraints/$design/flow.sdc
+# PROPAGATED CLOCKS
+# The constraints are read again only once the partition pins are aligned, because a port budget's reference register
+# is chosen when they are read, and an input delay with a reference cannot be set twice.
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # PARTITION CLOCK WIRES
@@ -168,7 +168,6 @@ proc delay_loads {pins count} {
             -buffer_name clock_delay -net_name clock_delay
         set pins [list [[pin_driver [lindex $pins 0]] getName]/A]
     }
-    estimate_parasitics -placement
     return $pins
 }
 
@@ -186,12 +185,92 @@ proc delay_to {pins target} {
             set count 1
         }
         set pins [delay_loads $pins $count]
+        estimate_parasitics -placement
         incr added $count
         if {$added == 2} {
             set step [expr {[pin_arrival $probe] - $arrival}]
         }
     }
     return $added
+}
+
+# LEAF BALANCING
+# The builder leaves the top's core-clock registers spread over about 200 ps, between free and gated branches and
+# across the channels, which cost 7,500 hold buffers. Each leaf driver whose registers are early gets delay buffers at
+# its clock input, in rounds, until its mean is within a buffer of the 90th percentile of the leaves.
+proc leaf_means {clock} {
+    set arrivals [dict create]
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+        if {[get_full_name [get_property $pin clocks]] ne $clock} {
+            continue
+        }
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        dict lappend arrivals [get_full_name $driver] [get_property $pin arrival_max_rise]
+    }
+    dict map {driver values} $arrivals {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}
+}
+set means [leaf_means clk_core]
+set sorted [lsort -real [dict values $means]]
+set target [lindex $sorted [expr {int(0.9 * [llength $sorted])}]]
+
+# A gated branch is delayed at its clock gate first, by what its earliest-needing leaf lacks, so that the gate's clock
+# moves with its registers and the gating check keeps its slack.
+proc gate_above {driver} {
+    global block
+    set inst [$block findInst $driver]
+    while {[string match BUF* [[$inst getMaster] getName]]} {
+        set upstream [[$inst findITerm A] getNet]
+        set inst [net_driver $upstream]
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [$inst getName]
+    }
+    return ""
+}
+set gate_need [dict create]
+dict for {driver mean} $means {
+    set gate [gate_above $driver]
+    if {$gate ne ""} {
+        set need [expr {$target - $mean}]
+        if {![dict exists $gate_need $gate] || $need < [dict get $gate_need $gate]} {
+            dict set gate_need $gate $need
+        }
+    }
+}
+set padded 0
+dict for {gate need} $gate_need {
+    set count [expr {int($need / 20.0)}]
+    if {$count >= 1} {
+        delay_loads [list $gate/CLK] $count
+        incr padded
+    }
+}
+estimate_parasitics -placement
+puts [format "clock: %d of %d clock gates delayed toward %.1f ps" $padded [dict size $gate_need] $target]
+
+for {set round 0} {$round < 3} {incr round} {
+    set means [leaf_means clk_core]
+    set padded 0
+    dict for {driver mean} $means {
+        set master [get_property [get_cells $driver] ref_name]
+        if {[string match BUF* $master]} {
+            set input A
+        } elseif {[string match ICG* $master]} {
+            set input CLK
+        } else {
+            continue
+        }
+        set count [expr {int(($target - $mean) / 20.0)}]
+        if {$count >= 1} {
+            delay_loads [list $driver/$input] $count
+            incr padded
+        }
+    }
+    estimate_parasitics -placement
+    puts [format "clock: leaf round %d, target %.1f ps, %d of %d leaves delayed" $round $target $padded [dict size $means]]
+    if {!$padded} {
+        break
+    }
 }
 
 # REGISTER TREE AGAINST THE PARTITIONS
@@ -231,7 +310,15 @@ foreach pin $pins {
 }
 puts [format "clock: top registers at %.1f ps on average, partition registers at %.1f ps" [mean_clock_arrival clk_core SS] [expr {$latest + $insertion}]]
 
-report_clock_skew -digits 1
+# TIMING
+# Port budgets now count from the mean clock arrival of the finished tree.
+set ::clock_tree_built 1
+read_sdc constraints/$design/flow.sdc
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/clock_tree.tree_only.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $build/reports/clock_tree.tree_only.rpt
+
+report_clock_skew -clock clk_core -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 # REPAIR
@@ -249,6 +336,6 @@ report_setup clock_tree
 report_checks -path_delay min -group_path_count 20 -digits 1 > $build/reports/clock_tree.hold.rpt
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-report_clock_skew -digits 1
+report_clock_skew -clock clk_core -digits 1
 
 save_stage clock_tree

@@ -15,18 +15,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# HARDENED BLOCK CLOCKS
-# Block clock pins also come off the tree while it is built. The builder would otherwise balance the registers against
-# the insertion delay of the block's view on one macro tree, which pushed them half a cycle late.
-set block_clocks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $hardened} {
-        set iterm [$inst findITerm clk]
-        lappend block_clocks [list $inst [$iterm getNet]]
-        $iterm disconnect
-    }
-}
-
 # CLOCK TREE
 # Clock wires are estimated on M5, where the tree is routed, in place of the platform's average clock wire. Dummy
 # loads are left out, because the builder picks inverters for them that have no layout in the kit's LEF.
@@ -113,6 +101,11 @@ foreach entry $sram_clocks {
     puts "clock: [$sram getName] on [$best getName]"
 }
 
+# CLOCK WIRES
+# Small gated branches spread along the SRAM pin channels were driven over long wires, which left 20 register clock
+# pins at up to 85 ps of slew at the typical corner, against 60 ps. Their wires are repeated.
+repair_clock_nets -max_wire_length 40
+
 # TIMING REPAIR
 # The constraints are read again with the tree built, so that port budgets count from the mean clock arrival. Hold
 # keeps 15 ps in hand, because flat timing at the top reads a partition 4 to 6 ps worse than alone and extraction adds
@@ -121,11 +114,6 @@ set setup_margin 30
 set ::clock_tree_built 1
 read_sdc constraints/$design/flow.sdc
 estimate_parasitics -placement
-
-# HARDENED BLOCK CLOCK PINS
-if {[llength $hardened]} {
-    source flow/$design/clock_pins.tcl
-}
 
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1

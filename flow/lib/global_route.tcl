@@ -18,10 +18,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR
-# Repair runs on the routed estimate, and the touched nets are routed again incrementally. Setup keeps the margin of
+# Repair runs on the routed estimate, and the touched nets are routed again incrementally. Slew keeps a fifth of its
+# limit in hand, because the extracted wires of the first routed partition left eight clock-gate test enables 5% over. Setup keeps the margin of
 # the clock tree stage, which detailed routing and extraction use up.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement

@@ -1,0 +1,34 @@
+source flow/lib/stage.tcl
+set corners {SS FF}
+open_stage clock_tree flow
+set ::clock_tree_built 1
+read_sdc constraints/$design/flow.sdc
+
+# GLOBAL ROUTE
+# The top uses the CUGR router. FastRoute assigned the nets that cross the partitions to M3 and M5, which the
+# partitions block, in place of M7, and ended with a total overflow of 302,177. CUGR routes them on M7 in seconds.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-[lindex [split $signal_layers -] 1] 0.2
+global_route -use_cugr -allow_congestion -verbose
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+# The nets are routed again as a whole after repair, which takes CUGR less time than an incremental pass.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+detailed_placement
+global_route -use_cugr -allow_congestion -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+report_setup global_route
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+save_stage global_route
