@@ -318,9 +318,9 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/clock_tree.tree_only.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $build/reports/clock_tree.tree_only.rpt
 
-report_clock_skew -clock clk_core -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
 # REPAIR
 # Hold keeps 15 ps in hand and setup 30 ps, as in the partition.
 repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
@@ -336,6 +336,5 @@ report_setup clock_tree
 report_checks -path_delay min -group_path_count 20 -digits 1 > $build/reports/clock_tree.hold.rpt
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-report_clock_skew -clock clk_core -digits 1
 
 save_stage clock_tree

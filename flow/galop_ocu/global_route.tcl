@@ -7,9 +7,10 @@ read_sdc constraints/$design/flow.sdc
 # GLOBAL ROUTE
 # The top uses the CUGR router. FastRoute assigned the nets that cross the partitions to M3 and M5, which the
 # partitions block, in place of M7, and ended with a total overflow of 302,177. CUGR routes them on M7 in seconds.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-[lindex [split $signal_layers -] 1] 0.2
+# The spine is at a quarter of its rows, so M2 and M3 keep fewer tracks back for pin access than in the partition.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.1
+set_global_routing_layer_adjustment M4-[lindex [split $signal_layers -] 1] 0.05
 global_route -use_cugr -allow_congestion -verbose
 
 # TIMING AT GLOBAL ROUTE

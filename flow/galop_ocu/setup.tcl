@@ -14,7 +14,7 @@ set hardened {ocu_part}
 set clock_gate_min_flops 4
 
 # FLOORPLAN
-set spine_utilization 0.50
+set spine_utilization 0.25       ;# sized for the wires along it, about 2,000 partition nets
 set repair_allowance 0.10      ;# cell area added by taps, ties, port buffers and repair
 set channel 10.8               ;# between partitions, at most 12
 set channel_limit 12.0

@@ -1,0 +1,131 @@
+Top clock tree and global route
+===============================
+
+Runs T7 to T9 took ``galop_ocu`` from the scan database of its placement
+(setup repair in the placement stage, commit e999541's flow) through the clock
+tree and global routing, with the partition views of run P7. They replace the
+single builder tree of run T5, whose top registers sat between 1,040 and
+1,510 ps behind partition pins at about 870 ps.
+
+Clock tree
+----------
+
+The tree builder sees the partition clock pins as macros with the view's
+414 ps insertion delay and balances the top's registers against them on one
+macro tree. It also put 45 delay buffers ahead of the clock inputs of group
+muxes 1 to 3, whose only loads are partitions. We changed the structure in
+``flow/galop_ocu/clock.tcl``:
+
+- The eight partition pins come off the net while the tree is built, so the
+  builder sees only the top's registers and clock gates.
+- The builder's delay buffers ahead of the group muxes are removed, so every
+  mux output starts at about 165 ps.
+- Each mux output gets a BUFx16f, and each partition pin a repeater chain of
+  its own, one BUFx16f on the spine below the pin and one in each channel
+  that the wire crosses on M7.
+- The register tree is delayed at its roots until its mean arrival equals the
+  latest partition pin plus the partition's mean tree delay, and the pins are
+  then delayed to the latest one.
+
+T7a aligned the registers with the pins plus the view's longest clock path
+(433 ps). The report showed partition outputs into the spine registers failing
+hold by 50 ps, because the partition's mean register sits 341 ps behind its
+pin (the midpoint of the view's shortest and longest clock paths, 250 and
+433 ps), and sign-off measures port budgets from the mean. T7b aligned to
+341 ps and read the port budget's reference register only once the tree was
+finished. Its hold buffers went mostly to partition outputs captured in the
+spine::
+
+    D  spine_vio_record[*]_reg      1,493 hold buffers
+    D  spine_fill_req_ppn[*]_reg    1,359
+    SI u_keys.table_entry[*]_reg      312
+    SI spine_vio_record[*]_reg        232
+
+The builder's own spread was the rest. Its core-clock registers ranged from
+591 to 816 ps, gated branches about 30 ps ahead of free ones and the
+channels' registers apart from the spine's. T7c delays each clock gate, then
+each early leaf buffer, toward the 90th percentile of the leaf means (53 of
+54 gates and 147 of 439 leaves in the first round).
+
+.. list-table:: After the clock tree stage's repair, SS, ``func``
+   :header-rows: 1
+
+   * - run
+     - alignment
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+     - hold buffers
+   * - T5
+     - builder only
+     - -378.9
+     - -132.9
+     - -4,793
+     - 10,298
+   * - T7a
+     - pins + 433 ps
+     - -61.7
+     - -54.4
+     - -1,831
+     - 11,246
+   * - T7b
+     - pins + 341 ps
+     - -42.3
+     - -54.4
+     - -13,505
+     - 7,505
+   * - T7c
+     - T7b and leaf balancing
+     - -46.7
+     - -29.7
+     - -254
+     - 7,317
+
+The worst setup paths left are clock-gating checks on the top's gates, whose
+clock arrives about 200 ps ahead of the registers that launch their enables
+(u_fill.front_valid[1]_reg to _20114_/ENA, -244.9 ps before repair).
+
+Global route
+------------
+
+FastRoute did not converge on T7c. Its final report put the overflow on the
+vertical layers that the partitions block, and left M7 almost empty::
+
+    M3   915,660   441,811   48.25%   0 / 8 / 258,925
+    M5   735,973    95,671   13.00%   0 / 5 /  42,455
+    M7   514,061     1,879    0.37%   0 / 2 /     771
+
+Every one of its 10,000 reported gcells over a partition had a vertical
+capacity of 0, so the nets that cross the partitions were assigned to M3 and
+M5 instead of M7. The CUGR router (``global_route -use_cugr``) routed the
+same database in 12 s with a total overflow of 265 and put the crossings on
+M7, but 4,036 nets kept some overflow and took detours. One of them,
+``u_log.report_record[43]``, came out at 121 fF, and the estimated setup fell
+to -1,364.7 ps.
+
+Lower layer adjustments showed where the shortage is:
+
+.. list-table:: CUGR on T7c
+   :header-rows: 1
+
+   * - adjustments M2 / M3 / M4-M7
+     - nets with overflow
+     - total overflow
+     - setup WNS (ps)
+   * - 0.5 / 0.3 / 0.2
+     - 4,036
+     - 265
+     - -1,364.7
+   * - 0.3 / 0.1 / 0.05
+     - 1,583
+     - 63
+     - -420.3
+   * - 0 / 0 / 0
+     - 1,541
+     - 55
+     - -289.3
+
+The shortage is the spine itself. About 2,000 partition nets run along it
+to the fill arbiter, the log and the key table, and at 30 um it holds about
+1,200 horizontal tracks after adjustment. T9 sizes the spine for its wires,
+at a quarter of its rows (58.3 um), with the lower adjustments.
