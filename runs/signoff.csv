@@ -4,32 +4,32 @@ ocu_part-func,bench_shift_from_ns,38.8
 ocu_part-func,bench_shift_to_ns,30038.8
 ocu_part-func,bench_workload_from_ns,898.8
 ocu_part-func,bench_workload_to_ns,2650.2
-ocu_part-func,cell_area_um2,5610.02
+ocu_part-func,cell_area_um2,5610.08
 ocu_part-func,core_area_um2,14938.7
 ocu_part-func,die_area_um2,15502.3
 ocu_part-func,excepted_endpoints,0
 ocu_part-func,exceptions,6
-ocu_part-func,hold_slack_ns,0.004772
+ocu_part-func,hold_slack_ns,0.007417
 ocu_part-func,period_ns,0.8333
-ocu_part-func,power_mw,27.6171
-ocu_part-func,setup_slack_ns,-0.016548
+ocu_part-func,power_mw,27.6637
+ocu_part-func,setup_slack_ns,-0.004359
 ocu_part-func,synth_cells,24935
-ocu_part-func,timed_endpoints,49804
-ocu_part-func,wire_length_um,290764
+ocu_part-func,timed_endpoints,49805
+ocu_part-func,wire_length_um,291352
 ocu_part-shift,bench_checks_per_cycle,1
 ocu_part-shift,bench_shift_from_ns,38.8
 ocu_part-shift,bench_shift_to_ns,30038.8
 ocu_part-shift,bench_workload_from_ns,898.8
 ocu_part-shift,bench_workload_to_ns,2650.2
-ocu_part-shift,cell_area_um2,5610.02
+ocu_part-shift,cell_area_um2,5610.08
 ocu_part-shift,core_area_um2,14938.7
 ocu_part-shift,die_area_um2,15502.3
 ocu_part-shift,excepted_endpoints,0
 ocu_part-shift,exceptions,6
-ocu_part-shift,hold_slack_ns,0.004772
+ocu_part-shift,hold_slack_ns,0.007417
 ocu_part-shift,period_ns,0.8333
-ocu_part-shift,power_mw,10.0897
-ocu_part-shift,setup_slack_ns,-0.016548
+ocu_part-shift,power_mw,10.0932
+ocu_part-shift,setup_slack_ns,-0.004359
 ocu_part-shift,synth_cells,24935
-ocu_part-shift,timed_endpoints,49804
-ocu_part-shift,wire_length_um,290764
+ocu_part-shift,timed_endpoints,49805
+ocu_part-shift,wire_length_um,291352

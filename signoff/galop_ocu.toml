@@ -15,14 +15,15 @@ power_from = "peak_from_ns"
 power_to = "peak_to_ns"
 
 # Feed points are the bumps of the 50 um array, VDD and VSS alternating, each on the M9 strap of its net nearest to
-# the bump's centre.
+# the bump's centre. The lists are generated: flow/galop_ocu/power.tcl writes them to build/galop_ocu/power_sources.toml
+# at the floorplan, and they are copied here.
 [power]
 mode = "$power_mode"
 workload = "$power_workload"
 from_ns = "$power_from"
 to_ns = "$power_to"
-sources.VDD = [["M9", 44.544, 29.595], ["M9", 44.544, 129.595], ["M9", 44.544, 229.595], ["M9", 44.544, 329.595], ["M9", 44.544, 429.595], ["M9", 44.544, 529.595], ["M9", 44.544, 629.595], ["M9", 44.544, 729.595], ["M9", 94.544, 79.595], ["M9", 94.544, 179.595], ["M9", 94.544, 279.595], ["M9", 94.544, 379.595], ["M9", 94.544, 479.595], ["M9", 94.544, 579.595], ["M9", 94.544, 679.595], ["M9", 94.544, 779.595], ["M9", 144.544, 29.595], ["M9", 144.544, 129.595], ["M9", 144.544, 229.595], ["M9", 144.544, 329.595], ["M9", 144.544, 429.595], ["M9", 144.544, 529.595], ["M9", 144.544, 629.595], ["M9", 144.544, 729.595]]
-sources.VSS = [["M9", 41.344, 79.595], ["M9", 41.344, 179.595], ["M9", 41.344, 279.595], ["M9", 41.344, 379.595], ["M9", 41.344, 479.595], ["M9", 41.344, 579.595], ["M9", 41.344, 679.595], ["M9", 41.344, 779.595], ["M9", 91.344, 29.595], ["M9", 91.344, 129.595], ["M9", 91.344, 229.595], ["M9", 91.344, 329.595], ["M9", 91.344, 429.595], ["M9", 91.344, 529.595], ["M9", 91.344, 629.595], ["M9", 91.344, 729.595], ["M9", 141.344, 79.595], ["M9", 141.344, 179.595], ["M9", 141.344, 279.595], ["M9", 141.344, 379.595], ["M9", 141.344, 479.595], ["M9", 141.344, 579.595], ["M9", 141.344, 679.595], ["M9", 141.344, 779.595]]
+sources.VDD = [["M9", 44.274, 44.175], ["M9", 44.274, 144.175], ["M9", 44.274, 244.175], ["M9", 44.274, 344.175], ["M9", 44.274, 444.175], ["M9", 44.274, 544.175], ["M9", 44.274, 644.175], ["M9", 44.274, 744.175], ["M9", 94.274, 94.175], ["M9", 94.274, 194.175], ["M9", 94.274, 294.175], ["M9", 94.274, 394.175], ["M9", 94.274, 494.175], ["M9", 94.274, 594.175], ["M9", 94.274, 694.175], ["M9", 94.274, 794.175], ["M9", 144.274, 44.175], ["M9", 144.274, 144.175], ["M9", 144.274, 244.175], ["M9", 144.274, 344.175], ["M9", 144.274, 444.175], ["M9", 144.274, 544.175], ["M9", 144.274, 644.175], ["M9", 144.274, 744.175]]
+sources.VSS = [["M9", 41.074, 94.175], ["M9", 41.074, 194.175], ["M9", 41.074, 294.175], ["M9", 41.074, 394.175], ["M9", 41.074, 494.175], ["M9", 41.074, 594.175], ["M9", 41.074, 694.175], ["M9", 41.074, 794.175], ["M9", 91.074, 44.175], ["M9", 91.074, 144.175], ["M9", 91.074, 244.175], ["M9", 91.074, 344.175], ["M9", 91.074, 444.175], ["M9", 91.074, 544.175], ["M9", 91.074, 644.175], ["M9", 91.074, 744.175], ["M9", 141.074, 94.175], ["M9", 141.074, 194.175], ["M9", 141.074, 294.175], ["M9", 141.074, 394.175], ["M9", 141.074, 494.175], ["M9", 141.074, 594.175], ["M9", 141.074, 694.175], ["M9", 141.074, 794.175]]
 
 [files]
 synth = "build/galop_ocu/synth.v"
