@@ -15,9 +15,11 @@ at 1.2 GHz, locked 1:2 to the DDR5-4800 controllers, and the fabric clock at
 hold at SS and FF, with 5% OCV. The block holds about 217,000 cells and 32
 SRAMs.
 
-RTL freeze has not been declared. Figures marked as estimates rest on the
-typical-only SRAM model or on cell counts from before synthesis, and will be
-replaced by measured ones.
+The RTL is frozen at commit e999541, the last commit that changed
+``rtl/``. From here on, an RTL change needs a reason from a report, a review
+or a failing test, written in its commit message. Figures marked as estimates
+rest on the typical-only SRAM model or on cell counts from before synthesis,
+and will be replaced by measured ones.
 
 A page number (PPN) is bit 51 to 12 of the 52-bit physical address (4 KiB
 pages). The cache set is PPN[7:0] and the tag PPN[39:8]. Domains have 4 bits
@@ -527,6 +529,33 @@ least 1.25 ns apart in either direction, which is the hold window on these
 paths. Hold on them is fixed on the test side, never by delay on a functional
 path, because that delay would cost setup at 1.2 GHz.
 
+Clock trees
+~~~~~~~~~~~
+
+The partition has one tree on ``clk``, built by the tree builder with the
+SRAM clock pins taken off and hung two levels above the leaves, each through
+a buffer of its own. Its registers sit 250 to 433 ps behind the pin at SS,
+about 341 ps on average.
+
+The top builds its tree in steps, because the builder, left to itself,
+balanced the top's registers against the partitions' insertion delay on one
+tree and spread them over 470 ps:
+
+- The tree builder sees only the top's registers and clock gates. The
+  partition pins are off the net while it runs.
+- Every group mux output gets a BUFx16f. Each partition pin gets a repeater
+  chain of its own, one BUFx16f on the spine below it and one in every
+  channel that its M7 wire crosses.
+- Each clock gate and each early leaf buffer of the core clock tree is
+  delayed toward the 90th percentile of the leaves.
+- The register tree is delayed at its roots until the top's mean register
+  arrival equals the latest partition pin plus the partition's mean tree
+  delay. The other partition pins are then delayed to the latest one, so
+  that all eight partitions' registers and the top's see the core clock
+  together.
+
+Port budgets are then read from the mean arrival of the finished tree.
+
 
 Resets
 ------
@@ -646,20 +675,25 @@ that all north edges face the spine.
     | u_part4 (R0) ... u_part7 (R0)                     |
     +---------------------------------------------------+
 
-- The core is 185.17 um wide, the partition's 174.37 um and a 5.4 um column
+- The core is 184.79 um wide, the partition's 173.99 um and a 5.4 um column
   on the west and east edges for the port buffers.
-- The spine holds the top's own cells at 50% utilization with the same 10%
-  allowance. The first synthesis gave 13,168 cells, 2,445 um² with scan
-  flops, which needs 2,445 x 1.1 / 0.5 / 185.17 = 29.0 um, rounded up to a
-  29.7 um band. The spine registers and their repeaters sit in it, under the
-  M7 lines that come down from the partitions.
+- The spine is sized for the wires along it, not for its cells. About
+  2,000 north lines of the eight partitions run along it to the fill
+  arbiter, the log and the key table. A 29.7 um band, enough for the cells at
+  50% utilization, holds about 1,200 horizontal tracks after the global
+  router's adjustments, and the top's first global route ran out of them
+  (``runs/top_clock_route.rst``). The spine therefore holds the top's cells
+  at 25% utilization with the same 10% allowance: 2,440 um² of cells (13,035
+  after synthesis, with scan flops) need 2,440 x 1.1 / 0.25 / 184.79 = 58.1 um,
+  rounded up to a 58.32 um band. The spine registers and their repeaters sit
+  in it, under the M7 lines that come down from the partitions.
 - Six plain channels of 10.8 um separate the partitions. The one next to the
   spine repeats the north signals of three partitions (about 700 lines,
   50 um² of buffers), which needs far less than its width. The width is set
   by the M7 via stacks and the rows for the repeaters, and stays under the
   12 um limit.
-- The core height is 8 x 89.10 + 6 x 10.8 + 29.7 = 807.3 um plus one row, so
-  the die is 187.33 x 809.73 um with its 1.08 um margins.
+- The core height is 8 x 89.10 + 6 x 10.8 + 58.32 = 835.9 um plus one row,
+  so the die is 186.95 x 838.35 um with its 1.08 um margins.
 - Signals of partitions away from the spine run vertically on M7 over the
   partitions nearer to it. The farthest (``u_part0``) runs about 320 um. At
   the platform's M7 RC (12.5 ohm/um, 0.147 fF/um) the wire alone is about
@@ -679,7 +713,7 @@ pitch. The SRAMs' supply pins are M4 bars, joined by the M5 straps that cross
 them. The top repeats the M1 to M6 grid in its own rows and lays M7 straps at
 a 10.8 um pitch over everything, landing on the partitions' M6 pins. M8 and
 M9 form a mesh under a 50 um bump array with VDD and VSS alternating. On the
-187.33 x 809.73 um die the array has 3 columns and 16 rows, 24 VDD and 24 VSS
+186.95 x 838.35 um die the array has 3 columns and 16 rows, 24 VDD and 24 VSS
 bumps in a checkerboard. Each bump feeds the M9 strap of its net nearest its
 centre, and these points are the power sources for the IR analysis.
 

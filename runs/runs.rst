@@ -171,6 +171,66 @@ preceded it where the run came before the commit.
      - n/a
      - n/a
      - 13,048 own
+   * - P9
+     - ocu_part
+     - cb7a1ab
+     - signed off
+     - -16.5
+     - -57.7
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 24,939
+   * - P10
+     - ocu_part
+     - 301393c
+     - signed off
+     - -4.4
+     - -4.4
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 24,939
+   * - T7a
+     - galop_ocu
+     - cb7a1ab, views of P7
+     - clock tree
+     - -61.7
+     - -1,474.4
+     - -54.4, 11,246 buffers
+     - n/a
+     - n/a
+     - 13,048 own
+   * - T7b
+     - galop_ocu
+     - cb7a1ab, views of P7
+     - clock tree
+     - -42.3
+     - -295.7
+     - -54.4, 7,505 buffers
+     - n/a
+     - n/a
+     - 13,048 own
+   * - T7c
+     - galop_ocu
+     - 301393c, views of P7
+     - clock tree
+     - -46.7
+     - -714.1
+     - -29.7, 7,317 buffers
+     - 302,177 (FastRoute), 265 (CUGR)
+     - n/a
+     - 13,048 own
+   * - T9
+     - galop_ocu
+     - e782e37, views of P7, 58.3 um spine
+     - clock tree, global route
+     - -43.6
+     - n/a
+     - -64.6, 4,801 buffers
+     - 0 (CUGR)
+     - n/a
+     - 13,035 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -178,7 +238,8 @@ repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
 
 Records: ``part_replay_pick.rst`` (P1 to P4), ``tracker_size.rst`` (the
 choice of 40 entries, P5 and P6), ``top_walker_port.rst`` (T1 to T4),
-``part_route_signoff.rst`` (P7, P8), ``top_clock_tree.rst`` (T5) and
-``top_walker_port.rst`` (T6).
+``part_route_signoff.rst`` (P7, P8), ``top_clock_tree.rst`` (T5),
+``top_walker_port.rst`` (T6), ``part_p9_p10.rst`` (P9, P10) and
+``top_clock_route.rst`` (T7 to T10).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.

@@ -4,6 +4,16 @@ open_stage clock_tree flow
 set ::clock_tree_built 1
 read_sdc constraints/$design/flow.sdc
 
+# REPAIR
+# Repair comes ahead of the route and works on placement estimates. With CUGR's routes as the parasitics source it
+# stayed in its first iteration for 20 minutes, and a second CUGR run in the same session counted the first run's
+# wires again (14,578 nets with overflow, against none).
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+detailed_placement
+
 # GLOBAL ROUTE
 # The top uses the CUGR router. FastRoute assigned the nets that cross the partitions to M3 and M5, which the
 # partitions block, in place of M7, and ended with a total overflow of 302,177. CUGR routes them on M7 in seconds.
@@ -11,19 +21,6 @@ read_sdc constraints/$design/flow.sdc
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.1
 set_global_routing_layer_adjustment M4-[lindex [split $signal_layers -] 1] 0.05
-global_route -use_cugr -allow_congestion -verbose
-
-# TIMING AT GLOBAL ROUTE
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# REPAIR
-# The nets are routed again as a whole after repair, which takes CUGR less time than an incremental pass.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
-detailed_placement
 global_route -use_cugr -allow_congestion -verbose
 
 # REPORTS
