@@ -1,7 +1,8 @@
 # SCAN, CLOCK TREE, ROUTING AND HAND-OFF
-# A level with a clock or global route script of its own uses it in place of the library's.
+# A level with a clock, global route or finishing script of its own uses it in place of the library's.
 clock_script = $(or $(wildcard flow/$(1)/clock.tcl),flow/lib/clock_tree.tcl)
 global_route_script = $(or $(wildcard flow/$(1)/global_route.tcl),flow/lib/global_route.tcl)
+finish_script = $(or $(wildcard flow/$(1)/finish.tcl),flow/lib/finish.tcl)
 
 # $(call backend,BLOCK,LEVEL) defines the stages from the placed database to the hand-off views of one level.
 define backend
@@ -22,8 +23,8 @@ route-$(2): global-route-$(2)
 	  $$(call flow_env,$(1)) $$(OPENROAD) flow/lib/detail_route.tcl)
 
 final-$(2): route-$(2)
-	$$(call stage,$(1),final,build/$(1)/route.stamp flow/lib/finish.tcl,final/$(1).gds,\
-	  $$(call flow_env,$(1)) $$(OPENROAD) flow/lib/finish.tcl)
+	$$(call stage,$(1),final,build/$(1)/route.stamp $(call finish_script,$(1)),final/$(1).gds,\
+	  $$(call flow_env,$(1)) $$(OPENROAD) $(call finish_script,$(1)))
 
 # One session for each corner and each mode.
 views-final-$(2): final-$(2)

@@ -129,3 +129,27 @@ The shortage is the spine itself. About 2,000 partition nets run along it
 to the fill arbiter, the log and the key table, and at 30 um it holds about
 1,200 horizontal tracks after adjustment. T9 sizes the spine for its wires,
 at a quarter of its rows (58.3 um), with the lower adjustments.
+
+T10, the top on the routed partition
+------------------------------------
+
+T10 is the committed flow from synthesis on, with the views of P10 (13,035
+own cells, 58.32 um spine, 186.95 x 838.35 um die). The placement met setup
+at +0.6 ps. The clock stage removed 45 delay buffers ahead of the group
+muxes, delayed 27 of 54 clock gates and 194 of 441 leaf buffers, and set
+the top's registers at 856.2 ps on average against partition pins at
+509.5 ps and a partition mean tree delay of 359.4 ps. After its repair setup
+read -3.9 ps and hold -64.1 ps at FF, with only 693 hold buffers (4,801 on the
+P7 views). The hold repair stopped short on scan links between top registers
+in the log (``u_log.report_record[25]`` to ``[447]``), whose clocks differ by
+150 ps at FF, although the leaves were balanced at SS.
+
+The global route stage repaired on placement estimates (3,734 hold buffers)
+and CUGR then routed with no overflow. On the routed estimate, setup read
+-138.0 ps (TNS -56,381 ps) and hold -29.9 ps. The failing endpoints are the
+top's input ports into the partitions (``req_flit``, ``chk_credit``,
+``chk_cpl_*``), each behind up to ten hold buffers. Such a path needs its
+data late enough for the partition view's hold (144 to 221 ps behind the pin
+for ``chk_credit``), while the 5% OCV on about 850 ps of clock path that the
+top's reference register and the partition do not share costs about 85 ps
+on each check.

@@ -8,7 +8,7 @@ slice, each with a four-way ownership cache in four 256x64 SRAMs) under a
 top level (`galop_ocu`) that holds the ownership-change sequencer, the fill
 arbiter to the ownership-table walker, the key-ID table, the violation log
 and an AHB-Lite register port. It is built in ASAP7 for a 1.2 GHz core
-clock, with about 214,000 synthesized cells and 32 SRAMs, and full scan in four
+clock, with about 213,000 synthesized cells and 32 SRAMs, and full scan in four
 staggered shift groups.
 
 ![ocu_part layout](runs/pictures/ocu_part.png)
@@ -21,33 +21,30 @@ are listed in `runs/runs.rst`.
 |---|---|---|---|
 | throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s (RTL) | 548b7d3, top bench `+test=workload` |
 | hit latency | at most 7 cycles west to east | exactly 7 (RTL) | 548b7d3, both benches' workload runs |
-| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +17.9 ps placed (P6), -30.7 ps routed and extracted (P7); top +11.8 ps placed (T6b), -378.9 ps after its clock tree (T5) | 8e57694 and e999541, `runs/runs.rst` |
-| hold at SS and FF | no negative slack in any mode | partition -304.5 ps in shift and capture (P7), +12.0 ps after the fix (P8, unrouted); top -132.9 ps (T5) | as above |
-| partition utilization and shape | 54%, about 2:1 | 54.3% placed, 57.1% routed; 172.37 x 86.94 um core (1.98) | P6, P7 |
-| top channels | at most 12 um | 10.8 um | T4 floorplan |
-| cells | about 217,000 | 214,112 synthesized (8 x 25,133 + 13,048) | 8e57694 and e999541 |
+| core clock, setup at SS, func | 833.3 ps, no negative slack | partition -4.4 ps at one endpoint, routed and extracted (P10); top TOP_SETUP | 301393c (P10), TOP_COMMIT |
+| hold at SS and FF | no negative slack in any mode | partition +7.4 ps, all modes (P10); top TOP_HOLD | as above |
+| port skew | registers on port paths within 41.7 ps of the mean | partition 70.8 ps, 59 of 551 registers over (P10) | P10 sign-off |
+| partition utilization and shape | 54%, about 2:1 | 54.0% placed, 56.8% routed; 171.83 x 86.94 um core (1.98) | P10, own check |
+| top channels | at most 12 um | 10.8 um | floorplan of T10 |
+| cells | about 217,000 | 212,547 synthesized (8 x 24,939 + 13,035) | 301393c |
 | tracker entries | 16 to 48 | 40 | `runs/tracker_size.rst` |
-| SLVT share | at most 28% of cells | 0% | own check on P7 |
-| hold buffers | under 8% of cell area | 4.96% (partition, 3,865 buffers) | own check on P7 |
-| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition 0.599%; top not measured | P7 sign-off |
-| static IR, shift | as above | not measured (partition bench has no shift run; top not routed) | |
-| scan chains | balanced within each group, no chain crosses a group | T5: 2,550/2,549 flops in group 0, 2,000 in groups 1 to 3; an earlier stitch (2,546 and 1,989 to 1,990) passes the shift simulation on all 32 chains (`runs/excerpts/top_scan_shift.txt`) | T5 scan stage; scan database of 20:56 |
-| DRC and LVS | clean | partition clean (0 router violations, drc and lvs pass); top not routed | P7 |
-| sign-off | SIGNOFF PASS at every level | partition FAIL with misses listed; top not run past the clock tree | `signoff/pending` |
+| SLVT share | at most 28% of cells | 0% | own check on P10 |
+| hold buffers | under 8% of cell area | partition 5.09% (3,916 buffers) | own check on P10 |
+| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition 0.724% (VSS), 27.66 mW in the peak window; top TOP_IR_FUNC | P10 sign-off |
+| static IR, shift | as above | partition 0.193%, 10.09 mW; top TOP_IR_SHIFT | P10 sign-off, shift variant |
+| scan chains | balanced within each group, no chain crosses a group | partition chains 1,995 and 1,996 flops, shift simulation passes on all four; top TOP_CHAINS | own checks on P10 |
+| DRC and LVS | clean | partition clean (0 router violations, drc and lvs pass); top TOP_DRC | P10 |
+| sign-off | SIGNOFF PASS at every level | partition FAIL, 23 checks pass, misses listed; top TOP_SIGNOFF | `signoff/pending` |
 
 ## Status
 
 - Closed: the specification, the two protocol models, the RTL of both
-  levels, the benches (11 runs at the partition, 12 at the top, coverage and
-  mutants passing at both levels), the constraints of every mode, and both
-  levels placed on their floorplans. The partition is routed to GDS with its
+  levels (frozen at e999541), the benches (12 runs at the partition, 12 at
+  the top, coverage and mutants passing at both levels, in CI), the
+  constraints of every mode, and the partition routed to GDS with its
   hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode).
-- Open: partition setup (-30.7 ps) and shift and capture hold into the SRAM
-  observation registers; the top's clock tree, which spreads its own
-  registers 400 ps behind the partitions, and so its routing, GDS and
-  sign-off; static IR and power in shift; flat timing; a shift run in the
-  partition bench. Each stands in `signoff/pending` with its figure.
-- RTL freeze has not been declared.
+- Open: STATUS_OPEN
+  Each stands in `signoff/pending` with its figure.
 
 ## Documents
 
