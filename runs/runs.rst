@@ -231,6 +231,16 @@ preceded it where the run came before the commit.
      - 0 (CUGR)
      - n/a
      - 13,035 own
+   * - T10
+     - galop_ocu
+     - 707f682, views of P10
+     - signed off in parts
+     - -116.5
+     - -23,350
+     - -35.4 (func), -558.9 (shift)
+     - 0 (CUGR)
+     - 0
+     - 13,035 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a

@@ -153,3 +153,39 @@ data late enough for the partition view's hold (144 to 221 ps behind the pin
 for ``chk_credit``), while the 5% OCV on about 850 ps of clock path that the
 top's reference register and the partition do not share costs about 85 ps
 on each check.
+
+Detailed routing took 55 minutes at 8 threads and ended with no violations
+(5,828 after the first pass). The finishing stage renamed 463 nets that
+shared a name with a clock buffer, which had stopped sign-off's netlist
+reader. Sign-off then ran in five parts with ``--only`` and their own
+output folders, so that they could run side by side:
+
+.. list-table:: Sign-off of T10
+   :header-rows: 1
+
+   * - check
+     - result
+   * - design, bench, size, placement, macros, grid, routing, corners,
+       parasitics, sdc, constrained, exceptions, lvs (traced), gatesim,
+       structure and crossings (with the entries added in this pass)
+     - pass
+   * - slack
+     - setup -116.5 ps in func at SS (803 endpoints, TNS -23.35 ns), hold
+       -35.4 ps in func and -558.9 ps in shift and capture, at input ports
+       into the partitions
+   * - electrical
+     - 25 pins over the 320 ps slew limit, worst 801.4 ps at the group
+       muxes' select pins
+   * - power and ir
+     - 230.0 mW functional and 86.4 mW in shift for the block; drop 6.11%
+       (VDD) and 35.77% (VSS) functional, 2.23% and 12.99% in shift,
+       against 1.8%, the VSS worst point in the spine
+   * - equiv, rtl
+     - 8 stitched scan inputs of ``u_part0`` and ``u_part4`` differ from
+       the synthesized netlist; 490 register next states differ from the RTL
+   * - drc
+     - still running when the pass landed
+
+The VSS drop in the spine is the largest miss of this pass. The spine grew
+from 29.7 to 58.3 um in T9, and the drop points at a VSS grid that is badly
+joined across it. It is not analysed yet.

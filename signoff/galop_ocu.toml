@@ -58,3 +58,44 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the netlist after synthesis; the RTL passes scan_out through from the partitions, which tie it low"
+
+[[allow]]
+what = "constant_output"
+names = ["walk_req_data[44]"]
+reason = "bit 4 of the walker request ID is the zero field between partition and slot"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ, which start a transfer, differ from IDLE and BUSY in bit 1 alone"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_toggle_reg", "ack_toggle_reg", "irq_core_reg"]
+reason = "the register bridge's request and acknowledge toggles and the interrupt, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n"]
+reason = "each domain's reset is asserted asynchronously and released through its own synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n_reg", "fab_rst_n_reg"]
+reason = "each half of the register bridge takes the other domain's reset through a synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge_write_reg", "bridge_wdata[*]_reg", "bridge_addr[*]_reg"]
+reason = "the fabric half's held request, sampled by the core half once the request toggle has passed its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_data[*]_reg"]
+reason = "the core half's held response, sampled by the fabric half once the acknowledge toggle has passed its synchroniser"
+
+[[crossing]]
+scheme = "static"
+from = ["u_part*.vio_record"]
+reason = "bits 55:52 of every partition's violation record are tied to zero, and no other bit reaches the spine without its clock"

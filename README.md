@@ -11,7 +11,7 @@ and an AHB-Lite register port. It is built in ASAP7 for a 1.2 GHz core
 clock, with about 213,000 synthesized cells and 32 SRAMs, and full scan in four
 staggered shift groups.
 
-![ocu_part layout](runs/pictures/ocu_part.png)
+![galop_ocu layout](runs/pictures/galop_ocu.png) ![ocu_part layout](runs/pictures/ocu_part.png)
 
 The design is **not signed off**. The table gives each target against the
 latest measured figure, with the commit and run that produced it; the runs
@@ -21,30 +21,39 @@ are listed in `runs/runs.rst`.
 |---|---|---|---|
 | throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s (RTL) | 548b7d3, top bench `+test=workload` |
 | hit latency | at most 7 cycles west to east | exactly 7 (RTL) | 548b7d3, both benches' workload runs |
-| core clock, setup at SS, func | 833.3 ps, no negative slack | partition -4.4 ps at one endpoint, routed and extracted (P10); top TOP_SETUP | 301393c (P10), TOP_COMMIT |
-| hold at SS and FF | no negative slack in any mode | partition +7.4 ps, all modes (P10); top TOP_HOLD | as above |
+| core clock, setup at SS, func | 833.3 ps, no negative slack | partition -4.4 ps at one endpoint, routed and extracted (P10); top -116.5 ps, 803 endpoints, on input ports into the partitions (T10) | 301393c (P10), 707f682 (T10) |
+| hold at SS and FF | no negative slack in any mode | partition +7.4 ps, all modes (P10); top -35.4 ps in func, -558.9 ps in shift and capture at input ports into the partitions (T10) | as above |
 | port skew | registers on port paths within 41.7 ps of the mean | partition 70.8 ps, 59 of 551 registers over (P10) | P10 sign-off |
 | partition utilization and shape | 54%, about 2:1 | 54.0% placed, 56.8% routed; 171.83 x 86.94 um core (1.98) | P10, own check |
-| top channels | at most 12 um | 10.8 um | floorplan of T10 |
-| cells | about 217,000 | 212,547 synthesized (8 x 24,939 + 13,035) | 301393c |
+| top channels | at most 12 um | 10.84 um, own check | T10 |
+| cells | about 217,000 | 212,547 synthesized (8 x 24,939 + 13,035); 288,700 after the back end | 301393c, P10 and T10 |
 | tracker entries | 16 to 48 | 40 | `runs/tracker_size.rst` |
-| SLVT share | at most 28% of cells | 0% | own check on P10 |
-| hold buffers | under 8% of cell area | partition 5.09% (3,916 buffers) | own check on P10 |
-| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition 0.724% (VSS), 27.66 mW in the peak window; top TOP_IR_FUNC | P10 sign-off |
-| static IR, shift | as above | partition 0.193%, 10.09 mW; top TOP_IR_SHIFT | P10 sign-off, shift variant |
-| scan chains | balanced within each group, no chain crosses a group | partition chains 1,995 and 1,996 flops, shift simulation passes on all four; top TOP_CHAINS | own checks on P10 |
-| DRC and LVS | clean | partition clean (0 router violations, drc and lvs pass); top TOP_DRC | P10 |
-| sign-off | SIGNOFF PASS at every level | partition FAIL, 23 checks pass, misses listed; top TOP_SIGNOFF | `signoff/pending` |
+| SLVT share | at most 28% of cells | 0% at both levels | own checks on P10 and T10 |
+| hold buffers | under 8% of cell area | partition 5.09% (3,916 buffers); top 20.75% (11,640) | own checks on P10 and T10 |
+| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition 0.724% (VSS), 27.66 mW in the peak window; top 6.11% (VDD) and 35.77% (VSS), 230.0 mW for the block | P10 and T10 sign-off |
+| static IR, shift | as above | partition 0.193%, 10.09 mW; top 2.23% (VDD) and 12.99% (VSS), 86.4 mW | P10 and T10 sign-off, shift variant |
+| scan chains | balanced within each group, no chain crosses a group | partition chains 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,544 and 2,545 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | own checks on P10 and T10 |
+| DRC and LVS | clean | partition clean (0 router violations, drc and lvs pass); top 0 router violations and LVS (traced) passes; the DRC deck had not finished when this pass landed | P10, T10 |
+| sign-off | SIGNOFF PASS at every level | partition FAIL, 23 checks pass, misses listed (P10); top FAIL, run in parts with `--only`, misses listed (T10) | `signoff/pending`, `runs/top_clock_route.rst` |
 
 ## Status
 
 - Closed: the specification, the two protocol models, the RTL of both
   levels (frozen at e999541), the benches (12 runs at the partition, 12 at
   the top, coverage and mutants passing at both levels, in CI), the
-  constraints of every mode, and the partition routed to GDS with its
-  hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode).
-- Open: STATUS_OPEN
-  Each stands in `signoff/pending` with its figure.
+  constraints of every mode, and both levels routed to GDS with no router
+  violations and their hand-off views (LEF, Liberty per corner, netlist,
+  SPEF, SDC per mode). Scan shifts through all 32 chains of the routed
+  scan databases.
+- Open, largest first: the top's static IR drop (35.8% on VSS in the spine,
+  against 1.8%); the top's timing at its input ports into the partitions
+  (setup -116.5 ps, hold -558.9 ps in shift and capture), where the
+  global-route analysis points at the 5% OCV on about 850 ps of clock path
+  that the top and the partitions do not share; the top's clock skew (193.8 ps) and hold buffers (20.75% of
+  its area); the partition's IR (0.724% against 0.6%), port skew (70.8 ps)
+  and one setup endpoint (-4.4 ps); the scan_en path into the clock
+  generator; the top's RTL comparison. Each stands in `signoff/pending` with
+  its figure, and `runs/` has the records.
 
 ## Documents
 
