@@ -189,3 +189,10 @@ output folders, so that they could run side by side:
 The VSS drop in the spine is the largest miss of this pass. The spine grew
 from 29.7 to 58.3 um in T9, and the drop points at a VSS grid that is badly
 joined across it. It is not analysed yet.
+
+Flat timing (``make own-flat``, both levels' final netlists and SPEF) agrees
+in kind. Setup passes in shift and capture and at FF, and fails in func at
+SS by 265.9 ps, on paths from ``scan_in`` into partition SI pins that the
+top's functional constraints cut at the partition pin but the flat netlist
+still times. Hold fails in every mode, by 36.3 ps in func and by 526.2 and
+544.2 ps in shift and capture at SS.

@@ -34,6 +34,7 @@ are listed in `runs/runs.rst`.
 | static IR, shift | as above | partition 0.193%, 10.09 mW; top 2.23% (VDD) and 12.99% (VSS), 86.4 mW | P10 and T10 sign-off, shift variant |
 | scan chains | balanced within each group, no chain crosses a group | partition chains 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,544 and 2,545 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | own checks on P10 and T10 |
 | DRC and LVS | clean | partition clean (0 router violations, drc and lvs pass); top 0 router violations and LVS (traced) passes; the DRC deck had not finished when this pass landed | P10, T10 |
+| flat timing | no negative slack in any mode at SS and FF | setup -265.9 ps in func at SS (scan_in into partition SI pins), passes in the other modes and at FF; hold -36.3 ps in func, -544.2 ps in capture, -526.2 ps in shift | own check on P10 and T10 |
 | sign-off | SIGNOFF PASS at every level | partition FAIL, 23 checks pass, misses listed (P10); top FAIL, run in parts with `--only`, misses listed (T10) | `signoff/pending`, `runs/top_clock_route.rst` |
 
 ## Status
