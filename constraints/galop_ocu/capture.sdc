@@ -23,4 +23,9 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] environment.sdc]
+
+# PORTS
+# The group clocks are in phase here, so every port counts from the registers of group 0. Groups 1 to 3 clock only
+# partition registers, which a mean arrival leaves out, and their ports would otherwise count from the ideal edge.
+set port_groups {0 0 0 0}
 source [file join [file dirname [info script]] test_ports.sdc]

@@ -81,6 +81,7 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # SCAN PATHS THROUGH THE PARTITIONS
 # With scan_en held low no register samples a scan input, but the partition's timing view has no such condition, so
 # the setup of its scan inputs and of paths from its scan outputs is cut here. Shift mode times them, and hold stays
-# checked in every mode.
-set_false_path -setup -to [get_pins u_part*/scan_in*]
+# checked in every mode. Both cuts go through the pins, so that they hold in a flat netlist too, where a partition pin
+# is no endpoint.
+set_false_path -setup -through [get_pins u_part*/scan_in*]
 set_false_path -setup -through [get_pins u_part*/scan_out*]

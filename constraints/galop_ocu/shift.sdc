@@ -24,4 +24,8 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] environment.sdc]
+
+# PORTS
+# Each group's ports count from its own clock.
+set port_groups {0 1 2 3}
 source [file join [file dirname [info script]] test_ports.sdc]

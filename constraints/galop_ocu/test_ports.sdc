@@ -10,7 +10,7 @@ proc partition_bits {partition ports} {
 
 set test [at_mean_arrival clk_test]
 foreach group {0 1 2 3} {
-    set timing($group) [at_mean_arrival clk_grp$group]
+    set timing($group) [at_mean_arrival clk_grp[lindex $port_groups $group]]
 }
 
 # RESETS

@@ -24,6 +24,10 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 
+# Leaves of the gated branches reach registers in the channels, up to 220 um from their driver, which left 124 clock
+# pins over the slew limit. Their wires are repeated here, ahead of the leaf balancing below.
+repair_clock_nets -max_wire_length 40
+
 # UPSTREAM DELAY BUFFERS
 # The builder balances the group muxes' clock inputs against the register tree below mux 0, and so put up to 45
 # delay buffers ahead of muxes 1 to 3, whose partitions it could not see. They are taken out, so that every mux
@@ -299,15 +303,40 @@ if {$shortfall > 10 && [llength $roots]} {
     set mean [mean_clock_arrival clk_core SS]
 }
 
+# FABRIC TREE
+# In the test modes the fabric registers are clocked by group 0 with the core registers, so the fabric tree starts
+# late enough that both means agree. It was 630 ps early, which failed hold between the register bridge's halves and
+# at the register port's outputs in shift and capture. In the functional mode the fabric clock is asynchronous to the
+# core clock, and its port budgets count from its own mean.
+set fabric_roots {}
+foreach iterm [[[[$block findInst u_clkgen.u_mux4.u_select_ao] findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend fabric_roots [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+}
+set fabric_mean [mean_clock_arrival clk_fab SS]
+set fabric_shortfall [expr {$mean - $fabric_mean}]
+if {$fabric_shortfall > 10} {
+    set count [delay_to $fabric_roots [expr {[pin_arrival [lindex $fabric_roots 0]] + $fabric_shortfall}]]
+    puts [format "clock: %d buffers ahead of %s" $count $fabric_roots]
+}
+puts [format "clock: fabric registers from %.1f to %.1f ps on average, core registers at %.1f ps" $fabric_mean [mean_clock_arrival clk_fab SS] $mean]
+
 # PARTITION PINS TOGETHER
 # Every pin is delayed to the latest one, or to the registers' mean less the partition's mean tree delay if that is
-# later.
+# later. The repeater chains cross the partitions on M7, so the pins are measured with M7 wires. With the M5 estimate
+# of the register tree, the routed chains to the four outer partitions came out 47 to 78 ps early.
+set_wire_rc -clock -layer M7
+estimate_parasitics -placement
+set latest [tcl::mathfunc::max {*}[lmap pin $pins {pin_arrival $pin}]]
 set latest [expr {max($latest, $mean - $insertion)}]
 foreach pin $pins {
     set before [pin_arrival $pin]
     delay_to [list $pin] $latest
     puts [format "clock: %s from %.1f to %.1f ps, target %.1f ps" $pin $before [pin_arrival $pin] $latest]
 }
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 puts [format "clock: top registers at %.1f ps on average, partition registers at %.1f ps" [mean_clock_arrival clk_core SS] [expr {$latest + $insertion}]]
 
 # TIMING

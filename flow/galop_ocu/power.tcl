@@ -40,7 +40,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells ocu_part -halo [list $part_halo $part_halo $part_halo $part_halo]
+# The core grid runs up to the partition edges. With the placement halo here as well, the M5 straps stopped short of
+# the outer rail of each row beside a partition, and that rail was fed only from the side columns (225 mV of VSS drop
+# in the spine's top row).
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells ocu_part -halo 0
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
