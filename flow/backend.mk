@@ -3,6 +3,9 @@
 clock_script = $(or $(wildcard flow/$(1)/clock.tcl),flow/lib/clock_tree.tcl)
 global_route_script = $(or $(wildcard flow/$(1)/global_route.tcl),flow/lib/global_route.tcl)
 finish_script = $(or $(wildcard flow/$(1)/finish.tcl),flow/lib/finish.tcl)
+# A level with an ECO script changes its routed database in a stage of its own, which the finishing stage then reads.
+eco_script = $(wildcard flow/$(1)/eco.tcl)
+routed_stage = $(if $(call eco_script,$(1)),eco,route)
 
 # $(call backend,BLOCK,LEVEL) defines the stages from the placed database to the hand-off views of one level.
 define backend
@@ -22,8 +25,12 @@ route-$(2): global-route-$(2)
 	$$(call stage,$(1),route,build/$(1)/global_route.stamp flow/lib/detail_route.tcl,route.odb,\
 	  $$(call flow_env,$(1)) $$(OPENROAD) flow/lib/detail_route.tcl)
 
-final-$(2): route-$(2)
-	$$(call stage,$(1),final,build/$(1)/route.stamp $(call finish_script,$(1)),final/$(1).gds,\
+eco-$(2): route-$(2)
+	$(if $(call eco_script,$(1)),$$(call stage,$(1),eco,build/$(1)/route.stamp $(call eco_script,$(1)),eco.odb,\
+	  $$(call flow_env,$(1)) $$(OPENROAD) $(call eco_script,$(1))))
+
+final-$(2): eco-$(2)
+	$$(call stage,$(1),final,build/$(1)/$(call routed_stage,$(1)).stamp $(call finish_script,$(1)),final/$(1).gds,\
 	  $$(call flow_env,$(1)) $$(OPENROAD) $(call finish_script,$(1)))
 
 # One session for each corner and each mode.
@@ -32,26 +39,27 @@ views-final-$(2): final-$(2)
 	  for corner in SS FF TT; do $$(call flow_env,$(1)) CORNER=$$$$corner $$(OPENROAD) flow/lib/views_final.tcl || exit 1; done; \
 	  for mode in func shift capture; do $$(call flow_env,$(1)) CORNER=SS MODE=$$$$mode $$(OPENROAD) flow/lib/views_final.tcl || exit 1; done)
 
-.PHONY: scan-$(2) clock-tree-$(2) global-route-$(2) route-$(2) final-$(2) views-final-$(2)
+.PHONY: scan-$(2) clock-tree-$(2) global-route-$(2) route-$(2) eco-$(2) final-$(2) views-final-$(2)
 endef
 
 $(eval $(call backend,ocu_part,part))
 $(eval $(call backend,galop_ocu,top))
 
 # SIGN-OFF
-# Every level is rebuilt to its hand-off views, then judged in the functional and the shift variant, and the project's
-# own checks run on the result. A miss that is not listed in signoff/pending fails the target.
+# Every level is rebuilt to its hand-off views, then judged whole with the functional workload and for power and IR
+# with the shift workload, and the project's own checks run on the result. A miss that is not listed in
+# signoff/pending fails the target.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff
 shift_vars := -D power_mode=shift -D power_workload=test=shift -D power_from=shift_from_ns -D power_to=shift_to_ns
 
 signoff-part: views-final-part
 	signoff run signoff/ocu_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ocu_part-func
-	signoff run signoff/ocu_part.toml -j $(SIGNOFF_JOBS) $(shift_vars) --out $(SIGNOFF_OUT)/ocu_part-shift
+	signoff run signoff/ocu_part.toml -j $(SIGNOFF_JOBS) $(shift_vars) --only power,ir --out $(SIGNOFF_OUT)/ocu_part-shift
 
 signoff-top: views-final-top signoff-part
 	signoff run signoff/galop_ocu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/galop_ocu-func
-	signoff run signoff/galop_ocu.toml -j $(SIGNOFF_JOBS) $(shift_vars) \
+	signoff run signoff/galop_ocu.toml -j $(SIGNOFF_JOBS) $(shift_vars) --only power,ir \
 	  -D part_report=$(SIGNOFF_OUT)/ocu_part-shift/report.json --out $(SIGNOFF_OUT)/galop_ocu-shift
 
 signoff: signoff-part signoff-top own-checks

@@ -1,5 +1,5 @@
 source flow/lib/stage.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 set final $build/final
 file mkdir $final
 
