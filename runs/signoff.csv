@@ -1,4 +1,23 @@
 name,figure,value
+galop_ocu-func,bench_checks_per_cycle,8
+galop_ocu-func,bench_peak_from_ns,3027.6
+galop_ocu-func,bench_peak_to_ns,3358.7
+galop_ocu-func,bench_shift_from_ns,2374.4
+galop_ocu-func,bench_shift_to_ns,6374.4
+galop_ocu-func,cell_area_um2,4334.69
+galop_ocu-func,core_area_um2,154518
+galop_ocu-func,die_area_um2,156728
+galop_ocu-func,excepted_endpoints,260
+galop_ocu-func,exceptions,17
+galop_ocu-func,gchecks_per_s,9.60038
+galop_ocu-func,hold_slack_ns,-0.572572
+galop_ocu-func,max_delays_ns,5.8333
+galop_ocu-func,period_ns,0.8333
+galop_ocu-func,power_mw,232.047
+galop_ocu-func,setup_slack_ns,-0.060799
+galop_ocu-func,synth_cells,13027
+galop_ocu-func,timed_endpoints,37615
+galop_ocu-func,wire_length_um,422182
 ocu_part-func,bench_checks_per_cycle,1
 ocu_part-func,bench_shift_from_ns,38.8
 ocu_part-func,bench_shift_to_ns,30038.8

@@ -49,7 +49,11 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # BUMP FEED POINTS
-# Each bump feeds the M9 strap of its net nearest to its centre. The points are written for the sign-off power sources.
+# A bump lands on its pad over the whole pad, so every M9 strap of its net under the pad is fed along the pad's
+# height, one point each 1.6 um. With one point at the bump's centre, a VSS bump fed its current along 9 um of M9 to
+# the nearest M8 strap that took it, which read 12% of drop at sign-off. The pad is taken as 16 um square; the
+# specification gives only the pitch. The points are written for the sign-off power sources.
+set bump_pad 16.0
 foreach net {VDD VSS} {
     set straps($net) {}
     foreach swire [[$block findNet $net] getSWires] {
@@ -70,13 +74,15 @@ foreach net {VDD VSS} parity {0 1} {
                 continue
             }
             set x [expr {$x0 + $column * $bump_pitch}]
-            set nearest [lindex $straps($net) 0]
+            set y [expr {$y0 + $row * $bump_pitch}]
             foreach strap $straps($net) {
-                if {abs($strap - $x) < abs($nearest - $x)} {
-                    set nearest $strap
+                if {abs($strap - $x) > $bump_pad / 2} {
+                    continue
+                }
+                for {set offset [expr {0.8 - $bump_pad / 2}]} {$offset < $bump_pad / 2} {set offset [expr {$offset + 1.6}]} {
+                    lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
                 }
             }
-            lappend points [format {["M9", %.3f, %.3f]} $nearest [expr {$y0 + $row * $bump_pitch}]]
         }
     }
     puts $sources "$net = \[[join $points {, }]\]"
