@@ -27,7 +27,7 @@ route-$(2): global-route-$(2)
 
 eco-$(2): route-$(2)
 	$(if $(call eco_script,$(1)),$$(call stage,$(1),eco,build/$(1)/route.stamp $(call eco_script,$(1)),eco.odb,\
-	  $$(call flow_env,$(1)) $$(OPENROAD) $(call eco_script,$(1))))
+	  for step in pick apply; do $$(call flow_env,$(1)) ECO_STEP=$$$$step $$(OPENROAD) $(call eco_script,$(1)) || exit 1; done))
 
 final-$(2): eco-$(2)
 	$$(call stage,$(1),final,build/$(1)/$(call routed_stage,$(1)).stamp $(call finish_script,$(1)),final/$(1).gds,\
@@ -46,22 +46,32 @@ $(eval $(call backend,ocu_part,part))
 $(eval $(call backend,galop_ocu,top))
 
 # SIGN-OFF
-# Every level is rebuilt to its hand-off views, then judged whole with the functional workload and for power and IR
-# with the shift workload, and the project's own checks run on the result. A miss that is not listed in
-# signoff/pending fails the target.
+# Every level is rebuilt to its hand-off views, then judged in the functional and the shift variant, and the project's
+# own checks run on the result. A miss that is not listed in signoff/pending fails the target. The partition's shift
+# variant runs whole, because the top takes the partitions' shift power only from a whole run; the top's runs power
+# and IR alone.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff
 shift_vars := -D power_mode=shift -D power_workload=test=shift -D power_from=shift_from_ns -D power_to=shift_to_ns
 
 signoff-part: views-final-part
 	signoff run signoff/ocu_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ocu_part-func
-	signoff run signoff/ocu_part.toml -j $(SIGNOFF_JOBS) $(shift_vars) --only power,ir --out $(SIGNOFF_OUT)/ocu_part-shift
+	signoff run signoff/ocu_part.toml -j $(SIGNOFF_JOBS) $(shift_vars) --out $(SIGNOFF_OUT)/ocu_part-shift
 
 signoff-top: views-final-top signoff-part
 	signoff run signoff/galop_ocu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/galop_ocu-func
 	signoff run signoff/galop_ocu.toml -j $(SIGNOFF_JOBS) $(shift_vars) --only power,ir \
 	  -D part_report=$(SIGNOFF_OUT)/ocu_part-shift/report.json --out $(SIGNOFF_OUT)/galop_ocu-shift
 
-signoff: signoff-part signoff-top own-checks
+# IR maps of each level and workload, drawn from the sign-off runs' voltage files for runs/pictures.
+ir-maps:
+	@mkdir -p $(SIGNOFF_OUT)/pictures
+	@for run in ocu_part-func ocu_part-shift galop_ocu-func galop_ocu-shift; do \
+	  bin=$$(case $$run in ocu_part*) echo 0.5;; *) echo 2;; esac); \
+	  python3 scripts/ir_map.py $(SIGNOFF_OUT)/$$run/ir/VDD.voltage.csv $(SIGNOFF_OUT)/pictures/$${run}_VDD.png --supply 0.63 --bin $$bin || exit 1; \
+	  python3 scripts/ir_map.py $(SIGNOFF_OUT)/$$run/ir/VSS.voltage.csv $(SIGNOFF_OUT)/pictures/$${run}_VSS.png --supply 0 --bin $$bin || exit 1; \
+	done
 
-.PHONY: signoff signoff-part signoff-top
+signoff: signoff-part signoff-top own-checks ir-maps
+
+.PHONY: signoff signoff-part signoff-top ir-maps

@@ -53,11 +53,13 @@ lib = { slow = "$part_views/ocu_part_SS.lib", typical = "$part_views/ocu_part_TT
 gds = "$part_views/ocu_part.gds"
 report = "$part_report"
 
+# The stitching feeds the scan inputs of u_part0 and u_part4 from the top registers at the front of group 0's chains
+# in place of the scan_in ports, and a partition reads no scan input while scan_en is low.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_part0/scan_in[0]" = 0, "u_part0/scan_in[1]" = 0, "u_part0/scan_in[2]" = 0, "u_part0/scan_in[3]" = 0, "u_part4/scan_in[0]" = 0, "u_part4/scan_in[1]" = 0, "u_part4/scan_in[2]" = 0, "u_part4/scan_in[3]" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the netlist after synthesis; the RTL passes scan_out through from the partitions, which tie it low"
+reason = "scan chains are stitched in the netlist after synthesis; the RTL passes scan_out through from the partitions, which tie it low, and scan_in straight to them"
 
 [[allow]]
 what = "constant_output"

@@ -5,6 +5,20 @@ open_stage route flow
 set block [ord::get_db_block]
 file mkdir $build/eco
 
+# The stage runs twice. The first session extracts the routed database and picks the cells to change, and the second
+# changes them in a fresh copy, because extraction drops the router's patches from the database in memory.
+if {$::env(ECO_STEP) eq "apply"} {
+    set file [open $build/eco/swaps.txt]
+    set swaps [read $file]
+    close $file
+    foreach {inst master} $swaps {
+        replace_cell [get_cells $inst] $master
+    }
+    puts "eco: [expr {[llength $swaps] / 2}] cells changed"
+    save_stage eco
+    exit
+}
+
 # NET NAMES
 # A net that shares its name with an instance, as insert_buffer leaves them, loses its wires when the SPEF is read
 # back, so such nets take a suffix first, as in the finishing stage.
@@ -49,7 +63,7 @@ set mean [mean_clock_arrival clk_core]
 set target [expr {$mean - $insertion}]
 puts [format "eco: top registers at %.1f ps, partition pins due at %.1f ps" $mean $target]
 
-set swapped 0
+set swaps {}
 foreach inst [lsort -dictionary [lmap inst [$block getInsts] {$inst getName}]] {
     if {[[[$block findInst $inst] getMaster] getName] ni $hardened} {
         continue
@@ -72,11 +86,13 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {$inst getName}]] {
         if {![string match *_ASAP7_75t_L $master]} {
             continue
         }
-        replace_cell [get_cells [$buffer getName]] [string range $master 0 end-1]R
-        incr swapped
+        set master [string range $master 0 end-1]R
+        replace_cell [get_cells [$buffer getName]] $master
+        lappend swaps [$buffer getName] $master
     }
     puts [format "eco: %s from %.1f to %.1f ps, %d buffers in its chain" $pin $before [pin_latency $pin] [llength $chain]]
 }
-puts "eco: $swapped buffers swapped to RVT"
-
-save_stage eco
+puts "eco: [expr {[llength $swaps] / 2}] buffers to RVT"
+set file [open $build/eco/swaps.txt w]
+puts $file $swaps
+close $file
