@@ -552,9 +552,20 @@ tree and spread them over 470 ps:
   arrival equals the latest partition pin plus the partition's mean tree
   delay. The other partition pins are then delayed to the latest one, so
   that all eight partitions' registers and the top's see the core clock
-  together.
+  together. The pins are measured with M7 wires, where the chains run.
+- The fabric tree is delayed at its root until its mean arrival matches the
+  core registers'. In the test modes both trees carry group 0's clock.
+- Long leaf wires are repeated every 40 um, which keeps the clock pins
+  within the 60 ps slew limit at the typical corner.
 
 Port budgets are then read from the mean arrival of the finished tree.
+
+The placement estimate still reads the long repeater chains slow. After
+routing, the ECO stage extracts the layout, measures each partition pin and
+moves the early ones toward the top's mean arrival less the partition's mean
+tree delay. It swaps the LVT buffers of a pin's own chain to RVT, nearest the
+pin first. The two flavours differ only in the VT layer, so no wire changes.
+In run T11e this took the pins from 372 to 492 ps down to 419 to 492 ps.
 
 
 Resets
@@ -714,8 +725,11 @@ them. The top repeats the M1 to M6 grid in its own rows and lays M7 straps at
 a 10.8 um pitch over everything, landing on the partitions' M6 pins. M8 and
 M9 form a mesh under a 50 um bump array with VDD and VSS alternating. On the
 186.95 x 838.35 um die the array has 3 columns and 16 rows, 24 VDD and 24 VSS
-bumps in a checkerboard. Each bump feeds the M9 strap of its net nearest its
-centre, and these points are the power sources for the IR analysis.
+bumps in a checkerboard. We take each bump pad as 16 um square, since the
+specification gives only the pitch. A pad feeds the M9 strap of its net under
+it along the pad's height, and these points are the power sources for the IR
+analysis. The top's M1 to M6 grid runs up to the partition edges, so that the
+rail of every row beside a partition has its vias to the M5 straps.
 
 
 Budgets
@@ -800,6 +814,14 @@ capture each top port takes these shares of its group clock, and the
 partition adds 30 ps for the ``req_``, ``chk_`` and ``flush_`` ports and
 400 ps of spine wire for the north and scan ports (2,280 ps in and 2,030 ps
 out, and 2,650 ps in and 2,400 ps out).
+
+The top's ports count from the mean arrival of their clock at the top's own
+registers, and only group 0 has any. In capture mode the four group clocks
+are in phase, so every port counts from group 0's registers. In shift mode a
+port of groups 1 to 3 has no register on the top to count from, and its
+budget starts at the ideal edge of its group clock, about 850 ps ahead of the
+partitions' registers. Flat timing, which sees those registers, gives these
+ports their real reference.
 
 The north ports run between the partition's north port registers and the
 spine registers. We give the top 450 ps of the cycle toward the partition

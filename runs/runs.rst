@@ -241,6 +241,26 @@ preceded it where the run came before the commit.
      - 0 (CUGR)
      - 0
      - 13,035 own
+   * - T11
+     - galop_ocu
+     - 0156c6d, views of P10
+     - signed off whole
+     - -60.8
+     - -1,727
+     - -38.3 (func), -572.6 (shift)
+     - 0 (CUGR)
+     - 0, drc passes
+     - 13,035 own
+   * - T11e
+     - galop_ocu
+     - 0fb2dd4, T11 with the ECO stage
+     - signed off whole
+     - -17.6
+     - -52
+     - -38.3 (func), -579.9 (shift)
+     - 0 (CUGR)
+     - 0
+     - 13,035 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -249,7 +269,7 @@ repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
 Records: ``part_replay_pick.rst`` (P1 to P4), ``tracker_size.rst`` (the
 choice of 40 entries, P5 and P6), ``top_walker_port.rst`` (T1 to T4),
 ``part_route_signoff.rst`` (P7, P8), ``top_clock_tree.rst`` (T5),
-``top_walker_port.rst`` (T6), ``part_p9_p10.rst`` (P9, P10) and
-``top_clock_route.rst`` (T7 to T10).
+``top_walker_port.rst`` (T6), ``part_p9_p10.rst`` (P9, P10),
+``top_clock_route.rst`` (T7 to T10) and ``top_ir_eco.rst`` (T11, T11e).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.

@@ -10,11 +10,11 @@ galop_ocu-func,die_area_um2,156728
 galop_ocu-func,excepted_endpoints,260
 galop_ocu-func,exceptions,17
 galop_ocu-func,gchecks_per_s,9.60038
-galop_ocu-func,hold_slack_ns,-0.572572
+galop_ocu-func,hold_slack_ns,-0.579874
 galop_ocu-func,max_delays_ns,5.8333
 galop_ocu-func,period_ns,0.8333
-galop_ocu-func,power_mw,232.047
-galop_ocu-func,setup_slack_ns,-0.060799
+galop_ocu-func,power_mw,232.019
+galop_ocu-func,setup_slack_ns,-0.017581
 galop_ocu-func,synth_cells,13027
 galop_ocu-func,timed_endpoints,37615
 galop_ocu-func,wire_length_um,422182
