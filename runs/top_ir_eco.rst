@@ -63,8 +63,9 @@ pitch) now feeds its strap at ten points along its height.
 
 The worst node of both rails is now a partition's supply pin, where the
 partition's 27 mW enters the top's M7 straps, at 36.3 mV (VDD, ``u_part7``)
-against the top's 11.3 mV. The top's own cells read under 21 mV. The next
-step is the M7 grid over the partitions.
+against the top's 11.3 mV. The top's own cells read 15.7 mV (VDD) and
+14.5 mV (VSS) at most, in the channels next to those pins. The next step is
+the M7 grid over the partitions.
 
 Clock tree
 ----------
