@@ -61,6 +61,14 @@ are listed in `runs/runs.rst`.
   arrival over the top's own registers, and these groups clock only
   partition registers. The flat timing check, which sees the partitions'
   registers, stands in for them and passes these ports.
+- The mutants check passes, but three mutants survive the top's benches and
+  need better tests: the SRAM wrapper's input compaction (`ocu_sram.sv`, a
+  write-data bit stuck at 0, seen only in capture mode, which no bench runs
+  functionally); the key table's `write_valid` stuck at 1 (`ocu_key_table.sv`,
+  seen only when a key is read after a core reset before it is written
+  again, since the write index and data keep their values through reset);
+  and the decision stage's slot claim taken for every operation kind
+  (`ocu_decision.sv`), not yet shown to be observable.
 - Both levels were signed off whole in this pass (P10 OPEN, T11e OPEN), and
   every stage ran through make, but `make signoff` has not yet run end to end
   from a clean checkout.
