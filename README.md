@@ -64,11 +64,12 @@ are listed in `runs/runs.rst`.
 - The mutants check passes, but three mutants survive the top's benches and
   need better tests: the SRAM wrapper's input compaction (`ocu_sram.sv`, a
   write-data bit stuck at 0, seen only in capture mode, which no bench runs
-  functionally); the key table's `write_valid` stuck at 1 (`ocu_key_table.sv`,
-  seen only when a key is read after a core reset before it is written
-  again, since the write index and data keep their values through reset);
-  and the decision stage's slot claim taken for every operation kind
-  (`ocu_decision.sv`), not yet shown to be observable.
+  functionally); the key table's `write_valid` stuck at 1 in `u_part3`
+  (`ocu_key_table.sv`), which should show when the top bench's `core_reset`
+  run reads the last key written before a reset, since the write index and
+  data keep their values through it, and why it does not is not yet
+  analysed; and the decision stage's slot claim taken for every operation
+  kind (`ocu_decision.sv`), not yet shown to be observable.
 - Both levels were signed off whole in this pass (P10 OPEN, T11e OPEN), and
   every stage ran through make, but `make signoff` has not yet run end to end
   from a clean checkout.
