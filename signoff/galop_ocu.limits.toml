@@ -95,3 +95,8 @@ min = 8.0
 figure = "gchecks_per_s"
 value = "bench_checks_per_cycle / period_ns"
 min = 9.6
+
+# Outline at RTL freeze: eight partition outlines, channels of at most 12 um and the spine.
+[[goal]]
+figure = "die_area_um2"
+max = 158300

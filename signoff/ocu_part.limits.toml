@@ -31,3 +31,8 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_checks_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: 54% utilization on the frozen netlist, about 2:1.
+[[goal]]
+figure = "die_area_um2"
+max = 15550
