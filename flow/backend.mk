@@ -14,7 +14,7 @@ scan-$(2): place-$(2) $(if $(filter top,$(2)),views-final-part)
 	  $$(call flow_env,$(1)) $$(OPENROAD) flow/lib/scan_stitch.tcl)
 
 clock-tree-$(2): scan-$(2)
-	$$(call stage,$(1),clock_tree,build/$(1)/scan.stamp $(call clock_script,$(1)),clock_tree.odb,\
+	$$(call stage,$(1),clock_tree,build/$(1)/scan.stamp $(call clock_script,$(1)) flow/lib/clock_balance.tcl,clock_tree.odb,\
 	  $$(call flow_env,$(1)) $$(OPENROAD) $(call clock_script,$(1)))
 
 global-route-$(2): clock-tree-$(2)

@@ -106,6 +106,14 @@ foreach entry $sram_clocks {
 # pins at up to 85 ps of slew at the typical corner, against 60 ps. Their wires are repeated.
 repair_clock_nets -max_wire_length 40
 
+# BALANCING
+# Registers behind clock gates came 60 to 120 ps after the free ones (P10: leaves from 340 to 475 ps, skew 145.8 ps,
+# 59 port registers outside the port window). The early branches are delayed toward the 90th percentile of the leaves.
+source flow/lib/clock_balance.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+balance_clock_tree "" 0.9 30.0 BUFx4_ASAP7_75t_L
+
 # TIMING REPAIR
 # The constraints are read again with the tree built, so that port budgets count from the mean clock arrival. Hold
 # keeps 15 ps in hand, because flat timing at the top reads a partition 4 to 6 ps worse than alone and extraction adds
