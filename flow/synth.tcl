@@ -63,9 +63,19 @@ check
 flatten
 opt_expr
 opt_clean
+
+# KEPT REGISTERS
+# Equal registers are merged by opt_merge. The setup's kept_registers are per-partition copies of one broadcast on
+# the spine, which must stay apart so that each drives one partition from beside its north edge. Merged, one register
+# drove all eight partitions over up to 400 um of wire, which was the top's worst setup path and slew (T11e).
+foreach wire $kept_registers {
+    select -assert-min 1 w:$wire %ci1:+\$dff\[Q\] t:\$dff %i
+    setattr -set keep 1 -set kept_copy 1 w:$wire %ci1:+\$dff\[Q\] t:\$dff %i
+}
 opt -nodffe -nosdff
 opt
-wreduce
+# Word-size reduction would take a kept register whose bits all copy one signal back to a single bit.
+wreduce * a:kept_copy %d
 peepopt
 opt_clean
 alumacc

@@ -12,6 +12,8 @@ set vt_list {LVT RVT}
 set abc_delay_target 833
 set hardened {ocu_part}
 set clock_gate_min_flops 4
+set kept_registers {u_spine.part_rst_n u_spine.chg_valid u_spine.chg_release u_spine.chg_ppn u_spine.cfg_key_we
+    u_spine.cfg_key_index u_spine.cfg_key_data u_spine.fill_rsp_slot u_spine.fill_rsp_entry u_spine.fill_rsp_stale}
 
 # FLOORPLAN
 set spine_utilization 0.25       ;# sized for the wires along it, about 2,000 partition nets

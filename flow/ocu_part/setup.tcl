@@ -9,6 +9,7 @@ set vt_list {LVT RVT}
 set abc_delay_target 833
 set hardened {}
 set clock_gate_min_flops 4
+set kept_registers {}
 
 # FLOORPLAN
 set utilization 0.54
