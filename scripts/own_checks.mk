@@ -21,19 +21,23 @@ final_spef = $(if $(filter %/final/$(1).odb,$(2)),$(firstword $(wildcard build/s
 # $(call own_run,LOG,COMMAND) keeps the log and prints its verdict lines
 define own_run
 	@mkdir -p $(dir $(1))
-	@$(2) > $(1) 2>&1; status=$$?; grep -E "^ *(PASS|FAIL|SHIFT chain)" $(1); \
+	@$(2) > $(1) 2>&1; status=$$?; grep -E "^ *(PASS|FAIL|SHIFT chain|CELLS)" $(1); \
 	  if [ $$status -ne 0 ]; then echo "failed, log in $(1)"; exit 1; fi
 endef
 
+# The cell count sets the synthesis reports' counts against 217,000 and lists the back end's additions by kind.
+synth_report = build/$(1)/reports/synth_stat.txt
+
 own-targets-part:
 	$(call own_run,$(OWN)/ocu_part/targets.log,CHECK_LEVEL=ocu_part CHECK_ODB=$(OWN_PART_ODB) \
-	  CHECK_FIGURES=$(OWN)/ocu_part/targets.txt $(OWN_OPENROAD) scripts/checks/targets.tcl)
+	  CHECK_SYNTH_REPORT=$(call synth_report,ocu_part) CHECK_FIGURES=$(OWN)/ocu_part/targets.txt $(OWN_OPENROAD) \
+	  scripts/checks/targets.tcl)
 
 # The total cell count takes the partition's figures.
 own-targets-top:
 	$(call own_run,$(OWN)/galop_ocu/targets.log,CHECK_LEVEL=galop_ocu CHECK_ODB=$(OWN_TOP_ODB) \
-	  CHECK_FIGURES=$(OWN)/galop_ocu/targets.txt PART_FIGURES=$(OWN)/ocu_part/targets.txt $(OWN_OPENROAD) \
-	  scripts/checks/targets.tcl)
+	  CHECK_SYNTH_REPORT=$(call synth_report,galop_ocu) CHECK_FIGURES=$(OWN)/galop_ocu/targets.txt \
+	  PART_FIGURES=$(OWN)/ocu_part/targets.txt $(OWN_OPENROAD) scripts/checks/targets.tcl)
 
 # Shift runs on the capture tree. The timer passes no edge through a clock gate whose SE is held at 1, so shift mode
 # would leave every gated register out.
@@ -115,6 +119,31 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
+# PICTURES
+# Layout and clock tree pictures of both final databases, for runs/pictures. The openroad GUI draws them without a
+# display on Qt's offscreen platform, and klayout scales, labels and turns them (its -zz mode has no fonts). The
+# partition is drawn 1,000 pixels wide, which keeps its layout picture under 200 kB.
+PICTURES := build/signoff/pictures
+PICTURE_WIDTHS := ocu_part:1000 galop_ocu:1200
+
+pictures:
+	@mkdir -p $(PICTURES)/raw
+	@for entry in $(PICTURE_WIDTHS); do \
+	  design=$${entry%:*}; width=$${entry#*:}; raw=$(PICTURES)/raw/$$design; \
+	  QT_QPA_PLATFORM=offscreen PICTURE_ODB=build/$$design/final/$$design.odb PICTURE_DIR=$(PICTURES)/raw \
+	    PICTURE_WIDTH=$$width $(OWN_OPENROAD) flow/lib/pictures.tcl > $$raw.log 2>&1 \
+	    || { tail -5 $$raw.log; echo "no pictures of $$design, log in $$raw.log"; exit 1; }; \
+	  for kind in layout clock; do \
+	    png=$(PICTURES)/$$design$$(test $$kind = clock && echo _clock).png; \
+	    rm -f $$png; \
+	    QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd raw=$$raw.$$kind.png -rd labels=$$raw.labels -rd kind=$$kind \
+	      -rd png=$$png -rd width=$$width -r flow/lib/picture_scale.py && test -s $$png \
+	      || { echo "$$png not written"; exit 1; }; \
+	  done; \
+	done
+
+.PHONY: pictures
+
 # BAD CASES
 # Each check runs on its bad input and must fail, for the reasons that the input plants.
 BAD := $(OWN)/bad
@@ -129,14 +158,21 @@ define own_bad
 	@echo "caught: $(1)"
 endef
 
+# The partition's planted synthesis report carries 5,000 more flops, which the top's cell count must catch, and the
+# top's report must not serve for the partition.
 own-bad-targets:
 	$(call own_bad,$(BAD)/targets_part.log,CHECK_LEVEL=ocu_part CHECK_ODB=$(OWN_PART_ODB) \
-	  CHECK_FIGURES=$(BAD)/targets_part.txt CHECK_DAMAGE=tests/cases/targets_bad.tcl $(OWN_OPENROAD) \
-	  scripts/checks/targets.tcl,"FAIL own_slvt_share_ocu_part" "FAIL own_hold_buffer_area_ocu_part" \
-	  "FAIL own_utilization_ocu_part")
+	  CHECK_SYNTH_REPORT=$(call synth_report,ocu_part) CHECK_FIGURES=$(BAD)/targets_part.txt \
+	  CHECK_DAMAGE=tests/cases/targets_bad.tcl $(OWN_OPENROAD) scripts/checks/targets.tcl,\
+	  "FAIL own_slvt_share_ocu_part" "FAIL own_hold_buffer_area_ocu_part" "FAIL own_utilization_ocu_part")
 	$(call own_bad,$(BAD)/targets_top.log,CHECK_LEVEL=galop_ocu CHECK_ODB=$(OWN_TOP_ODB) \
-	  CHECK_FIGURES=$(BAD)/targets_top.txt PART_FIGURES=$(BAD)/targets_part.txt CHECK_DAMAGE=tests/cases/targets_bad.tcl \
-	  $(OWN_OPENROAD) scripts/checks/targets.tcl,"FAIL own_channel_width.*u_part0 to u_part1")
+	  CHECK_SYNTH_REPORT=$(call synth_report,galop_ocu) CHECK_FIGURES=$(BAD)/targets_top.txt \
+	  PART_FIGURES=$(BAD)/targets_part.txt CHECK_DAMAGE=tests/cases/targets_bad.tcl $(OWN_OPENROAD) \
+	  scripts/checks/targets.tcl,"FAIL own_channel_width.*u_part0 to u_part1" \
+	  "FAIL own_cell_count [^ ]+ synthesized cells")
+	$(call own_bad,$(BAD)/targets_report.log,CHECK_LEVEL=ocu_part CHECK_ODB=$(OWN_PART_ODB) \
+	  CHECK_SYNTH_REPORT=$(call synth_report,galop_ocu) CHECK_FIGURES=$(BAD)/targets_report.txt $(OWN_OPENROAD) \
+	  scripts/checks/targets.tcl,"FAIL own_cell_count_ocu_part .*no cell total for ocu_part")
 
 own-bad-clock:
 	$(call own_bad,$(BAD)/clock.log,CHECK_MODE=func CHECK_LEVEL=ocu_part CHECK_ODB=$(OWN_PART_TREE_ODB) CHECK_FIGURES=$(BAD)/clock.txt \
@@ -185,7 +221,7 @@ own-bad-scan-shift: own-chain-map
 	  "FAIL own_scan_shift_ocu_part SHIFT chain 1: .* 100 of 100 bits wrong" "FAIL own_scan_shift_ocu_part SHIFT chain 2:")
 
 OWN_BAD := own-bad-targets own-bad-clock own-bad-xcheck own-bad-flat own-bad-scan-en-settle own-bad-chains \
-  own-bad-scan-shift
+  own-bad-scan-shift scan-map-bad handoff-bad
 
 own-checks-bad:
 	@failed=""; \
