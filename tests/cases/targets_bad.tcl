@@ -40,3 +40,21 @@ foreach inst [$block getInsts] {
 for {set index 0} {$index * $area < 0.1 * $cell_area} {incr index} {
     odb::dbInst_create $block $buffer hold_planted_$index
 }
+
+# SYNTHESIS REPORT
+# A copy of the report with 5,000 more flops, in the flop line and in the total, puts the block about 16% over
+# 217,000 cells.
+set file [open $synthesis_report]
+set report [split [read $file] \n]
+close $file
+set planted {}
+foreach line $report {
+    if {[regexp {^(\s*)(\d+)(\s+\S+\s+(cells|DFFHQNx1_ASAP7_75t_L))$} $line -> indent count rest]} {
+        set line $indent[expr {$count + 5000}]$rest
+    }
+    lappend planted $line
+}
+set synthesis_report [file dirname $figures_file]/synth_stat_planted.txt
+set file [open $synthesis_report w]
+puts -nonewline $file [join $planted \n]
+close $file
