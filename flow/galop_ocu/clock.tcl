@@ -3,6 +3,107 @@ set corners {SS FF}
 open_stage scan flow
 set block [ord::get_db_block]
 
+# CLOCK GENERATOR SCAN ENABLE
+# The clock generator compares scan_en with the value that it sampled at the last counter wrap, and closes the group
+# gates in the cycle of a change. At the end of the scan_en tree, behind its buffers and hold buffers, the compare saw
+# a change 316.9 ps after one test cycle (T11e). Its inputs get a buffer of their own, driven from the port's net, and
+# the tree buffers that served only them are taken out.
+proc tree_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend loads {*}[tree_loads [[$inst findITerm Y] getNet]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# The generator's gates keep no hierarchical names, so its loads are found as the scan_en loads in the fan-in of its
+# gate enables and frame registers.
+proc logic_fanin {iterm cone_name} {
+    upvar $cone_name cone
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return
+    }
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[dict exists $cone [$inst getName]] || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        dict set cone [$inst getName] 1
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                logic_fanin $input cone
+            }
+        }
+    }
+}
+set clkgen_cone [dict create]
+foreach pin {u_clkgen.u_gate0.u_icg/ENA u_clkgen.u_gate1.u_icg/ENA u_clkgen.u_gate2.u_icg/ENA u_clkgen.u_gate3.u_icg/ENA
+        u_clkgen.frame_scan_en_reg/D u_clkgen.dead_frame_reg/D} {
+    lassign [split $pin /] name terminal
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no instance $name in the clock generator"
+    }
+    dict set clkgen_cone $name 1
+    logic_fanin [$inst findITerm $terminal] clkgen_cone
+}
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set clkgen_loads {}
+foreach iterm [tree_loads $scan_en_net] {
+    if {[dict exists $clkgen_cone [[$iterm getInst] getName]]} {
+        lappend clkgen_loads [list [[$iterm getInst] getName] $iterm]
+    }
+}
+if {![llength $clkgen_loads]} {
+    error "no scan_en load in the fan-in of the clock generator's gates"
+}
+set clkgen_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkgen_scan_en_buffer]
+set clkgen_net [odb::dbNet_create $block clkgen_scan_en]
+[$clkgen_buffer findITerm A] connect $scan_en_net
+[$clkgen_buffer findITerm Y] connect $clkgen_net
+set sum_x 0
+set sum_y 0
+foreach entry $clkgen_loads {
+    set iterm [lindex $entry 1]
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $clkgen_net
+}
+$clkgen_buffer setLocation [expr {$sum_x / [llength $clkgen_loads]}] [expr {$sum_y / [llength $clkgen_loads]}]
+$clkgen_buffer setPlacementStatus PLACED
+set removed 0
+set idle 1
+while {$idle} {
+    set idle 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+            set idle 1
+        }
+    }
+}
+puts "clock: [llength $clkgen_loads] clock generator inputs on clkgen_scan_en_buffer, $removed idle buffers removed"
+
 # PARTITION CLOCKS
 # Partition clock pins come off the tree while it is built. The builder would otherwise balance the registers against
 # the insertion delay of the partition's view on one macro tree, which pushed them half a cycle late. The pins are
@@ -199,83 +300,11 @@ proc delay_to {pins target} {
 }
 
 # LEAF BALANCING
-# The builder leaves the top's core-clock registers spread over about 200 ps, between free and gated branches and
-# across the channels, which cost 7,500 hold buffers. Each leaf driver whose registers are early gets delay buffers at
-# its clock input, in rounds, until its mean is within a buffer of the 90th percentile of the leaves.
-proc leaf_means {clock} {
-    set arrivals [dict create]
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
-        if {[get_full_name [get_property $pin clocks]] ne $clock} {
-            continue
-        }
-        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-        dict lappend arrivals [get_full_name $driver] [get_property $pin arrival_max_rise]
-    }
-    dict map {driver values} $arrivals {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}
-}
-set means [leaf_means clk_core]
-set sorted [lsort -real [dict values $means]]
-set target [lindex $sorted [expr {int(0.9 * [llength $sorted])}]]
-
-# A gated branch is delayed at its clock gate first, by what its earliest-needing leaf lacks, so that the gate's clock
-# moves with its registers and the gating check keeps its slack.
-proc gate_above {driver} {
-    global block
-    set inst [$block findInst $driver]
-    while {[string match BUF* [[$inst getMaster] getName]]} {
-        set upstream [[$inst findITerm A] getNet]
-        set inst [net_driver $upstream]
-    }
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        return [$inst getName]
-    }
-    return ""
-}
-set gate_need [dict create]
-dict for {driver mean} $means {
-    set gate [gate_above $driver]
-    if {$gate ne ""} {
-        set need [expr {$target - $mean}]
-        if {![dict exists $gate_need $gate] || $need < [dict get $gate_need $gate]} {
-            dict set gate_need $gate $need
-        }
-    }
-}
-set padded 0
-dict for {gate need} $gate_need {
-    set count [expr {int($need / 20.0)}]
-    if {$count >= 1} {
-        delay_loads [list $gate/CLK] $count
-        incr padded
-    }
-}
-estimate_parasitics -placement
-puts [format "clock: %d of %d clock gates delayed toward %.1f ps" $padded [dict size $gate_need] $target]
-
-for {set round 0} {$round < 3} {incr round} {
-    set means [leaf_means clk_core]
-    set padded 0
-    dict for {driver mean} $means {
-        set master [get_property [get_cells $driver] ref_name]
-        if {[string match BUF* $master]} {
-            set input A
-        } elseif {[string match ICG* $master]} {
-            set input CLK
-        } else {
-            continue
-        }
-        set count [expr {int(($target - $mean) / 20.0)}]
-        if {$count >= 1} {
-            delay_loads [list $driver/$input] $count
-            incr padded
-        }
-    }
-    estimate_parasitics -placement
-    puts [format "clock: leaf round %d, target %.1f ps, %d of %d leaves delayed" $round $target $padded [dict size $means]]
-    if {!$padded} {
-        break
-    }
-}
+# The builder leaves the top's core-clock registers spread over about 300 ps, between free and gated branches and
+# across the channels. The early branches are delayed toward the 95th percentile of the leaves, each as high in the
+# tree as its leaves allow (T11e, which padded leaves and gates toward the 90th percentile, kept a late tail of 200 ps).
+source flow/lib/clock_balance.tcl
+balance_clock_tree clk_core 0.95 30.0 BUFx4_ASAP7_75t_L
 
 # REGISTER TREE AGAINST THE PARTITIONS
 # A partition's registers sit behind its own tree, whose mean is taken as midway between the shortest and the longest
@@ -297,30 +326,41 @@ puts [format "clock: top registers at %.1f ps on average, partition pins up to %
 
 set shortfall [expr {$latest + $insertion - $mean}]
 if {$shortfall > 10 && [llength $roots]} {
-    # A delay at the roots moves every register of the tree by the same amount.
-    set count [delay_to $roots [expr {[pin_arrival [lindex $roots 0]] + $shortfall}]]
-    puts [format "clock: %d buffers ahead of %s" $count $roots]
+    # A delay at the roots moves every register of the tree by the same amount. The balancing may have put buffers
+    # ahead of a root, so each root is delayed above the first of them.
+    foreach root $roots {
+        while {[string match clock_balance* [[pin_driver $root] getName]]} {
+            set root [[pin_driver $root] getName]/A
+        }
+        set count [delay_to [list $root] [expr {[pin_arrival $root] + $shortfall}]]
+        puts [format "clock: %d buffers ahead of %s" $count $root]
+    }
     set mean [mean_clock_arrival clk_core SS]
 }
 
 # FABRIC TREE
-# In the test modes the fabric registers are clocked by group 0 with the core registers, so the fabric tree starts
-# late enough that both means agree. It was 630 ps early, which failed hold between the register bridge's halves and
-# at the register port's outputs in shift and capture. In the functional mode the fabric clock is asynchronous to the
-# core clock, and its port budgets count from its own mean.
+# In the test modes group 0 clocks the core and the fabric registers together, through clock mux 0 and mux 4, while in
+# the functional mode the two clocks are asynchronous. The fabric tree is therefore matched to the core tree from the
+# mux outputs down: its mean delay below mux 4 is made equal to the core registers' mean delay below mux 0. Matched
+# on the functional clocks' arrivals, the fabric side ran 275 ps behind the core side in the test modes (T11e),
+# because the two functional clocks reach their muxes at different times.
 set fabric_roots {}
 foreach iterm [[[[$block findInst u_clkgen.u_mux4.u_select_ao] findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
         lappend fabric_roots [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
 }
+set core_below [expr {$mean - [pin_arrival u_clkgen.u_mux0.u_select_ao/Y]}]
 set fabric_mean [mean_clock_arrival clk_fab SS]
-set fabric_shortfall [expr {$mean - $fabric_mean}]
+set fabric_below [expr {$fabric_mean - [pin_arrival u_clkgen.u_mux4.u_select_ao/Y]}]
+set fabric_shortfall [expr {$core_below - $fabric_below}]
+puts [format "clock: below the muxes, core registers at %.1f ps and fabric registers at %.1f ps on average" $core_below $fabric_below]
 if {$fabric_shortfall > 10} {
     set count [delay_to $fabric_roots [expr {[pin_arrival [lindex $fabric_roots 0]] + $fabric_shortfall}]]
     puts [format "clock: %d buffers ahead of %s" $count $fabric_roots]
 }
-puts [format "clock: fabric registers from %.1f to %.1f ps on average, core registers at %.1f ps" $fabric_mean [mean_clock_arrival clk_fab SS] $mean]
+puts [format "clock: fabric registers %.1f ps below mux 4, core registers %.1f ps below mux 0" \
+    [expr {[mean_clock_arrival clk_fab SS] - [pin_arrival u_clkgen.u_mux4.u_select_ao/Y]}] $core_below]
 
 # PARTITION PINS TOGETHER
 # Every pin is delayed to the latest one, or to the registers' mean less the partition's mean tree delay if that is

@@ -8,6 +8,10 @@ read_sdc constraints/$design/flow.sdc
 # Repair comes ahead of the route and works on placement estimates. With CUGR's routes as the parasitics source it
 # stayed in its first iteration for 20 minutes, and a second CUGR run in the same session counted the first run's
 # wires again (14,578 nets with overflow, against none).
+# Clock wires are estimated on M5, as at the clock tree stage, where the partition pins were aligned. On the
+# platform's average clock wire the far partitions' pins read up to 180 ps late, and hold repair padded their inputs
+# with 7,143 buffers (T11).
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10

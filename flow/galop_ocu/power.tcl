@@ -17,9 +17,19 @@ set columns [expr {int($width / $bump_pitch)}]
 set rows [expr {int($height / $bump_pitch)}]
 set x0 [expr {($width - ($columns - 1) * $bump_pitch) / 2}]
 set y0 [expr {($height - ($rows - 1) * $bump_pitch) / 2}]
-set strap_pitch [expr {$bump_pitch / 2}]
-set m9_offset [expr {fmod($x0 - double([$core xMin]) / $dbu - 2.4 + $bump_pitch, $strap_pitch)}]
-set m8_offset [expr {fmod($y0 - double([$core yMin]) / $dbu - 2.4 + $bump_pitch, $strap_pitch / 2)}]
+
+# MESH SIZE
+# M8 and M9 carry only power. Each bump feeds about 15 mA into its rail, and sign-off reads both layers at 0.4 ohm a
+# square, so the mesh is made as dense as the deck allows: straps of 2 um (M8's widest), a pair every eighth of the
+# bump pitch, with the 1 um spacing that straps this wide need and some over. Each rail then covers a third of each
+# layer, where 1.6 um straps at a 25 um pair pitch covered 6% of M9 and 13% of M8 and read 36 mV of drop (T11e).
+set mesh_width 2.0
+set mesh_pitch [expr {$bump_pitch / 8}]
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+# The offset places the first strap's centre, so a pair is centred on each bump column and row, and every pad has
+# three straps of its own net under it.
+set m9_offset [expr {fmod($x0 - double([$core xMin]) / $dbu - ($mesh_width + $mesh_spacing) / 2 + $bump_pitch, $mesh_pitch)}]
+set m8_offset [expr {fmod($y0 - double([$core yMin]) / $dbu - ($mesh_width + $mesh_spacing) / 2 + $bump_pitch, $mesh_pitch)}]
 
 # CORE GRID
 # M7 straps cross the partitions and land on their M6 pins. M8 and M9 form the mesh under the bumps.
@@ -29,15 +39,17 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch [expr {$strap_pitch / 2}] -offset [format %.3f $m8_offset]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $strap_pitch -offset [format %.3f $m9_offset]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset [format %.3f $m8_offset]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset [format %.3f $m9_offset]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays between M6 and M7 and between M8 and M9 break the kit's cut spacing, so their pitch is set.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+# Between M8 and M9 every crossing of a rail gets a 4 x 4 array, which carries a bump's share with little drop and
+# keeps the cut count of the dense mesh small.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.5
 
 # PARTITION GRID
 # The core grid runs up to the partition edges. With the placement halo here as well, the M5 straps stopped short of
