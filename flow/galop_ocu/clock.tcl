@@ -300,11 +300,13 @@ proc delay_to {pins target} {
 }
 
 # LEAF BALANCING
-# The builder leaves the top's core-clock registers spread over about 300 ps, between free and gated branches and
-# across the channels. The early branches are delayed toward the 95th percentile of the leaves, each as high in the
-# tree as its leaves allow (T11e, which padded leaves and gates toward the 90th percentile, kept a late tail of 200 ps).
+# The builder leaves the top's core-clock registers spread over about 450 ps, between free and gated branches and
+# across the channels. The latest leaves are the spine copies at the north edges of u_part0 and u_part7, 350 um from
+# the spine, so the early branches are delayed toward the latest leaf, each as high in the tree as its leaves allow.
+# Toward the 95th percentile those copies stayed a tail of 130 ps behind (trial on P10 views: leaves from 752.0 to
+# 1011.0 ps); toward the latest leaf the leaves came to 901.6 to 1017.2 ps for 87 more buffers.
 source flow/lib/clock_balance.tcl
-balance_clock_tree clk_core 0.95 30.0 BUFx4_ASAP7_75t_L
+balance_clock_tree clk_core 1.0 30.0 BUFx4_ASAP7_75t_L
 
 # REGISTER TREE AGAINST THE PARTITIONS
 # A partition's registers sit behind its own tree, whose mean is taken as midway between the shortest and the longest
