@@ -302,7 +302,10 @@ SRAM wrapper and clock gates
 ``ocu_sram`` holds the macro and a 64-bit observation register. In test mode
 the register captures a compacted XOR of the macro's inputs in each cycle and
 drives the read data through a bypass mux, so the logic on both sides of each
-macro is covered by scan.
+macro is covered by scan. Bit i of the compaction is write data bit i XOR
+address bit i mod 8, and bits 0 and 1 also take the write enable and the chip
+enable. A read in capture mode therefore returns the word of the last access
+with these bits mixed in, which the benches predict.
 
 Register groups with an enable are written as plain enables. Synthesis infers
 clock gates into ``ocu_clk_gate``, which holds ``ICGx1_ASAP7_75t_R`` with its

@@ -133,6 +133,17 @@ package ocu_ref_pkg;
     return word;
   endfunction
 
+  // In test mode a way reads its observation register, which holds the XOR compaction of the SRAM
+  // inputs: write data, the address repeated over the word, enable at bit 1 and write enable at bit 0.
+  function automatic logic [63:0] observed_word(logic [63:0] wdata, logic [7:0] addr, logic write,
+                                                logic enable);
+    logic [63:0] word;
+    word = wdata ^ {8{addr}};
+    word[0] = word[0] ^ write;
+    word[1] = word[1] ^ enable;
+    return word;
+  endfunction
+
   function automatic logic [63:0] entry_word(entry_t entry);
     return secded_encode({13'b0, entry});
   endfunction

@@ -886,36 +886,43 @@ module ocu_part_tb;
     set_latency(10, 40);
   endtask
 
-  // A block of another page lands as a fill response arrives, and that fill is still written.
+  // A block of another page lands as a fill response arrives, and that fill is still written. Two
+  // fills answered back to back fill both entries of the response queue, so the block meets each.
   task automatic fill_beside_block();
     for (int offset = -4; offset < 8; offset++) begin
       logic [39:0] page;
+      logic [39:0] second;
       logic [39:0] other;
       page = fresh_page(fresh_set());
+      second = fresh_page(fresh_set());
       other = fresh_page(fresh_set());
       own(page, 6'd3, STATE_RW);
+      own(second, 6'd5, STATE_RW);
       own(other, 6'd4, STATE_RW);
       set_latency(2, 2);
       u_fill.hold = 1;
       void'(send_owner(page));
-      while (u_ref.fills_for(page) == 0)
+      void'(send_owner(second));
+      while (u_ref.fills_for(second) == 0)
         tick();
       tick(4);
       if (offset >= 0) begin
-        u_fill.allow = 1;
+        u_fill.allow = 2;
         tick(offset);
         block(other);
       end else begin
         block(other);
         tick(-offset - 1);
-        u_fill.allow = 1;
+        u_fill.allow = 2;
       end
       wait_change_ack();
       release_page(other);
       u_fill.hold = 0;
       void'(send_owner(page));
+      void'(send_owner(second));
       wait_quiet();
       expect_count("fill requests for a page whose fill met the block of another page", u_ref.fills_for(page), 1);
+      expect_count("fill requests for the second fill beside the block", u_ref.fills_for(second), 1);
     end
     set_latency(10, 40);
   endtask
@@ -1828,6 +1835,39 @@ module ocu_part_tb;
       fail($sformatf("chain lengths %0d to %0d, balanced chains differ by one flop at most", shortest, longest));
   endtask
 
+  // CAPTURE MODE
+  // With test_mode high and scan_en low the partition runs on its clock, and a read of set 0 gives
+  // every way the last word written with bit 1 flipped. Each way corrects it back to that word, so
+  // pages of set 0 behave as a one-entry cache and no read may find an uncorrectable way. Tag bits 10
+  // and 13 are set, so that the word left by one page's fill carries them into the next page's read.
+  task automatic check_capture();
+    logic [39:0] pages[2];
+    start_up();
+    for (int i = 0; i < 2; i++) begin
+      logic [63:0] word;
+      pages[i] = fresh_page(0);
+      pages[i][18] = 1'b1;
+      pages[i][21] = 1'b1;
+      own(pages[i], 6'(i + 21), STATE_RW);
+      word = entry_word(owners.lookup(pages[i]));
+      if (secded_status(observed_word(word, 8'd0, 1'b0, 1'b1)) != 1
+          || secded_correct(observed_word(word, 8'd0, 1'b0, 1'b1)) != word)
+        fail("a capture-mode read of set 0 does not correct to the last word written");
+    end
+
+    test_mode <= 1'b1;
+    tick(4);
+    for (int n = 0; n < 6; n++) begin
+      void'(send_owner(pages[n % 2], n % 3 == 1));
+      wait_quiet();
+      expect_count("fill requests in capture mode, one per request", u_ref.fills_for(pages[n % 2]), n / 2 + 1);
+    end
+    foreach (pages[i])
+      expect_count("ECC reports in capture mode", u_ref.ecc_reports_for(pages[i]), 0);
+    test_mode <= 1'b0;
+    tick(4);
+  endtask
+
   // Random patterns through all four chains give the shift power workload. The partition is held in
   // reset, because scan moves the output registers and the models must not take that as traffic.
   task automatic test_shift();
@@ -1863,6 +1903,13 @@ module ocu_part_tb;
     // Shift leaves random state and SRAM words behind, and one reset must clear them
     start_up();
     make_hot_set(hot, 8);
+    warm(hot);
+    stream_hits(hot, 16);
+    wait_quiet();
+
+    // So does capture mode
+    check_capture();
+    start_up();
     warm(hot);
     stream_hits(hot, 16);
     wait_quiet();

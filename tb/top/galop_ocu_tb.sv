@@ -12,6 +12,8 @@ module galop_ocu_tb;
   logic clk_test;
   logic core_sample;                            // just before each clk_core edge
   logic core_drive;                             // just after each clk_core edge
+  wire model_sample;                            // strobes of the core-side models
+  wire model_drive;
   logic fab_sample;
   logic fab_drive;
   logic test_sample;                            // just before each clk_test edge
@@ -122,8 +124,8 @@ module galop_ocu_tb;
   );
 
   top_walker_model u_walker (
-    .sample         (core_sample),
-    .drive          (core_drive),
+    .sample         (model_sample),
+    .drive          (model_drive),
     .rst_n          (rst_core_n),
     .walk_req_valid (walk_req_valid),
     .walk_req_data  (walk_req_data),
@@ -135,8 +137,8 @@ module galop_ocu_tb;
 
   for (genvar p = 0; p < PARTS; p++) begin : g_part
     top_mesh_sender #(.PART(p)) u_mesh (
-      .sample     (core_sample),
-      .drive      (core_drive),
+      .sample     (model_sample),
+      .drive      (model_drive),
       .rst_n      (rst_core_n),
       .req_credit (req_credit[p]),
       .req_valid  (req_valid[p]),
@@ -144,8 +146,8 @@ module galop_ocu_tb;
     );
 
     top_slice_model #(.PART(p)) u_slice (
-      .sample        (core_sample),
-      .drive         (core_drive),
+      .sample        (model_sample),
+      .drive         (model_drive),
       .rst_n         (rst_core_n),
       .chk_valid     (chk_valid[p]),
       .chk_flit      (chk_flit[p]),
@@ -239,6 +241,7 @@ module galop_ocu_tb;
   int tm_credits [PARTS];
   logic grp_sample;
   logic grp_drive;
+  bit models_on_group;
 
   always @(posedge test_sample) begin
     bit open [4];
@@ -270,6 +273,8 @@ module galop_ocu_tb;
       grp_sample = 1'b1;
       @(posedge clk_test);
       grp_sample = 1'b0;
+      if (models_on_group)
+        cyc <= cyc + 1;
       #0.1;
       grp_drive = 1'b1;
       #0.5;
@@ -277,9 +282,12 @@ module galop_ocu_tb;
     end
   end
 
-  // The register port follows group clock 0 in test mode.
+  // The register port follows group clock 0 in test mode. For traffic in capture mode the core-side
+  // models follow it too, and the core cycle count runs on its pulses.
   assign bus_sample = test_mode ? grp_sample : fab_sample;
   assign bus_drive = test_mode ? grp_drive : fab_drive;
+  assign model_sample = models_on_group ? grp_sample : core_sample;
+  assign model_drive = models_on_group ? grp_drive : core_drive;
 
   // SCAN INPUT NOISE
   // Functional runs give scan_in a new value after every core edge, from a generator of its own so that the other
@@ -430,7 +438,7 @@ module galop_ocu_tb;
 
   // WAITS
   task automatic core_wait(int cycles);
-    repeat (cycles) @(posedge core_sample);
+    repeat (cycles) @(posedge model_sample);
   endtask
 
   task automatic fab_wait(int cycles);
@@ -1317,7 +1325,9 @@ module galop_ocu_tb;
   // S2: the mesh, slice and walker models drop their side of every link with the reset.
   task automatic run_core_reset();
     logic [39:0] page;
+    logic [39:0] key_pages [64];
     logic [4:0] old_keys [64];
+    int denied;
     logic [31:0] data;
     int status;
     power_on();
@@ -1427,26 +1437,35 @@ module galop_ocu_tb;
         send(p, allowed_flit(stream_pages[p][i]));
     drain();
 
-    // every key copy is cleared by the reset, the last key written before it too
+    // every key copy is cleared by the reset, the last key written before it too. The pages are kept,
+    // because rw_page skips a page once its entry is set.
     for (int k = 0; k < 64; k++)
       old_keys[k] = {1'b1, 4'(rnd())};
     for (int k = 0; k < 64; k++)
       key_write((k + 23) % 64, old_keys[(k + 23) % 64]);
     for (int k = 0; k < 64; k++) begin
-      page = rw_page(k % 8, 24 + k / 8, 7);
-      set_entry(page, old_keys[k][3:0], 6'(k), 2'b01);
+      key_pages[k] = rw_page(k % 8, 24 + k / 8, 7);
+      set_entry(key_pages[k], old_keys[k][3:0], 6'(k), 2'b01);
     end
     core_wait(16);
+    denied = denial_total;
+    for (int k = 0; k < 64; k++)
+      for (int p = 0; p < PARTS; p++)
+        send(p, make_flit(key_pages[k], old_keys[k][3:0], 6'(k), 1'b0));
+    drain();
+    if (denial_total != denied)
+      bench_fail($sformatf("%0d flits denied under the keys written before the reset, expected none",
+                           denial_total - denied));
     assert_core_reset();
     #40.0;
     release_core_reset();
     wait_ready();
-    for (int k = 0; k < 64; k++) begin
-      page = rw_page(k % 8, 24 + k / 8, 7);
+    for (int k = 0; k < 64; k++)
       for (int p = 0; p < PARTS; p++)
-        send(p, make_flit(page, old_keys[k][3:0], 6'(k), 1'b0));
-    end
+        send(p, make_flit(key_pages[k], old_keys[k][3:0], 6'(k), 1'b0));
     finish_run();
+    if (denial_total != 64 * PARTS)
+      bench_fail($sformatf("%0d of %0d flits denied after the reset cleared the keys", denial_total, 64 * PARTS));
   endtask
 
   // RESETS DURING A REGISTER TRANSFER
@@ -1769,6 +1788,7 @@ module galop_ocu_tb;
 
   task automatic run_shift();
     longint expected;
+    logic [39:0] capture_pages [PARTS][2];
 
     // functional reset first, to count the core edges to the first ingress credit
     power_on();
@@ -1844,6 +1864,48 @@ module galop_ocu_tb;
     repeat (4) @(negedge clk_test);
     scan_en = 1'b0;
     repeat (8) @(negedge clk_test);
+
+    // Traffic in capture mode, after a core reset that clears what the shift left. Every way reads
+    // its observation register, and a read of set 0 gives the last word written with bit 1 flipped,
+    // which each way corrects back. Pages of set 0 then act as a one-entry cache, so each request
+    // misses once and hits on its replay, and no way may read an uncorrectable word. Tag bits 10 and
+    // 13 carry the last fill into the next page's read.
+    assert_core_reset();
+    repeat (64) @(negedge clk_test);
+    models_on_group = 1'b1;
+    repeat (64) @(negedge clk_test);
+    release_core_reset();
+    for (int waited = 0; ; waited++) begin
+      bit granted;
+      granted = 1'b1;
+      for (int p = 0; p < PARTS; p++)
+        if (mesh_credits[p] != REQ_CREDITS)
+          granted = 1'b0;
+      if (granted)
+        break;
+      if (waited > 2 * SWEEP_CYCLES)
+        bench_fail("capture mode: ingress credits not granted after the core reset");
+      core_wait(1);
+    end
+    reg_expect(REG_STATUS, 32'd1);
+    load_keys();
+    for (int p = 0; p < PARTS; p++)
+      for (int i = 0; i < 2; i++) begin
+        capture_pages[p][i] = {32'h0005_2400 + 32'(2 * p + i), 8'h00};
+        set_entry(capture_pages[p][i], key_domain(6'(p + i)), 6'(p + i), 2'b01);
+      end
+    for (int n = 0; n < 4; n++) begin
+      for (int p = 0; p < PARTS; p++)
+        send(p, allowed_flit(capture_pages[p][n % 2]));
+      drain();
+      for (int p = 0; p < PARTS; p++)
+        if (walks_of(p, capture_pages[p][n % 2]) != n / 2 + 1)
+          bench_fail($sformatf("capture mode: partition %0d walked page %h %0d times in %0d requests",
+                               p, capture_pages[p][n % 2], walks_of(p, capture_pages[p][n % 2]), n / 2 + 1));
+    end
+    check_idle();
+    expect_log_totals(0);
+    models_on_group = 1'b0;
     test_mode = 1'b0;
     repeat (4) @(negedge clk_test);
   endtask
