@@ -72,6 +72,11 @@ ir-maps:
 	  python3 scripts/ir_map.py $(SIGNOFF_OUT)/$$run/ir/VSS.voltage.csv $(SIGNOFF_OUT)/pictures/$${run}_VSS.png --supply 0 --bin $$bin || exit 1; \
 	done
 
-signoff: signoff-part signoff-top own-checks ir-maps
+# The own checks read sign-off's extracted parasitics, so they, the IR maps and the pictures come after both levels,
+# also under make -j.
+signoff: signoff-part signoff-top
+	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory ir-maps
+	$(MAKE) --no-print-directory pictures
 
 .PHONY: signoff signoff-part signoff-top ir-maps

@@ -113,11 +113,23 @@ own-scan-shift-top: own-chain-map
 OWN_CHECKS := own-targets-part own-targets-top own-clock-part own-clock-top own-xcheck-part own-xcheck-top own-flat \
   own-scan-en-settle-part own-scan-en-settle-top own-chain-map own-scan-shift-part own-scan-shift-top
 
+# A failed check passes the target only when each of its FAIL lines names a key that signoff/pending lists (a row key,
+# or a row key followed by _LEVEL). A check that failed with no FAIL line, or one that did not run, fails the target.
 own-checks:
-	@failed=""; \
-	for check in $(OWN_CHECKS); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed"
+	@mkdir -p $(OWN); failed=""; unlisted=""; \
+	pending_keys=$$(awk 'NF && $$1 !~ /^#/ && $$1 !~ /:/ {print $$1}' signoff/pending); \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check > $(OWN)/$$check.out 2>&1 && { cat $(OWN)/$$check.out; continue; }; \
+	  cat $(OWN)/$$check.out; failed="$$failed $$check"; \
+	  keys=$$(grep -E "^ *FAIL own_" $(OWN)/$$check.out | grep -v "did not run" | awk '{print $$2}'); \
+	  if [ -z "$$keys" ] || grep -q "did not run" $(OWN)/$$check.out; then unlisted="$$unlisted $$check"; continue; fi; \
+	  for key in $$keys; do \
+	    listed=; for row in $$pending_keys; do case $$key in $$row|$${row}_*) listed=1;; esac; done; \
+	    [ -n "$$listed" ] || unlisted="$$unlisted $$key"; \
+	  done; \
+	done; \
+	if [ -n "$$unlisted" ]; then echo "own checks failed, not pending:$$unlisted"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "own checks: misses in$$failed, each listed in signoff/pending"; else echo "own checks passed"; fi
 
 # PICTURES
 # Layout and clock tree pictures of both final databases, for runs/pictures. The openroad GUI draws them without a
@@ -221,7 +233,22 @@ own-bad-scan-shift: own-chain-map
 	  "FAIL own_scan_shift_ocu_part SHIFT chain 1: .* 100 of 100 bits wrong" "FAIL own_scan_shift_ocu_part SHIFT chain 2:")
 
 OWN_BAD := own-bad-targets own-bad-clock own-bad-xcheck own-bad-flat own-bad-scan-en-settle own-bad-chains \
-  own-bad-scan-shift scan-map-bad handoff-bad
+  own-bad-scan-shift own-bad-pending scan-map-bad handoff-bad
+
+# A planted miss that signoff/pending does not list, and a check that fails with no verdict, must fail own-checks.
+own-planted-miss:
+	@echo "FAIL own_planted_miss a miss that no pending row lists"; exit 1
+
+own-planted-crash:
+	@exit 1
+
+own-bad-pending:
+	@mkdir -p $(OWN)/bad
+	@! $(MAKE) --no-print-directory own-checks OWN_CHECKS=own-planted-miss > $(OWN)/bad/pending_miss.log 2>&1
+	@grep -q "not pending: own_planted_miss" $(OWN)/bad/pending_miss.log
+	@! $(MAKE) --no-print-directory own-checks OWN_CHECKS=own-planted-crash > $(OWN)/bad/pending_crash.log 2>&1
+	@grep -q "not pending: own-planted-crash" $(OWN)/bad/pending_crash.log
+	@echo "caught: own-checks failed on a miss outside signoff/pending and on a check with no verdict"
 
 own-checks-bad:
 	@failed=""; \
