@@ -3,6 +3,19 @@ read_db $build/route.odb
 set final $build/final
 file mkdir $final
 
+# NET NAMES
+# insert_buffer numbers buffers and nets from one counter, so a clock balancing buffer and the net of another can share
+# a name, and a netlist reader then stops on it. Such nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "nets renamed: $renamed"
+
 # DATABASE AND NETLISTS
 # The database and DEF are written before extraction, which drops the router's patches.
 global_connect
