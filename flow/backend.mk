@@ -54,12 +54,13 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff
 shift_vars := -D power_mode=shift -D power_workload=test=shift -D power_from=shift_from_ns -D power_to=shift_to_ns
 
+# The whole runs record their figures in runs/signoff.csv, which is committed with the run's record.
 signoff-part: views-final-part
-	signoff run signoff/ocu_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ocu_part-func
-	signoff run signoff/ocu_part.toml -j $(SIGNOFF_JOBS) $(shift_vars) --out $(SIGNOFF_OUT)/ocu_part-shift
+	signoff run signoff/ocu_part.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/ocu_part-func
+	signoff run signoff/ocu_part.toml -j $(SIGNOFF_JOBS) $(shift_vars) --record --out $(SIGNOFF_OUT)/ocu_part-shift
 
 signoff-top: views-final-top signoff-part
-	signoff run signoff/galop_ocu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/galop_ocu-func
+	signoff run signoff/galop_ocu.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/galop_ocu-func
 	signoff run signoff/galop_ocu.toml -j $(SIGNOFF_JOBS) $(shift_vars) --only power,ir \
 	  -D part_report=$(SIGNOFF_OUT)/ocu_part-shift/report.json --out $(SIGNOFF_OUT)/galop_ocu-shift
 
