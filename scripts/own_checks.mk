@@ -111,7 +111,12 @@ own-scan-shift-top: own-chain-map
 	  $(OWN)/chain_map.tsv $(OWN_TOP_SCAN_ODB) $(OWN_PART_SCAN_ODB))
 
 OWN_CHECKS := own-targets-part own-targets-top own-clock-part own-clock-top own-xcheck-part own-xcheck-top own-flat \
-  own-scan-en-settle-part own-scan-en-settle-top own-chain-map own-scan-shift-part own-scan-shift-top
+  own-scan-en-settle-part own-scan-en-settle-top own-chain-map own-scan-shift-part own-scan-shift-top own-power-sources
+
+# The top's sign-off configuration carries the bump feed points that its floorplan wrote, copied by hand.
+own-power-sources:
+	$(call own_run,$(OWN)/galop_ocu/power_sources.log,python3 scripts/checks/power_sources.py signoff/galop_ocu.toml \
+	  build/galop_ocu/power_sources.toml)
 
 # A failed check passes the target only when each of its FAIL lines names a key that signoff/pending lists (a row key,
 # or a row key followed by _LEVEL). A check that failed with no FAIL line, or one that did not run, fails the target.
@@ -233,7 +238,7 @@ own-bad-scan-shift: own-chain-map
 	  "FAIL own_scan_shift_ocu_part SHIFT chain 1: .* 100 of 100 bits wrong" "FAIL own_scan_shift_ocu_part SHIFT chain 2:")
 
 OWN_BAD := own-bad-targets own-bad-clock own-bad-xcheck own-bad-flat own-bad-scan-en-settle own-bad-chains \
-  own-bad-scan-shift own-bad-pending scan-map-bad handoff-bad
+  own-bad-scan-shift own-bad-pending own-bad-power-sources scan-map-bad handoff-bad
 
 # A planted miss that signoff/pending does not list, and a check that fails with no verdict, must fail own-checks.
 own-planted-miss:
@@ -241,6 +246,14 @@ own-planted-miss:
 
 own-planted-crash:
 	@exit 1
+
+own-bad-power-sources:
+	@mkdir -p $(OWN)/bad
+	@! python3 scripts/checks/power_sources.py signoff/galop_ocu.toml tests/cases/power_sources_bad.toml \
+	  > $(OWN)/bad/power_sources.log 2>&1
+	@grep -q "FAIL own_power_sources VDD: .* they differ" $(OWN)/bad/power_sources.log
+	@grep -q "FAIL own_power_sources VSS: .* they differ" $(OWN)/bad/power_sources.log
+	@echo "caught: $(OWN)/bad/power_sources.log"
 
 own-bad-pending:
 	@mkdir -p $(OWN)/bad
