@@ -18,11 +18,14 @@ groups staggered by 1.25 ns. The block holds 32 SRAMs (``fakeram_256x64``,
 four per partition) and 212,547 synthesized cells, 290,304 after the back end
 (runs P10 and T11e).
 
-The views described here come from partition run P10 and top run T11e, the
-latest routed databases of both levels. Their final databases are the ones
-that the sign-off runs judged. **The design is not signed off.** Both levels
-end OPEN, with the misses listed under Open items below, and the figures in
-these notes are those of P10 and T11e, not of a signed-off block.
+**The design is not signed off.** The views that ``make handoff`` collects
+come from partition run P11 and top run T12, the first ``make signoff`` from
+a clean checkout, and the clock insertion table below is theirs. The other
+figures in these notes, pins, budgets, power and the open items among them,
+were taken from the previous pass (partition P10, top T11e) and are marked
+so; the README and ``runs/closure_p11_t12.rst`` give the P11 and T12
+figures. The P11 and T12 outlines and pins are those of P10 and T11e except
+the top's height, which grew by 8.6 um with the spine.
 
 .. list-table:: Outlines (LEF views of P10 and T11e)
    :header-rows: 1
@@ -271,31 +274,31 @@ chip's own timing applies.
      - TT (0.70 V, 25 C)
      - FF (0.77 V, 0 C)
    * - ``ocu_part`` ``clk``
-     - P10
-     - 283.5 to 435.2
-     - 213.3 to 315.8
-     - 170.7 to 249.4
+     - P11
+     - 337.0 to 429.3
+     - 249.2 to 312.0
+     - 199.5 to 249.3
    * - ``galop_ocu`` ``clk_core``
-     - T11e
-     - 409.2 to 1,043.2
-     - 520.8 to 764.2
-     - 411.4 to 606.8
+     - T12
+     - 702.2 to 975.0
+     - 512.7 to 722.7
+     - 403.5 to 579.8
    * - ``galop_ocu`` ``clk_fab``
-     - T11e
-     - 837.6 to 868.4
-     - 614.5 to 634.7
-     - 482.1 to 497.0
+     - T12
+     - 785.1 to 814.3
+     - 578.1 to 595.4
+     - 453.5 to 466.1
    * - ``galop_ocu`` ``clk_test``
-     - T11e
-     - 84.7 to 89.3
-     - 62.4 to 65.6
-     - 50.2 to 52.4
+     - T12
+     - 91.9 to 96.7
+     - 67.8 to 71.0
+     - 54.7 to 56.9
 
 Note that the top's ``clk_core`` minimum is not the same kind of sink at
 every corner. At SS it is the clock pin of ``u_part7``, behind which the
 partition's own tree adds 283.5 to 435.2 ps, while at TT and FF it is a top
 register (``u_log.report_record[95]_reg``). We read this with
-``report_clock_latency`` on the final database of T11e and have not found why
+``report_clock_latency`` on the final database of T11e (not again on T12) and have not found why
 the timing model picks a different sink. The registers themselves see the
 clock as follows, at SS with the late derate, from the project's clock check:
 
@@ -870,6 +873,30 @@ judged:
 - the timing and IR summaries of the sign-off runs,
 - the manifest.
 
-.. Manifest format: the paragraph that describes manifest.tsv goes here.
+The manifest, ``manifest.tsv``, is a tab-separated table with one header
+row and one row per file, sorted by path:
 
-*Manifest format: this paragraph is supplied with the hand-off target.*
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``file``
+     - path inside the hand-off folder
+   * - ``bytes``, ``sha256``
+     - size and checksum
+   * - ``source``
+     - the build file it was copied from, or the script that wrote it
+   * - ``run``
+     - the sign-off run folder or folders it comes from
+   * - ``verdict``
+     - each run's verdict line, in the same order
+   * - ``commit``
+     - the checkout's commit when the hand-off was built
+   * - ``tree``
+     - ``clean``, or ``modified`` when the checkout had changes
+
+The columns keep their names and order, and new ones are added only at the
+end. The target fails on a missing or empty file, a missing sign-off report,
+or a file that differs from the one that sign-off hashed. The SPEF of the
+three corners are one extraction, since the kit has one set of rules.

@@ -401,6 +401,14 @@ so they belong to shift group 0 whatever partition they serve. The ``req_``,
 ``chk_`` and ``flush_`` ports go straight from the top's ports to the
 partitions with no register on the top.
 
+A broadcast (the change page and its controls, the fill response, the
+key-table write and the partition reset) has one spine register for each
+partition, and each copy stands at its own partition's north pins. Synthesis
+would merge the eight copies into one register driving all eight partitions,
+up to 400 um of wire, so the synthesis setup names them as kept registers.
+The crossing of the die then lies between the source register on the spine
+and the copy.
+
 
 Clocks and modes
 ----------------
@@ -537,8 +545,15 @@ Clock trees
 
 The partition has one tree on ``clk``, built by the tree builder with the
 SRAM clock pins taken off and hung two levels above the leaves, each through
-a buffer of its own. Its registers sit 250 to 433 ps behind the pin at SS,
-about 341 ps on average.
+a buffer of its own. The builder leaves the registers behind clock gates 60
+to 120 ps after the free ones (331.7 to 462.8 ps at SS on the placement
+estimate), which puts port registers outside the port window of 41.7 ps (5%
+of the period). Each leaf is therefore given the delay it lacks against the
+90th percentile of the leaves, taken as high in the tree as all the leaves
+below a buffer allow, so that one buffer moves many registers. The first
+round counts in steps of 30 ps and the later rounds with the delay that the
+buffers placed so far show (29 ps). On the same tree this took the leaves to
+422.9 to 458.1 ps with 373 buffers.
 
 The top builds its tree in steps, because the builder, left to itself,
 balanced the top's registers against the partitions' insertion delay on one
@@ -549,19 +564,33 @@ tree and spread them over 470 ps:
 - Every group mux output gets a BUFx16f. Each partition pin gets a repeater
   chain of its own, one BUFx16f on the spine below it and one in every
   channel that its M7 wire crosses.
-- Each clock gate and each early leaf buffer of the core clock tree is
-  delayed toward the 90th percentile of the leaves.
+- The leaves of the core clock are balanced as in the partition, toward the
+  latest leaf. The latest are the spine copies at the north edges of
+  ``u_part0`` and ``u_part7``, 350 um from the spine, and balancing toward
+  the 95th percentile left them a tail 130 ps behind.
 - The register tree is delayed at its roots until the top's mean register
   arrival equals the latest partition pin plus the partition's mean tree
   delay. The other partition pins are then delayed to the latest one, so
   that all eight partitions' registers and the top's see the core clock
   together. The pins are measured with M7 wires, where the chains run.
-- The fabric tree is delayed at its root until its mean arrival matches the
-  core registers'. In the test modes both trees carry group 0's clock.
+- The fabric tree is matched to the core tree from the mux outputs down. In
+  the test modes group 0 reaches both muxes from one clock gate, so equal
+  delays below the muxes make the core and fabric registers see group 0
+  together. In the functional mode the two clocks are asynchronous and only
+  their own port budgets count.
 - Long leaf wires are repeated every 40 um, which keeps the clock pins
   within the 60 ps slew limit at the typical corner.
 
 Port budgets are then read from the mean arrival of the finished tree.
+
+Hold is repaired at the clock tree stage and again before global routing,
+both times with clock wires estimated on M5, as when the tree was aligned.
+On the platform's average clock wire the far partition pins read up to
+180 ps late, and the repair padded their inputs with 7,143 buffers (T11).
+
+The clock generator's scan_en inputs have a buffer of their own on the
+port's net. At the end of the scan_en tree the compare that closes the group
+gates saw a change 316.9 ps after one test cycle (T11e).
 
 The placement estimate still reads the long repeater chains slow. After
 routing, the ECO stage extracts the layout, measures each partition pin and
@@ -724,15 +753,59 @@ Power grid and bumps
 
 The partitions carry rails on M1 and M2 and straps on M5 and M6 at a 5.4 um
 pitch. The SRAMs' supply pins are M4 bars, joined by the M5 straps that cross
-them. The top repeats the M1 to M6 grid in its own rows and lays M7 straps at
+them. Rows in an SRAM pin channel end at the macro halos and reach the grid
+only where an M5 pair crosses the channel, so the M5 offset is chosen so
+that both channels hold two pairs and no point of a channel row is more than
+2.72 um of rail from one. With one pair in the channel between ``u_sram2``
+and ``u_sram3``, the SRAM clock buffers at its far end gave the partition's
+worst drop (P10). The drop that remains (0.806% in P11) sits in the via
+stacks from the M2 rails to the M5 straps, which carry the current of the
+clock buffers around each crossing, rather than in the rails.
+
+The top repeats the M1 to M6 grid in its own rows and lays M7 straps at
 a 10.8 um pitch over everything, landing on the partitions' M6 pins. M8 and
 M9 form a mesh under a 50 um bump array with VDD and VSS alternating. On the
 186.95 x 838.35 um die the array has 3 columns and 16 rows, 24 VDD and 24 VSS
 bumps in a checkerboard. We take each bump pad as 16 um square, since the
-specification gives only the pitch. A pad feeds the M9 strap of its net under
+specification gives only the pitch. A pad feeds the M9 straps of its net under
 it along the pad's height, and these points are the power sources for the IR
 analysis. The top's M1 to M6 grid runs up to the partition edges, so that the
 rail of every row beside a partition has its vias to the M5 straps.
+
+The mesh is sized from the bump current. At the functional peak the block
+draws 232 mW (T11e), 368 mA a rail, so each of a rail's 24 bumps feeds about
+15 mA and each partition takes 44 mA. A bump serves 5,000 um2 of its rail,
+about 40 um around it. Spreading a current I from a 16 um pad over a sheet of
+resistance Rs drops about I Rs / 2 pi (ln(40 / 8) - 1/2) = 0.18 I Rs. M8 and
+M9 read 0.4 ohm a square at sign-off, so a rail's sheet is 0.4 / f for a
+layer that covers a fraction f of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mesh
+     - M9 cover per rail
+     - Rs (ohm/sq)
+     - spreading drop
+   * - 1.6 um straps, 25 um pair pitch (T11e)
+     - 6.4%
+     - 6.3
+     - 17 mV
+   * - 2 um straps, 6.25 um pair pitch
+     - 32%
+     - 1.25
+     - 3.4 mV
+
+The first alone is over the top's share of 11.3 mV. M8 allows straps of
+2 um at most, and straps of 1 um and more need 1 um of spacing over a long
+run, so both layers take 2 um straps with 1.125 um between them, a pair
+every eighth of the bump pitch, centred on the bump columns and rows. Each
+pad then has three straps of its net under it. Every M8 and M9 crossing of
+a rail has a 4 x 4 via array, 0.4 ohm, which carries a bump's share near
+the pad at under 1 mV. Below M8 the current per strap is small: an M7
+strap over a partition carries 32 uA per um of its length and is fed every
+6.25 um, which drops 0.1 mV, and the partition's M6 straps, fed every
+10.8 um, drop 0.3 mV.
 
 
 Budgets

@@ -4,6 +4,8 @@
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF).partial
 HANDOFF_LEVELS := ocu_part galop_ocu
+# The functional IR of each level comes from its whole sign-off run, unless a power and IR run of its own replaced it.
+HANDOFF_IR_RUNS ?= ocu_part=build/signoff/ocu_part-func galop_ocu=build/signoff/galop_ocu-func
 
 handoff:
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
@@ -13,7 +15,8 @@ handoff:
 	@python3 -B scripts/handoff/timing_summary.py --run build/signoff/galop_ocu-func --flat build/own_checks/flat \
 	  --part-run build/signoff/ocu_part-func --out $(HANDOFF_WORK)/galop_ocu/timing_summary.txt
 	@for level in $(HANDOFF_LEVELS); do \
-	  python3 -B scripts/handoff/ir_summary.py --func-run build/signoff/$$level-func --shift-run build/signoff/$$level-shift \
+	  func_run=$$(for entry in $(HANDOFF_IR_RUNS); do case $$entry in $$level=*) echo $${entry#*=};; esac; done); \
+	  python3 -B scripts/handoff/ir_summary.py --func-run $$func_run --shift-run build/signoff/$$level-shift \
 	    --pictures build/signoff/pictures --out $(HANDOFF_WORK)/$$level || exit 1; \
 	done
 	@python3 -B scripts/handoff/collect.py manifest --out $(HANDOFF_WORK)

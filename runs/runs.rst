@@ -261,6 +261,46 @@ preceded it where the run came before the commit.
      - 0 (CUGR)
      - 0
      - 13,035 own
+   * - P11
+     - ocu_part
+     - 735caf9 and 60d4210, clean checkout
+     - signed off whole
+     - -2.9
+     - -5.2
+     - +9.1
+     - 0
+     - 0, drc passes
+     - 24,939
+   * - T12t
+     - galop_ocu
+     - 56bcc76 flow in the working tree, views of P10, six threads
+     - timing sign-off only
+     - -41.5
+     - n/a
+     - -53.5 (func), -286.8 (capture)
+     - 0 (CUGR)
+     - 0
+     - 14,771 own
+   * - T12
+     - galop_ocu
+     - f24acd7, clean checkout, views of P11
+     - signed off whole
+     - -17.9
+     - -90
+     - -39.2 (func FF), -152.0 (capture), -689.3 (shift ports)
+     - 0 (CUGR)
+     - 0, drc passes
+     - 14,771 own
+   * - P12
+     - ocu_part
+     - P11 with the M5 offset also held to the core's edges, working tree, four threads
+     - IR sign-off only
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 24,939
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -270,6 +310,7 @@ Records: ``part_replay_pick.rst`` (P1 to P4), ``tracker_size.rst`` (the
 choice of 40 entries, P5 and P6), ``top_walker_port.rst`` (T1 to T4),
 ``part_route_signoff.rst`` (P7, P8), ``top_clock_tree.rst`` (T5),
 ``top_walker_port.rst`` (T6), ``part_p9_p10.rst`` (P9, P10),
-``top_clock_route.rst`` (T7 to T10) and ``top_ir_eco.rst`` (T11, T11e).
+``top_clock_route.rst`` (T7 to T10), ``top_ir_eco.rst`` (T11, T11e) and
+``closure_p11_t12.rst`` (P11, T12t, T12, P12).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.

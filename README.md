@@ -8,71 +8,92 @@ slice, each with a four-way ownership cache in four 256x64 SRAMs) under a
 top level (`galop_ocu`) that holds the ownership-change sequencer, the fill
 arbiter to the ownership-table walker, the key-ID table, the violation log
 and an AHB-Lite register port. It is built in ASAP7 for a 1.2 GHz core
-clock, with about 213,000 synthesized cells and 32 SRAMs, and full scan in four
+clock, with about 214,000 synthesized cells and 32 SRAMs, and full scan in four
 staggered shift groups.
 
-![galop_ocu layout](runs/pictures/galop_ocu.png) ![ocu_part layout](runs/pictures/ocu_part.png)
+![galop_ocu layout](runs/pictures/galop_ocu.png)
 
-The design is **not signed off**. The table gives each target against the
-latest measured figure, with the commit and run that produced it; the runs
-are listed in `runs/runs.rst`.
+![ocu_part layout](runs/pictures/ocu_part.png)
 
-| target | required | measured | commit, run |
+The design is **not signed off**: both levels end OPEN in the first
+`make signoff` from a clean checkout (runs P11 and T12, commit f24acd7 with
+the feed points of 5c41d1f for the top's IR), and that run stopped at the
+top's outline goal, 40 um2 over. The table gives each target against the
+latest measured figure, with the run that produced it; the runs are listed
+in `runs/runs.rst` and this pass is recorded in `runs/closure_p11_t12.rst`.
+
+| target | required | measured | run |
 |---|---|---|---|
-| throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s (RTL); the top's goals pass | 548b7d3, top bench `+test=workload`; T11e sign-off |
-| hit latency | at most 7 cycles west to east | exactly 7 (RTL) | 548b7d3, both benches' workload runs |
-| core clock, setup at SS, func | 833.3 ps, no negative slack | partition -4.4 ps at one endpoint (P10); top -17.6 ps at 12 endpoints, TNS -52 ps, on the change-page broadcast into `u_part7` (T11e) | 301393c (P10), 0fb2dd4 (T11e) |
-| hold at SS and FF | no negative slack in any mode | partition +7.4 ps in every mode (P10); top -38.3 ps in func at SS and -20.3 ps at FF, -177.5 ps in capture and shift at the register bridge's synchronizers, -579.9 ps in shift on the ports of groups 1 to 3, which count from the ideal clock edge (T11e) | as above |
-| port skew | registers on port paths within 41.7 ps of the mean | partition 70.8 ps, 59 of 551 registers over (P10); top 96.3 ps in func at SS, 5 of 122 registers over, shift and capture pass (T11e) | P10, T11e sign-off |
-| partition utilization and shape | 54%, about 2:1 | 54.0% placed, 56.8% routed; 171.83 x 86.94 um core (1.98) | P10, own check |
-| top channels | at most 12 um | 10.84 um, own check | T11e |
-| cells | about 217,000 | 212,547 synthesized (8 x 24,939 + 13,035); 290,304 after the back end | 301393c, P10 and T11e |
+| throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s; the top's goal passes | T12 sign-off, top bench `+test=workload` |
+| hit latency | at most 7 cycles west to east | exactly 7 (RTL) | both benches' workload runs |
+| core clock, setup at SS, func | 833.3 ps, no negative slack | partition -2.9 ps at 3 endpoints; top -17.9 ps at 13 endpoints, TNS -90 ps, on the change page against the fill arbiter's queued walks | P11, T12 sign-off |
+| hold at SS and FF | no negative slack in any mode | partition +9.1 ps in every mode; top -24.4 ps (SS) and -39.2 ps (FF) in func on scan links between spine registers, -152.0 ps in capture (unequal group clocks), -689.3 ps in shift on the ports of groups 1 to 3 (ideal clock edge, see Status) and -81.7 ps on group 0's register bridge | P11, T12 sign-off |
+| port skew | port registers within 41.7 ps of the mean | partition 19.7 ps, passes; top 181.6 ps in func at SS, 2 of 123 registers over, shift and capture pass | P11, T12 sign-off |
+| partition utilization and shape | 54%, about 2:1 | 56.8% routed, 171.83 x 86.94 um core (1.98); outline 15,502 um2 against 15,550 | P11, own check and sign-off goal |
+| top outline | at most 158,300 um2 | 158,340 um2 (the spine grew with its kept copies) | T12 sign-off goal |
+| top channels | at most 12 um | 10.84 um | T12, own check |
+| cells | about 217,000 | 214,243 synthesized (8 x 24,935 + 14,763); 288,864 after the back end | P11 and T12, own check |
 | tracker entries | 16 to 48 | 40 | `runs/tracker_size.rst` |
-| SLVT share | at most 28% of cells | 0% at both levels | own checks on P10 and T11e |
-| hold buffers | under 8% of cell area | partition 5.09% (3,916 buffers); top 23.05% (12,644) | own checks on P10 and T11e |
-| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition 0.724% (VSS), 27.66 mW in the peak window; top 5.76% (VDD) and 4.67% (VSS), 232 mW for the block, worst at the partitions' supply pins | P10 and T11e sign-off |
-| static IR, shift | as above | partition 0.193%, 10.09 mW; top 2.10% (VDD) and 1.70% (VSS), 86.7 mW | P10 and T11e sign-off, shift variant |
-| scan chains | balanced within each group, no chain crosses a group | partition chains 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,544 and 2,545 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | own checks on P10 and T11e |
-| DRC and LVS | clean | partition clean (drc and lvs pass); top drc passes on 320 of 1,596 windows, LVS (traced) passes (T11e) | P10, T11e |
-| flat timing | no negative slack in any mode at SS and FF | setup -65.8 ps in func at SS, passes in the other modes and at FF; hold -37.8 ps in func, -177.5 ps in shift and capture at the register bridge's synchronizers; the shift ports of groups 1 to 3 pass | own check on P10 and T11e |
-| sign-off | SIGNOFF PASS at every level | partition OPEN, 25 checks pass (P10); top OPEN, 23 checks pass (drc, lvs, routing, equiv and goals among them), misses listed (T11e) | `signoff/pending`, `runs/top_ir_eco.rst` |
+| SLVT share | at most 28% of cells | 0% at both levels | P11 and T12, own checks |
+| hold buffers | under 8% of cell area | partition 4.63% (3,566 buffers); top 19.25% (9,476) | P11 and T12, own checks |
+| clock skew | 60 ps (plan) | partition 53.3 ps; top 253.6 ps, insertion 770.2 to 1,023.8 ps | P11 and T12, own checks |
+| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.806%, VSS 0.58%, 28.24 mW; top VDD 3.04%, VSS 2.90%, 238.3 mW, worst at the partitions' supply nodes (the top's own cells at most 1.01%) | P11 sign-off; T12 `galop_ocu-func-ir` |
+| static IR, shift | as above | partition 0.15%, 10.20 mW; top VDD 1.10%, VSS 1.04%, 88.3 mW, passes | P11 and T12 sign-off, shift variant |
+| scan chains | balanced within each group, no chain crosses a group | partition chains 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,652 and 2,653 flops in group 0 and 1,995 and 1,996 in groups 1 to 3 | P11 and T12, own checks |
+| DRC and LVS | clean | partition drc and lvs pass; top drc passes on its sampled windows, lvs passes | P11, T12 sign-off |
+| flat timing | no negative slack in any mode at SS and FF | setup -17.9 ps in func at SS, passes elsewhere; hold -24.4 ps (func SS), -39.2 ps (func FF), -81.7 ps (shift, group 0's register bridge), -183.6 ps (capture); the shift ports of groups 1 to 3 pass | P11 and T12, own check |
+| sign-off | SIGNOFF PASS at every level | partition OPEN, 25 checks pass (shift variant 26); top FAIL on the outline goal, 21 checks pass, open: rtl, ir, slack, clocks, electrical, levels | P11, T12 |
+
+## Release 1.0
+
+Release 1.0 is commit 5c41d1f, with its figures from runs P11 and T12
+above. It is **not signed off**: `signoff run --release` fails at the
+partition on ir and slack (VDD drop 0.806% against 0.6%, setup -2.9 ps) and
+was not run at the top, whose whole run already fails on its outline (158,340
+against 158,300 um2) besides the open items in `signoff/pending`. The
+hand-off (`make handoff`) is built from that build, and `doc/integration.rst`
+says what integration receives and what is open.
 
 ## Status
 
-- Closed: the specification, the two protocol models, the RTL of both
-  levels (frozen at e999541), the benches (12 runs at the partition, 12 at
-  the top, coverage and mutants passing at both levels, in CI), the
-  constraints of every mode, and both levels routed to GDS with no router
-  violations and their hand-off views (LEF, Liberty per corner, netlist,
-  SPEF, SDC per mode). Scan shifts through all 32 chains of the routed
-  scan databases. The top passes drc, lvs (traced), routing and equiv.
-- Open, largest first: the top's static IR at the partitions' supply pins
-  (5.76% on VDD against 1.8%), where the M7 grid over the partitions is next;
-  the top's hold buffers (23.05% of its area) and clock skew (312.8 ps);
-  synthesis merging the per-partition spine registers into one register
-  that drives all eight partitions (the worst setup path, the slew misses and
-  most of the RTL comparison); the register bridge's synchronizers in the
-  test modes, whose fabric side runs 275 ps late; the partition's IR (0.724%
-  against 0.6%), port skew (70.8 ps) and one setup endpoint (-4.4 ps); the
-  scan_en path into the clock generator. Each stands in `signoff/pending`
-  with its figure, and `runs/` has the records.
+- Closed in this pass: the spine's per-partition register copies are kept
+  apart by synthesis (the top's worst path and slew misses of T11e are gone,
+  and the RTL comparison's unpaired registers fell from 883 to 15); the
+  partition's port skew (70.8 to 19.7 ps) by a tree balanced from the root
+  down; the top's shift IR (2.10% to 1.10%) with a dense M8/M9 mesh; the
+  clock generator's scan_en path (slack +309.6 ps within one test cycle,
+  from -316.9 ps); the cell count, now judged on
+  the synthesized netlist; three of the four surviving mutants, and a proof
+  that the fourth is equivalent (below); pictures without the power grid,
+  and of both clock trees.
+- Open, largest first: the top's functional IR at the partitions' supply
+  nodes (3.04% against 1.8%); hold in capture (-152.0 ps), because the four
+  group gates reach their muxes unequally (gate 0 drives two muxes through
+  an ICGx1); the top's hold buffers (19.25%), most of them from repair on
+  placement estimates; the partition clock pin of `u_part7`, whose long
+  repeater chain routes faster than its estimate, which the VT-swap ECO
+  corrects only in part; the top's outline (40 um2 over); the partition's
+  VDD drop at the core's west edge (0.806%, with a fix in `flow/ocu_part/power.tcl`
+  that ran only as trial P12, see the run record); the top's port skew
+  at two log registers; func hold on spine scan links. Each stands in
+  `signoff/pending` with its figure.
 - In shift mode the ports of groups 1 to 3 count from the ideal edge of their
   group clock, because sign-off's `at_mean_arrival` measures the mean
   arrival over the top's own registers, and these groups clock only
-  partition registers. The flat timing check, which sees the partitions'
-  registers, stands in for them and passes these ports.
-- The mutants check passes, but three mutants survive the top's benches and
-  need better tests: the SRAM wrapper's input compaction (`ocu_sram.sv`, a
-  write-data bit stuck at 0, seen only in capture mode, which no bench runs
-  functionally); the key table's `write_valid` stuck at 1 in `u_part3`
-  (`ocu_key_table.sv`), which should show when the top bench's `core_reset`
-  run reads the last key written before a reset, since the write index and
-  data keep their values through it, and why it does not is not yet
-  analysed; and the decision stage's slot claim taken for every operation
-  kind (`ocu_decision.sv`), not yet shown to be observable.
-- Both levels were signed off whole in this pass (P10 OPEN, T11e OPEN), and
-  every stage ran through make, but `make signoff` has not yet run end to end
-  from a clean checkout.
+  partition registers. That is a limit of the command. The flat timing
+  check, which sees the partitions' registers, stands in for these ports.
+  The same sign-off item also holds 55 register paths of group 0 at the
+  register bridge (down to -81.7 ps), which are the design's, so the row
+  in `signoff/pending` is not yet a 'tool:' row of its own.
+- Mutants: the mutants check passes at both levels, and each survivor of
+  the last pass now has a test that kills it, except the decision stage's
+  slot claim taken for every operation kind (`ocu_decision.sv`), which is
+  equivalent. The claim changes only the lowest free slot's flit, age row
+  and column, and every reader of the miss buffer qualifies a slot by a
+  live state; a slot becomes live only through a new request's claim,
+  which rewrites all three at the same edge in both designs. The
+  partition's outputs were also compared cycle by cycle with the mutation
+  applied, over all 12 runs at seeds 1 to 3, and were identical.
 
 ## Documents
 
@@ -82,6 +103,9 @@ are listed in `runs/runs.rst`.
   the outcome of every collision, enough to verify from.
 - `doc/design_review.rst`: the faults found in the plan, their fixes and the
   runs that cover them.
+- `doc/integration.rst`: what chip integration needs to place and connect
+  the block, and the test-mode protocol; `doc/scan_map.rst` is the map of
+  chains and groups (generated).
 - `doc/models.rst`: the two protocol models and what they found.
 - `runs/`: the run table and a record of each run that decided something.
 
@@ -111,8 +135,11 @@ never copied), `jq`, and for `make model` the Debian package `rumur`.
 | `make check` | the landing checks (CI's test command): sign-off of sources, benches and mutants at both levels, the partition flow through global placement with the flow's own checks, the floorplan check, and the early constraint checks of both levels |
 | `make model` | runs both protocol models (outside CI, about a minute) |
 | `make place-part`, `make place-top` | synthesis, floorplan and placement of each level |
-| `make own-checks` | the project's own checks (scan shift, four-state, chains, targets, flat timing) |
-| `make signoff` | every level from a clean checkout to GDS, sign-off of both levels and the own checks (hours) |
+| `make own-checks` | the project's own checks (scan shift, four-state, chains, targets, clock trees, flat timing, feed points); a miss passes only where `signoff/pending` lists it |
+| `make signoff` | every level from a clean checkout to GDS, sign-off of both levels with their figures recorded, the own checks, the IR maps and the pictures (about three hours at eight threads) |
+| `make handoff` | the hand-off from the signed-off build into `build/handoff`: ODB, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, timing and IR summaries, and a manifest |
+| `make scan-map` | the map of chains and groups, `doc/scan_map.rst`, from the chain tables of both scan stages |
+| `make pictures` | layout and clock-tree pictures of both final databases |
 
 `build/` is a work folder; each stage redoes only when the content of its
 inputs changes.
