@@ -211,6 +211,24 @@ What failed
   violation at 10% of its first pass, but the run was stopped there for
   the cores, so it is untested.
 
+- The top's shift IR run passed both rails but ended SIGNOFF FAIL, because
+  the pending row for the top's IR still covered every variant and nothing
+  failed under it there. The row now names the functional variant.
+
+Hand-off
+--------
+
+The hand-off was built from this build with the top's functional IR taken
+from its power and IR run on the new feed points::
+
+    make handoff HANDOFF_IR_RUNS="ocu_part=build/signoff/ocu_part-func galop_ocu=build/signoff/galop_ocu-func-ir"
+    PASS handoff_manifest: 38 files listed in build/handoff.partial/manifest.tsv, commit 6d954b1a72cc, tree modified
+
+The tree was modified by the change to ``scripts/handoff/ir_summary.py``
+that names each map by level and workload, committed after it. Excerpts
+of the summaries are in ``runs/excerpts/handoff_timing_t12.txt`` and
+``handoff_ir_t12.txt``.
+
 Not checked
 -----------
 

@@ -108,7 +108,9 @@ def workload(label, run, pictures, out):
                 raise ValueError(f"{source}: not a PNG file")
         if os.path.getmtime(source) < os.path.getmtime(voltages):
             raise ValueError(f"{source} is older than {voltages}")
-        maps.append((source, name))
+        # The hand-off names a map by level and workload, whichever run drew it.
+        workload = "shift" if "shift" in os.path.basename(os.path.normpath(run)) else "func"
+        maps.append((source, f"{report['top']}-{workload}_{rail}.png"))
 
     os.makedirs(os.path.join(out, "ir_maps"), exist_ok=True)
     for source, name in maps:
