@@ -20,11 +20,11 @@ four per partition) and 212,547 synthesized cells, 290,304 after the back end
 
 **The design is not signed off.** The views that ``make handoff`` collects
 come from partition run P11 and top run T12, the first ``make signoff`` from
-a clean checkout, and the clock insertion table below is theirs. The other
-figures in these notes, pins, budgets, power and the open items among them,
-were taken from the previous pass (partition P10, top T11e) and are marked
-so; the README and ``runs/closure_p11_t12.rst`` give the P11 and T12
-figures. The P11 and T12 outlines and pins are those of P10 and T11e except
+a clean checkout, and the clock insertion table, the ``scan_en`` timing and
+the open items below are theirs. The other figures in these notes, pins and
+power among them, were taken from the previous pass (partition P10, top
+T11e) and are marked so; the README and ``runs/closure_p11_t12.rst`` give
+the P11 and T12 figures. The P11 and T12 outlines and pins are those of P10 and T11e except
 the top's height, which grew by 8.6 um with the spine.
 
 .. list-table:: Outlines (LEF views of P10 and T11e)
@@ -720,19 +720,14 @@ simulation covers only entry into shift mode and the stagger.
 
 ``scan_en`` must reach every SE pin within the closed frame. The worst case
 is a change one test cycle before a wrap, which leaves 1 + 4 + 1 test cycles
-before the next group edge, 7,350 ps after the 150 ps uncertainty. In T11e at
-SS, the latest of 69,145 SE pins is reached 5,302.3 ps after the test clock
-edge, with its setup time (``u_part4/u_ingress.port_flit[70]_reg``).
+before the next group edge, 7,350 ps after the 150 ps uncertainty.
 
-The path from ``scan_en`` into the clock generator's gate enables is not
-closed. In T11e at SS, ``scan_en`` reaches ``u_clkgen.u_gate1.u_icg/ENA``
-906.5 ps after the pin, which with the gate's 59.9 ps setup and 37.5 ps of
-uncertainty misses one test cycle by 316.9 ps when the tester drives
-``scan_en`` 563 ps after its edge, as the constraints assume. A gate can then
-pass one more group edge while SE pins are changing. Until the path is
-repaired, the tester must drive ``scan_en`` within 246 ps of the test clock
-edge, or stretch the test cycle in which it changes to at least 1,567 ps.
-Both figures are derived from the T11e report and have not been simulated.
+The clock generator's ``scan_en`` inputs have a buffer of their own on the
+port's net. In T12 at SS, ``scan_en`` reaches ``u_clkgen.u_gate0.u_icg/ENA``
+within one test cycle with 309.6 ps to spare when the tester drives it
+563 ps after the test clock edge, as the constraints assume, and every one
+of 70,013 SE pins settles within the closed frame (4,991.8 ps with its setup,
+against 7,350 ps). In T11e this path missed by 316.9 ps.
 
 Resets and clocks in test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -794,67 +789,48 @@ lists them by size. Nothing here is signed off.
      - Run
      - Figure
    * - top static IR, functional
-     - T11e
-     - 5.76% (VDD) and 4.67% (VSS) against 1.8%, at the partitions' supply
-       pins
-   * - top static IR, shift
-     - T11e
-     - 2.10% (VDD) against 1.8%
+     - T12
+     - 3.04% (VDD) and 2.90% (VSS) against 1.8%, at the partitions' supply nodes; the top's own cells read at most 1.01%
    * - partition static IR, functional
-     - P10
-     - 0.657% (VDD) and 0.724% (VSS) against 0.6%
+     - P11
+     - 0.806% (VDD) against 0.6%; VSS passes
+   * - top outline
+     - T12
+     - 158,340 um2 against 158,300
    * - top setup, ``func`` at SS
-     - T11e
-     - -17.6 ps at 12 endpoints (TNS -52 ps), on the change-page broadcast
-       into ``u_part7``, because synthesis merged the eight per-partition
-       spine copies into one register
-   * - flat setup, ``func`` at SS
-     - T11e with P10
-     - -65.8 ps at ``u_part7/block_page[1]_reg``
+     - T12
+     - -17.9 ps at 13 endpoints, the change page against the fill arbiter's queued walks
    * - partition setup, ``func`` at SS
-     - P10
-     - -4.4 ps at one endpoint
+     - P11
+     - -2.9 ps at 3 endpoints
    * - top hold, ``func``
-     - T11e
-     - -38.3 ps at SS and -20.3 ps at FF
-   * - top hold, ``capture`` and ``shift`` (group 0)
-     - T11e
-     - -177.5 ps at SS at the register bridge's synchronizers, whose fabric
-       side runs 275 ps behind the core side in the test modes
-   * - top hold, ``shift`` ports of groups 1 to 3
-     - T11e
-     - -579.9 ps against the ideal edge, passed by flat timing
-   * - ``scan_en`` into the clock generator
-     - T11e
-     - 316.9 ps late against one test cycle at SS, see Changing scan_en
+     - T12
+     - -24.4 ps at SS and -39.2 ps at FF, on scan links between spine registers
+   * - top hold, ``capture``
+     - T12
+     - -152.0 ps at SS, partition outputs into spine registers, and -55.0 ps at the ``chk_`` outputs, because the four group clocks reach their muxes unequally
+   * - top hold, ``shift``
+     - T12
+     - -689.3 ps on the ports of groups 1 to 3 against the ideal edge (flat timing passes them) and -81.7 ps on 55 register paths of group 0 at the register bridge
    * - top slew
-     - T11e
-     - 6 pins over 320 ps at SS, worst 449.6 ps on the change-page broadcast
-   * - port skew
-     - P10, T11e
-     - partition 70.8 ps (59 of 551 port registers over 41.7 ps), top
-       96.3 ps in ``func`` at SS (5 of 122)
+     - T12
+     - 6 pins over 320 ps at SS, worst 343.0 ps
+   * - top port skew
+     - T12
+     - 181.6 ps in ``func`` at SS (2 of 123 port registers); the partition passes (19.7 ps)
    * - clock skew and insertion (own check)
-     - P10, T11e
-     - partition 145.8 ps with insertion up to 467.1 ps, top 312.8 ps with
-       insertion up to 1,095.4 ps, against 60 ps
+     - P11, T12
+     - partition skew 53.3 ps passes, insertion up to 461.0 ps against 450 ps; top skew 253.6 ps, insertion up to 1,023.8 ps
    * - hold buffer area (own check)
-     - T11e
-     - 23.05% of the top's cell area against 8%
-   * - cell count (own check)
-     - P10, T11e
-     - 290,304 cells after the back end, 33.8% over 217,000 (212,547
-       synthesized)
+     - T12
+     - 19.25% of the top's cell area against 8%
    * - RTL comparison
-     - T11e
-     - 490 of 5,131 registers and 868 of 2,200 partition inputs differ,
-       from the merged spine copies. Equivalence with the synthesized netlist
-       passes
-   * - top DRC
-     - T11e
-     - passes on the 320 of 1,596 windows that sign-off checked
+     - T12
+     - 490 of 5,255 registers' next states differ; 15 registers unpaired (renamed in the log). Equivalence with the synthesized netlist passes
 
-``make signoff`` has not yet run end to end from a clean checkout.
+These figures come from the first ``make signoff`` from a clean checkout,
+which stopped at the top's outline goal; its record is
+``runs/closure_p11_t12.rst``.
 
 
 Hand-off contents
