@@ -15,10 +15,10 @@ staggered shift groups.
 
 ![ocu_part layout](runs/pictures/ocu_part.png)
 
-The design is **not signed off**: both levels end OPEN in the first
-`make signoff` from a clean checkout (runs P11 and T12, commit f24acd7 with
-the feed points of 5c41d1f for the top's IR), and that run stopped at the
-top's outline goal, 40 um2 over. The table gives each target against the
+The design is **not signed off**: in the first `make signoff` from a clean
+checkout (runs P11 and T12, commit f24acd7, with the feed points of 5c41d1f
+for the top's IR) the partition ends OPEN, and the top FAIL on its outline
+goal, 40 um2 over, with its other misses open. The table gives each target against the
 latest measured figure, with the run that produced it; the runs are listed
 in `runs/runs.rst` and this pass is recorded in `runs/closure_p11_t12.rst`.
 
@@ -73,8 +73,8 @@ says what integration receives and what is open.
   placement estimates; the partition clock pin of `u_part7`, whose long
   repeater chain routes faster than its estimate, which the VT-swap ECO
   corrects only in part; the top's outline (40 um2 over); the partition's
-  VDD drop at the core's west edge (0.806%, with a fix in `flow/ocu_part/power.tcl`
-  that ran only as trial P12, see the run record); the top's port skew
+  VDD drop (0.806%), which trial P12 placed in the via stacks from the M2
+  rails to the M5 straps under the clock buffers; the top's port skew
   at two log registers; func hold on spine scan links. Each stands in
   `signoff/pending` with its figure.
 - In shift mode the ports of groups 1 to 3 count from the ideal edge of their
