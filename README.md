@@ -39,7 +39,7 @@ in `runs/runs.rst` and this pass is recorded in `runs/closure_p11_t12.rst`.
 | clock skew | 60 ps (plan) | partition 53.3 ps; top 253.6 ps, insertion 770.2 to 1,023.8 ps | P11 and T12, own checks |
 | static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.806%, VSS 0.58%, 28.24 mW; top VDD 3.04%, VSS 2.90%, 238.3 mW, worst at the partitions' supply nodes (the top's own cells at most 1.01%) | P11 sign-off; T12 `galop_ocu-func-ir` |
 | static IR, shift | as above | partition 0.15%, 10.20 mW; top VDD 1.10%, VSS 1.04%, 88.3 mW, passes | P11 and T12 sign-off, shift variant |
-| scan chains | balanced within each group, no chain crosses a group | partition chains 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,652 and 2,653 flops in group 0 and 1,995 and 1,996 in groups 1 to 3 | P11 and T12, own checks |
+| scan chains | balanced within each group, no chain crosses a group | partition chains 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,652 and 2,653 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | P11 and T12, own checks |
 | DRC and LVS | clean | partition drc and lvs pass; top drc passes on its sampled windows, lvs passes | P11, T12 sign-off |
 | flat timing | no negative slack in any mode at SS and FF | setup -17.9 ps in func at SS, passes elsewhere; hold -24.4 ps (func SS), -39.2 ps (func FF), -81.7 ps (shift, group 0's register bridge), -183.6 ps (capture); the shift ports of groups 1 to 3 pass | P11 and T12, own check |
 | sign-off | SIGNOFF PASS at every level | partition OPEN, 25 checks pass (shift variant 26); top FAIL on the outline goal, 21 checks pass, open: rtl, ir, slack, clocks, electrical, levels | P11, T12 |
