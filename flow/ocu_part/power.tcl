@@ -9,9 +9,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the channel. At the first offset one channel held a single pair, and the SRAM clock buffers and hold buffers at its
 # far end, 5 um of rail away, gave the partition's worst drop (P10). The offset is chosen so that every channel holds
 # two pairs and no point of its rows is further from a pair than in the open rows.
+# A pair every 2.7 um, half the M6 pitch. At 5.4 um the drop sat in the M2-to-M5 via stacks (single cuts on the
+# 18 nm rails) next to the pairs, and each stack fed 5.4 um of rail on either side (P11: 0.806% on VDD).
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 5.4
+set m5_pitch 2.7
 set pair_width [expr {2 * $m5_width + $m5_spacing}]
 set core_box [$block getCoreArea]
 set core_x [expr {double([$core_box xMin]) / $dbu}]
