@@ -730,13 +730,18 @@ that all north edges face the spine.
   after synthesis, with scan flops) need 2,440 x 1.1 / 0.25 / 184.79 = 58.1 um,
   rounded up to a 58.32 um band. The spine registers and their repeaters sit
   in it, under the M7 lines that come down from the partitions.
+- The specification bounds the outline at 158,300 um². Once synthesis kept
+  the spine's per-partition copies, the top's cells (2,794 um²) asked for a
+  66.96 um band and a die of 158,340 um² (T12). The floorplan now holds the
+  spine to the largest band that the bound leaves, 66.42 um, and the spine's
+  utilization rises from 22.6% to 22.8% of its area.
 - Six plain channels of 10.8 um separate the partitions. The one next to the
   spine repeats the north signals of three partitions (about 700 lines,
   50 um² of buffers), which needs far less than its width. The width is set
   by the M7 via stacks and the rows for the repeaters, and stays under the
   12 um limit.
-- The core height is 8 x 89.10 + 6 x 10.8 + 58.32 = 835.9 um plus one row,
-  so the die is 186.95 x 838.35 um with its 1.08 um margins.
+- The core height is 8 x 89.10 + 6 x 10.8 + 66.42 = 844.02 um plus one row,
+  so the die is 186.95 x 846.45 um (158,243 um²) with its 1.08 um margins.
 - Signals of partitions away from the spine run vertically on M7 over the
   partitions nearer to it. The farthest (``u_part0``) runs about 320 um. At
   the platform's M7 RC (12.5 ohm/um, 0.147 fF/um) the wire alone is about
@@ -751,21 +756,30 @@ that all north edges face the spine.
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
-The partitions carry rails on M1 and M2 and straps on M5 and M6 at a 5.4 um
-pitch. The SRAMs' supply pins are M4 bars, joined by the M5 straps that cross
-them. Rows in an SRAM pin channel end at the macro halos and reach the grid
-only where an M5 pair crosses the channel, so the M5 offset is chosen so
-that both channels hold two pairs and no point of a channel row is more than
-2.72 um of rail from one. With one pair in the channel between ``u_sram2``
-and ``u_sram3``, the SRAM clock buffers at its far end gave the partition's
-worst drop (P10). The drop that remains (0.806% in P11) sits in the via
-stacks from the M2 rails to the M5 straps, which carry the current of the
-clock buffers around each crossing, rather than in the rails.
+The partitions carry rails on M1 and M2, M5 strap pairs every 2.7 um and M6
+strap pairs every 5.4 um. The SRAMs' supply pins are M4 bars, joined by the
+M5 straps that cross them. Rows in an SRAM pin channel end at the macro halos
+and reach the grid only where an M5 pair crosses the channel, so the M5
+offset is chosen so that both channels hold at least two pairs. With one pair
+in the channel between ``u_sram2`` and ``u_sram3``, the SRAM clock buffers at
+its far end gave the partition's worst drop (P10). At a 5.4 um M5 pitch the
+drop that remained (0.806% in P11) sat in the via stacks from the M2 rails
+to the M5 straps, single cuts on 18 nm rails, about 20 ohm a stack, each
+feeding 5.4 um of rail on either side. Trial P12 moved the pairs toward the
+core edges and read the same drop within 0.4 um of a pair. Halving the M5
+pitch halves the current of each stack and the length of rail that it
+feeds; M5 carries 12% of the partition's routing demand, so the second pair
+costs little.
 
 The top repeats the M1 to M6 grid in its own rows and lays M7 straps at
-a 10.8 um pitch over everything, landing on the partitions' M6 pins. M8 and
+a 10.8 um pitch over everything, landing on the partitions' M6 pins. One M7
+pair is centred on the partitions' middle line, with a rail on either side of
+it, because sign-off's solver draws each partition's current from the middle
+of each of its M6 pins. With the first offset that point lay 3 um of M6 pin
+from the nearest VDD strap, and 2.9 mA over that stretch (1.3 ohm/um) read
+11 mV, most of the top's 3.04% in T12. M8 and
 M9 form a mesh under a 50 um bump array with VDD and VSS alternating. On the
-186.95 x 838.35 um die the array has 3 columns and 16 rows, 24 VDD and 24 VSS
+186.95 x 846.45 um die the array has 3 columns and 16 rows, 24 VDD and 24 VSS
 bumps in a checkerboard. We take each bump pad as 16 um square, since the
 specification gives only the pitch. A pad feeds the M9 straps of its net under
 it along the pad's height, and these points are the power sources for the IR

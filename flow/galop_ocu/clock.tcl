@@ -2,6 +2,46 @@ source flow/lib/stage.tcl
 set corners {SS FF}
 open_stage scan flow
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK GENERATOR CELLS
+# In the test modes every group clock runs from its gate through a clock mux, and gate 0 drives both mux 0 and mux 4.
+# The placer put gate 0 and mux 4 at the fabric registers and mux 0 at the core tree's root, 115 um apart, so gate 0's
+# ICGx1 drove that wire with 288 ps of slew and group 0 left mux 0 200 ps after groups 1 to 3 had left theirs (T12).
+# The four gates and five muxes are placed together in the middle of the spine, so that every gate drives a short
+# wire and every mux sees its group clock at the same time. The middle is the root from which the core tree reaches
+# both ends of the spine and all eight partition pins soonest.
+set part_spans [lsort -real -index 0 [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $hardened} continue
+    list [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+}]]
+set spine_gap {0 0}
+foreach lower [lrange $part_spans 0 end-1] upper [lrange $part_spans 1 end] {
+    if {[lindex $upper 0] - [lindex $lower 1] > [lindex $spine_gap 1] - [lindex $spine_gap 0]} {
+        set spine_gap [list [lindex $lower 1] [lindex $upper 0]]
+    }
+}
+set die [$block getDieArea]
+set anchor_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set anchor_y [expr {([lindex $spine_gap 0] + [lindex $spine_gap 1]) / 2}]
+set clkgen_cells {u_clkgen.u_gate0.u_icg u_clkgen.u_gate1.u_icg u_clkgen.u_gate2.u_icg u_clkgen.u_gate3.u_icg
+    u_clkgen.u_mux0.u_select_ao u_clkgen.u_mux1.u_select_ao u_clkgen.u_mux2.u_select_ao u_clkgen.u_mux3.u_select_ao
+    u_clkgen.u_mux4.u_select_ao}
+foreach name $clkgen_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no instance $name in the clock generator"
+    }
+    $inst setLocation $anchor_x $anchor_y
+}
+detailed_placement
+foreach name $clkgen_cells {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    puts [format "clock: %s at (%.2f, %.2f) um" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    # Fixed from here on: the later repair moved mux 4 back to the fabric registers, 88 um away (trial T13t).
+    $inst setPlacementStatus FIRM
+}
 
 # CLOCK GENERATOR SCAN ENABLE
 # The clock generator compares scan_en with the value that it sampled at the last counter wrap, and closes the group
@@ -202,7 +242,6 @@ estimate_parasitics -placement
 # Every mux gets a strong buffer at its output, because the kit cell behind it is an AO22x1. Each pin then gets a
 # repeater chain of its own: one on the spine below the pin and one in every channel between the spine and the pin,
 # since the wire crosses the partitions on M7 and no cell can stand on them.
-set dbu [$block getDbUnitsPerMicron]
 set part_boxes [lsort -real -index 1 [lmap entry $block_clocks {
     set box [[lindex $entry 0] getBBox]
     list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
@@ -343,7 +382,8 @@ if {$shortfall > 10 && [llength $roots]} {
 # FABRIC TREE
 # In the test modes group 0 clocks the core and the fabric registers together, through clock mux 0 and mux 4, while in
 # the functional mode the two clocks are asynchronous. The fabric tree is therefore matched to the core tree from the
-# mux outputs down: its mean delay below mux 4 is made equal to the core registers' mean delay below mux 0. Matched
+# mux outputs down: its mean delay below mux 4 is made equal to the mean delay below mux 0 of the core registers that
+# exchange data with it. Matched
 # on the functional clocks' arrivals, the fabric side ran 275 ps behind the core side in the test modes (T11e),
 # because the two functional clocks reach their muxes at different times.
 set fabric_roots {}
@@ -352,7 +392,32 @@ foreach iterm [[[[$block findInst u_clkgen.u_mux4.u_select_ao] findITerm Y] getN
         lappend fabric_roots [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
 }
-set core_below [expr {$mean - [pin_arrival u_clkgen.u_mux0.u_select_ao/Y]}]
+# The target is the mean of the core registers that exchange data with fabric registers (the register bridge's
+# synchronizers and held data), not of the whole core tree, whose leaves spread over 130 ps. Matched to the whole
+# tree, the bridge's first synchronizer stage sat 71 ps after the core mean and missed hold in shift by 81.7 ps (T12).
+set core_registers [dict create]
+foreach cell [all_registers -clock clk_core -cells] {
+    dict set core_registers [get_full_name $cell] 1
+}
+set neighbours [dict create]
+set fabric_outputs [all_registers -clock clk_fab -output_pins]
+set fabric_inputs [all_registers -clock clk_fab -data_pins]
+foreach pin [concat [get_fanout -from $fabric_outputs -endpoints_only -flat] [get_fanin -to $fabric_inputs -startpoints_only -flat]] {
+    # Ports among the start and end points have no instance and are passed over.
+    set full_name [get_full_name $pin]
+    set name [string range $full_name 0 [expr {[string last / $full_name] - 1}]]
+    if {[dict exists $core_registers $name] && [llength [get_pins -quiet $name/CLK]]} {
+        dict set neighbours $name 1
+    }
+}
+if {![dict size $neighbours]} {
+    error "no core register exchanges data with a fabric register"
+}
+set neighbour_arrivals [lmap name [dict keys $neighbours] {pin_arrival $name/CLK}]
+set neighbour_mean [expr {[tcl::mathop::+ {*}$neighbour_arrivals] / [llength $neighbour_arrivals]}]
+puts [format "clock: %d core registers exchange data with fabric registers, at %.1f to %.1f ps, %.1f ps on average" \
+    [dict size $neighbours] [tcl::mathfunc::min {*}$neighbour_arrivals] [tcl::mathfunc::max {*}$neighbour_arrivals] $neighbour_mean]
+set core_below [expr {$neighbour_mean - [pin_arrival u_clkgen.u_mux0.u_select_ao/Y]}]
 set fabric_mean [mean_clock_arrival clk_fab SS]
 set fabric_below [expr {$fabric_mean - [pin_arrival u_clkgen.u_mux4.u_select_ao/Y]}]
 set fabric_shortfall [expr {$core_below - $fabric_below}]
@@ -361,7 +426,7 @@ if {$fabric_shortfall > 10} {
     set count [delay_to $fabric_roots [expr {[pin_arrival [lindex $fabric_roots 0]] + $fabric_shortfall}]]
     puts [format "clock: %d buffers ahead of %s" $count $fabric_roots]
 }
-puts [format "clock: fabric registers %.1f ps below mux 4, core registers %.1f ps below mux 0" \
+puts [format "clock: fabric registers %.1f ps below mux 4, their core neighbours %.1f ps below mux 0" \
     [expr {[mean_clock_arrival clk_fab SS] - [pin_arrival u_clkgen.u_mux4.u_select_ao/Y]}] $core_below]
 
 # PARTITION PINS TOGETHER

@@ -35,9 +35,20 @@ set part_height [expr {double([$part_master getHeight]) / $dbu}]
 set row_height 0.27
 set core_width [expr {$part_width + 2 * $side_column}]
 set spine_height [expr {ceil($cell_area * (1 + $repair_allowance) / $spine_utilization / $core_width / $row_height / 2) * $row_height * 2}]
+
+# The outline is bounded by the specification. Where the spine's cells would need more height than the bound leaves,
+# the spine keeps the bound's height and its utilization rises.
+set die_width [expr {$core_width + 2 * $core_margin}]
+set fixed_height [expr {8 * $part_height + 6 * $channel + $row_height + 2 * $core_margin}]
+set spine_bound [expr {floor(($die_area_bound / $die_width - $fixed_height) / $row_height / 2) * $row_height * 2}]
+if {$spine_height > $spine_bound} {
+    puts [format "spine held to %.2f um by the outline bound, where its cells asked for %.2f um" $spine_bound $spine_height]
+    set spine_height $spine_bound
+}
 # One extra row leaves room for place_macro, which moves each partition up onto the M4 tracks.
 set core_height [expr {8 * $part_height + 6 * $channel + $spine_height + $row_height}]
-puts [format "top cells %.1f um2, partition %.3f x %.3f um, spine %.2f um, core %.3f x %.3f um" $cell_area $part_width $part_height $spine_height $core_width $core_height]
+puts [format "top cells %.1f um2, partition %.3f x %.3f um, spine %.2f um at %.1f%%, core %.3f x %.3f um" $cell_area $part_width \
+    $part_height $spine_height [expr {100 * $cell_area / ($spine_height * $core_width)}] $core_width $core_height]
 
 set core_right [format %.3f [expr {$core_margin + $core_width}]]
 set core_top [format %.3f [expr {$core_margin + $core_height}]]

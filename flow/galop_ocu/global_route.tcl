@@ -13,7 +13,9 @@ read_sdc constraints/$design/flow.sdc
 # with 7,143 buffers (T11).
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 10
+# Slew keeps 40% in hand. With 20%, six single loads behind BUFx2 repair buffers on long wires came out of routing
+# at up to 343 ps against 320 (T12).
+repair_design -slew_margin 40 -cap_margin 10
 repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement

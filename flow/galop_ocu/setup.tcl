@@ -12,11 +12,16 @@ set vt_list {LVT RVT}
 set abc_delay_target 833
 set hardened {ocu_part}
 set clock_gate_min_flops 4
+# The log's registered grant equals the spine's credit register, which drives the partitions' north pins. Merged
+# under the credit's name, it left the log's entries with no partner in the comparison with the RTL (490 registers in
+# T12), so both are kept.
 set kept_registers {u_spine.part_rst_n u_spine.chg_valid u_spine.chg_release u_spine.chg_ppn u_spine.cfg_key_we
-    u_spine.cfg_key_index u_spine.cfg_key_data u_spine.fill_rsp_slot u_spine.fill_rsp_entry u_spine.fill_rsp_stale}
+    u_spine.cfg_key_index u_spine.cfg_key_data u_spine.fill_rsp_slot u_spine.fill_rsp_entry u_spine.fill_rsp_stale
+    u_spine.vio_credit u_log.pick_grant}
 
 # FLOORPLAN
 set spine_utilization 0.25       ;# sized for the wires along it, about 2,000 partition nets
+set die_area_bound 158300.0     ;# the specification's outline, um2
 set repair_allowance 0.10      ;# cell area added by taps, ties, port buffers and repair
 set channel 10.8               ;# between partitions, at most 12
 set channel_limit 12.0
