@@ -573,11 +573,23 @@ tree and spread them over 470 ps:
   delay. The other partition pins are then delayed to the latest one, so
   that all eight partitions' registers and the top's see the core clock
   together. The pins are measured with M7 wires, where the chains run.
+- The four group gates and the five muxes are placed together in the middle
+  of the spine before the tree is built, and held there. Gate 0 drives mux 0
+  and mux 4, and where the placer left them 115 um apart, its ICGx1 drove
+  that wire with 288 ps of slew, so group 0 left its mux 200 ps after the
+  other groups (T12). Placed together, every mux output sees its group clock
+  within 8 ps of the others in capture mode (trial T13t), as the muxes
+  already did in the functional mode. The middle of the spine is also the
+  root from which the core tree reaches both ends of the spine and all eight
+  partition pins soonest.
 - The fabric tree is matched to the core tree from the mux outputs down. In
   the test modes group 0 reaches both muxes from one clock gate, so equal
   delays below the muxes make the core and fabric registers see group 0
-  together. In the functional mode the two clocks are asynchronous and only
-  their own port budgets count.
+  together. The target is the mean of the core registers that exchange data
+  with fabric registers (the register bridge), 82 registers within 25 ps of
+  each other, not the whole core tree, whose leaves spread over 130 ps. In
+  the functional mode the two clocks are asynchronous and only their own
+  port budgets count.
 - Long leaf wires are repeated every 40 um, which keeps the clock pins
   within the 60 ps slew limit at the typical corner.
 
