@@ -35,7 +35,7 @@ final-$(2): eco-$(2)
 
 # One session for each corner and each mode.
 views-final-$(2): final-$(2)
-	$$(call stage,$(1),views_final,build/$(1)/final.stamp flow/lib/views_final.tcl,final/$(1)_TT.lib,\
+	$$(call stage,$(1),views_final,build/$(1)/final.stamp flow/lib/views_final.tcl $(wildcard flow/$(1)/abstract.tcl),final/$(1)_TT.lib,\
 	  for corner in SS FF TT; do $$(call flow_env,$(1)) CORNER=$$$$corner $$(OPENROAD) flow/lib/views_final.tcl || exit 1; done; \
 	  for mode in func shift capture; do $$(call flow_env,$(1)) CORNER=SS MODE=$$$$mode $$(OPENROAD) flow/lib/views_final.tcl || exit 1; done)
 

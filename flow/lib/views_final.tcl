@@ -59,6 +59,10 @@ puts -nonewline $file $text
 close $file
 
 # ABSTRACT
+# A level may reshape its pins for the abstract alone, in flow/LEVEL/abstract.tcl.
 if {$corner eq "SS"} {
+    if {[file exists flow/$design/abstract.tcl]} {
+        source flow/$design/abstract.tcl
+    }
     write_abstract_lef -bloat_occupied_layers $final/$design.lef
 }
