@@ -789,7 +789,15 @@ pair is centred on the partitions' middle line, with a rail on either side of
 it, because sign-off's solver draws each partition's current from the middle
 of each of its M6 pins. With the first offset that point lay 3 um of M6 pin
 from the nearest VDD strap, and 2.9 mA over that stretch (1.3 ohm/um) read
-11 mV, most of the top's 3.04% in T12. M8 and
+11 mV, most of the top's 3.04% in T12. With the pair centred, the end
+partitions still read 2.19% (VDD, ``u_part7``) and 1.85% (VSS, ``u_part0``),
+because a whole partition's current then entered the mesh on one line, 50 um
+from the nearest bumps of its net. A partition draws its current along the
+whole strap, so its abstract gives each M6 supply pin as pieces one M7 pitch
+long, centred on the middle line and every 10.8 um from it, under the top's
+pairs. The pieces abut and the metal is unchanged. On P11's views and T12's
+instance powers the worst drop at the top's floorplan fell to 0.51% (VDD)
+and 0.44% (VSS). M8 and
 M9 form a mesh under a 50 um bump array with VDD and VSS alternating. On the
 186.95 x 846.45 um die the array has 3 columns and 16 rows, 24 VDD and 24 VSS
 bumps in a checkerboard. We take each bump pad as 16 um square, since the
