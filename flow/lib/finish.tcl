@@ -1,5 +1,6 @@
 source flow/lib/stage.tcl
-read_db $build/route.odb
+# A level with an ECO script finishes from the ECO's database.
+read_db $build/[expr {[file exists flow/$design/eco.tcl] ? "eco" : "route"}].odb
 set final $build/final
 file mkdir $final
 
