@@ -23,18 +23,18 @@ ocu_part-func,bench_shift_from_ns,38.8
 ocu_part-func,bench_shift_to_ns,30038.8
 ocu_part-func,bench_workload_from_ns,898.8
 ocu_part-func,bench_workload_to_ns,2650.2
-ocu_part-func,cell_area_um2,5611.62
+ocu_part-func,cell_area_um2,5613.26
 ocu_part-func,core_area_um2,14938.7
 ocu_part-func,die_area_um2,15502.3
 ocu_part-func,excepted_endpoints,0
 ocu_part-func,exceptions,6
-ocu_part-func,hold_slack_ns,0.009123
+ocu_part-func,hold_slack_ns,0.00586
 ocu_part-func,period_ns,0.8333
-ocu_part-func,power_mw,28.2378
-ocu_part-func,setup_slack_ns,-0.002922
+ocu_part-func,power_mw,28.2847
+ocu_part-func,setup_slack_ns,-0.001856
 ocu_part-func,synth_cells,24935
 ocu_part-func,timed_endpoints,49805
-ocu_part-func,wire_length_um,287564
+ocu_part-func,wire_length_um,289674
 ocu_part-shift,bench_checks_per_cycle,1
 ocu_part-shift,bench_shift_from_ns,38.8
 ocu_part-shift,bench_shift_to_ns,30038.8
