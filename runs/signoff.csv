@@ -30,8 +30,8 @@ ocu_part-func,excepted_endpoints,0
 ocu_part-func,exceptions,6
 ocu_part-func,hold_slack_ns,0.00586
 ocu_part-func,period_ns,0.8333
-ocu_part-func,power_mw,28.2847
-ocu_part-func,setup_slack_ns,-0.001856
+ocu_part-func,power_mw,28.2868
+ocu_part-func,setup_slack_ns,0.005738
 ocu_part-func,synth_cells,24935
 ocu_part-func,timed_endpoints,49805
 ocu_part-func,wire_length_um,289674
