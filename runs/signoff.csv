@@ -40,15 +40,15 @@ ocu_part-shift,bench_shift_from_ns,38.8
 ocu_part-shift,bench_shift_to_ns,30038.8
 ocu_part-shift,bench_workload_from_ns,898.8
 ocu_part-shift,bench_workload_to_ns,2650.2
-ocu_part-shift,cell_area_um2,5611.62
+ocu_part-shift,cell_area_um2,5613.26
 ocu_part-shift,core_area_um2,14938.7
 ocu_part-shift,die_area_um2,15502.3
 ocu_part-shift,excepted_endpoints,0
 ocu_part-shift,exceptions,6
-ocu_part-shift,hold_slack_ns,0.009123
+ocu_part-shift,hold_slack_ns,0.00586
 ocu_part-shift,period_ns,0.8333
-ocu_part-shift,power_mw,10.1965
-ocu_part-shift,setup_slack_ns,-0.002922
+ocu_part-shift,power_mw,10.2239
+ocu_part-shift,setup_slack_ns,0.005738
 ocu_part-shift,synth_cells,24935
 ocu_part-shift,timed_endpoints,49805
-ocu_part-shift,wire_length_um,287564
+ocu_part-shift,wire_length_um,289674
