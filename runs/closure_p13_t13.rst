@@ -69,3 +69,56 @@ pieces (see the top's IR below). The layout is unchanged.
    * - sign-off
      - OPEN, 25 pass (open: ir, slack)
      - OPEN, 27 pass (open: electrical)
+
+Top (T13)
+---------
+
+Outline. The floorplan now holds the spine to the largest band that the
+specification's outline leaves, 66.42 um where its cells asked for
+66.96 um (22.8% utilization)::
+
+    spine held to 66.42 um by the outline bound, where its cells asked for 66.96 um
+    top cells 2798.5 um2, partition 173.988 x 89.100 um, spine 66.42 um at 22.8%, core 184.788 x 844.290 um
+
+The die is 186.948 x 846.45 um, 158,243 um2 against 158,300. Every bump
+moved 0.27 um down with it, so the feed points in ``signoff/galop_ocu.toml``
+were copied again from the floorplan (``own_power_sources`` compares them).
+
+IR. In T12 the worst nodes were the partitions' supply nodes. The solver
+draws a hardened block's current from the middle of each of its pin shapes,
+and the voltage file of T12 shows each partition's node on its middle line,
+with 2.9 mA in each M6 pin over the 3 um from the nearest VDD strap::
+
+    M6,90.4720,84.0810,M6,93.4740,84.0810,2.890e-03
+
+Two changes followed. The top's M7 pairs are centred on the partitions'
+middle line, one rail on either side; on P11's views and T12's instance
+powers the worst node fell from 3.04% to 2.19% (VDD, ``u_part7``) and
+1.85% (VSS, ``u_part0``), the end partitions, whose own bump row has no bump
+of that net on the middle line. The partition's abstract then gives each
+M6 supply pin as 10.8 um pieces under the top's pairs, as the partition
+draws its current along the whole strap; the same trial read 0.51% and
+0.44%.
+
+Test-mode clocks. The four group gates and five muxes are placed together
+in the middle of the spine before the tree is built, and fixed there; in
+the first trial the later repair moved mux 4 back to the fabric registers,
+88 um away. In capture mode the mux outputs of T13t came within 8 ps of
+each other (224.1 to 232.3 ps on placement estimates), where gate 0's 288 ps
+slew had put group 0 200 ps behind in T12. The fabric tree is now matched to
+the 81 core registers that exchange data with it (the register bridge,
+961.8 to 974.5 ps) rather than to the whole core tree::
+
+    clock: 81 core registers exchange data with fabric registers, at 961.8 to 974.5 ps, 968.8 ps on average
+    clock: fabric registers 750.7 ps below mux 4, their core neighbours 783.7 ps below mux 0
+
+The delay chain left the fabric registers 33 ps short of their neighbours;
+why it stopped there was not analysed.
+
+RTL comparison. The log's registered grant (``u_log.pick_grant``) equals
+the spine's credit register, and synthesis kept one register under the
+credit's name, which left the log's entries without a partner. Both are
+now kept registers (8 flops more).
+
+Slew. Repair before global routing keeps 40% of the slew limit in hand,
+where 20% let six single loads behind BUFx2 repair buffers reach 343 ps.
