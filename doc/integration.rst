@@ -15,17 +15,17 @@ each partition at its own row.
 The kit is ASAP7. The core clock runs at 1.2 GHz (833.3 ps in the SDC), the
 fabric clock at 400 MHz, asynchronous to it, and scan runs in four shift
 groups staggered by 1.25 ns. The block holds 32 SRAMs (``fakeram_256x64``,
-four per partition) and 212,547 synthesized cells, 290,304 after the back end
-(runs P10 and T11e).
+four per partition) and 214,253 synthesized cells, 288,206 after the back end
+(runs P13 and T13).
 
 **The design is not signed off.** The views that ``make handoff`` collects
-come from partition run P11 and top run T12, the first ``make signoff`` from
-a clean checkout, and the clock insertion table, the ``scan_en`` timing and
-the open items below are theirs. The other figures in these notes, pins and
-power among them, were taken from the previous pass (partition P10, top
-T11e) and are marked so; the README and ``runs/closure_p11_t12.rst`` give
-the P11 and T12 figures. The P11 and T12 outlines and pins are those of P10 and T11e except
-the top's height, which grew by 8.6 um with the spine.
+come from partition run P13 and top run T13, and the clock insertion, power,
+IR and open items below are theirs. The pins and port budgets were taken from
+an earlier pass (partition P10, top T11e) and are marked so; the flows have
+not moved a pin since. The top's outline is 186.948 x 846.45 um in T13,
+7.8 um taller than in T11e, with the spine grown by the kept register copies
+and then held to the specification's outline. The README and
+``runs/closure_p13_t13.rst`` give the P13 and T13 figures.
 
 .. list-table:: Outlines (LEF views of P10 and T11e)
    :header-rows: 1
@@ -274,43 +274,44 @@ chip's own timing applies.
      - TT (0.70 V, 25 C)
      - FF (0.77 V, 0 C)
    * - ``ocu_part`` ``clk``
-     - P11
-     - 337.0 to 429.3
-     - 249.2 to 312.0
-     - 199.5 to 249.3
+     - P13
+     - 333.6 to 437.9
+     - 248.1 to 322.4
+     - 199.7 to 258.2
    * - ``galop_ocu`` ``clk_core``
-     - T12
-     - 702.2 to 975.0
-     - 512.7 to 722.7
-     - 403.5 to 579.8
+     - T13
+     - 720.7 (minimum), 498.6 (maximum)
+     - 529.4, 374.2
+     - 420.0, 303.1
    * - ``galop_ocu`` ``clk_fab``
-     - T12
-     - 785.1 to 814.3
-     - 578.1 to 595.4
-     - 453.5 to 466.1
+     - T13
+     - 848.7 to 935.8
+     - 622.3 to 680.1
+     - 488.8 to 530.4
    * - ``galop_ocu`` ``clk_test``
-     - T12
-     - 91.9 to 96.7
-     - 67.8 to 71.0
-     - 54.7 to 56.9
+     - T13
+     - 118.1 to 122.9
+     - 84.7 to 87.7
+     - 66.1 to 68.2
 
-Note that the top's ``clk_core`` minimum is not the same kind of sink at
-every corner. At SS it is the clock pin of ``u_part7``, behind which the
-partition's own tree adds 283.5 to 435.2 ps, while at TT and FF it is a top
-register (``u_log.report_record[95]_reg``). We read this with
-``report_clock_latency`` on the final database of T11e (not again on T12) and have not found why
-the timing model picks a different sink. The registers themselves see the
-clock as follows, at SS with the late derate, from the project's clock check:
+In the T13 views of the top, the maximum rising ``clk_core`` insertion lies
+below the minimum at every corner (the falling maximum is 1,009.4 ps at SS).
+We have not found why. Until then, take the top's core clock insertion from
+the own clock check on the routed database: 786.6 to 971.2 ps at SS for the
+top's registers, and up to 992.5 ps for the partitions' registers, from the
+port (T13).
 
-- ``clk_core``: the top's 4,311 registers at 782.6 to 1,095.4 ps, mean
-  887.1 ps, and each partition's registers within 30 ps of that mean except
-  ``u_part4`` (+38.3 ps) and ``u_part7`` (-37.4 ps) (T11e). Inside a
-  partition the registers sit 321.4 to 467.1 ps behind ``clk``, mean
-  400.2 ps (P10).
-- ``clk_fab``: 91 registers at 898.7 to 911.8 ps, mean 904.5 ps (T11e).
-- ``clk_test``: the six counter registers at 93.6 to 93.8 ps (T11e).
-- ``clk_grp0`` in capture: the top's registers at 899.6 to 1,212.4 ps, mean
-  1,006.5 ps (T11e).
+The registers themselves see the clock as follows, at SS with the late
+derate, from the project's clock check on the routed databases:
+
+- ``clk_core``: the top's 5,187 registers at 786.6 to 971.2 ps, mean
+  937.9 ps, and the partitions' registers within 30 ps of that mean except
+  ``u_part7`` (901.8 ps, 36.1 ps early, T13). Inside a partition the
+  registers sit 395.0 to 468.9 ps behind ``clk`` (P13).
+- ``clk_fab``: 91 registers at 911.1 to 982.6 ps, mean 944.8 ps (T13).
+- ``clk_test``: the six counter registers at 128.9 to 129.0 ps (T13).
+- ``clk_grp0`` in capture: the top's registers at 828.7 to 1,042.9 ps, mean
+  980.4 ps (T13).
 
 The neighbours' clocks should reach their registers with these means, since
 every port budget below counts from them.
@@ -494,30 +495,35 @@ and queues restart empty.
 Power
 -----
 
-The partition has rails on M1 and M2 and straps on M5 and M6 at a 5.4 um
-pitch. Its supply pins are its M6 straps: 16 VDD and 17 VSS, 0.288 um wide,
-running the full width from x = 1.08 to 172.908 um (LEF of P10). The SRAMs'
-M4 supply bars are joined by the M5 straps that cross them.
+The partition has rails on M1 and M2, M5 strap pairs every 2.7 um and M6
+strap pairs every 5.4 um (P13). Its supply pins are its M6 straps, 16 VDD and
+17 VSS, 0.288 um wide, running the full width from x = 1.08 to 172.908 um.
+The abstract gives each strap as abutting pieces, cut every 10.8 um from the
+partition's middle line (x = 86.994 um), where the top's M7 pairs land, so
+that an IR analysis of the top draws the partition's current along the
+strap. The metal is the same as in the GDS. The SRAMs' M4 supply bars are
+joined by the M5 straps that cross them.
 
-The top repeats the M1 to M6 grid in its own rows, lays M7 straps at a
-10.8 um pitch over everything and lands them on the partitions' M6 pins. In
-T11e, M8 straps at a 12.5 um pitch and M9 straps at a 25 um pitch, both
-1.6 um wide, form the mesh under the bumps. The top's supply pins are its M9 straps: 7 VDD and 7 VSS, 1.6 um
-wide, running the full height from y = 1.071 to 837.279 um, each VSS strap
-3.2 um west of a VDD strap (VDD at x = 18.474 + 25k um, k = 0 to 6, LEF of
-T11e).
+The top repeats the M1 to M6 grid in its own rows and lays M7 strap pairs at
+a 10.8 um pitch over everything, one pair centred on the partitions' middle
+line (x = 93.474 um at the top), landing on the partitions' M6 pins. M8 and
+M9 are 2 um straps, a pair every 6.25 um, centred on the bump rows and
+columns, with 4 x 4 via arrays at their crossings. The top's supply pins are
+its M9 straps.
 
 The bumps are an assumption of the design, stated in Galop-OCU design plan,
 section Power grid and bumps, because the specification gives only the
 pitch:
 
-- a 50 um array centred on the die, 3 columns (x = 43.474, 93.474 and
-  143.474 um) and 16 rows (y = 44.175 + 50k um, k = 0 to 15),
+- a 50 um array centred on the 186.948 x 846.45 um die, 3 columns
+  (x = 43.474, 93.474 and 143.474 um) and 16 rows (y = 48.225 + 50k um,
+  k = 0 to 15),
 - VDD and VSS alternating in a checkerboard, 24 bumps each, VDD where column
-  plus row is even (VDD at 43.474, 44.175 um),
-- each bump a 16 um square pad that feeds the M9 strap of its net under it,
-  at ten points 1.6 um apart along the pad's height, which are the sources of
-  the IR analysis (240 points per net, written by the top's power script).
+  plus row is even,
+- each bump a 16 um square pad that feeds the three M9 straps of its net
+  under it, at ten points 1.6 um apart along the pad's height, which are the
+  sources of the IR analysis (720 points per net, written by the top's power
+  script and copied into ``signoff/galop_ocu.toml``).
 
 If the chip's bumps or their connection to M9 differ from this, the top's IR
 figures no longer hold and the analysis must be run again.
@@ -531,31 +537,30 @@ figures no longer hold and the analysis must be run again.
      - Power (mW)
      - Worst drop, VDD and VSS
      - Limit at the workload's power
-   * - ``ocu_part``, P10
+   * - ``ocu_part``, P13
      - functional peak
-     - 27.66
-     - 0.657% and 0.724%
+     - 28.29
+     - 0.284% and 0.433%
      - 0.6%
-   * - ``ocu_part``, P10
+   * - ``ocu_part``, P13
      - shift
-     - 10.09
-     - 0.185% and 0.193%
+     - 10.22
+     - 0.074% and 0.096%
      - 0.6%
-   * - ``galop_ocu``, T11e
+   * - ``galop_ocu``, T13
      - functional peak
-     - 232.0
-     - 5.76% and 4.67%
+     - 238.4
+     - 0.821% and 0.699%
      - 1.8%
-   * - ``galop_ocu``, T11e
+   * - ``galop_ocu``, T13
      - shift
-     - 86.7
-     - 2.10% and 1.70%
+     - 88.5
+     - 0.313% and 0.325%
      - 1.8%
 
 The limit is 3% per rail at 1.25 times peak power, so 2.4% at the workload's
-power, shared as 0.6% for the partition and 1.8% for the top. Only the
-partition's shift figures and the top's shift VSS figure meet it. The top's worst nodes are the partitions'
-supply pins, where each partition's current enters the top's M7 straps.
+power, shared as 0.6% for the partition and 1.8% for the top. Every figure
+meets it.
 
 
 Views
@@ -788,49 +793,35 @@ lists them by size. Nothing here is signed off.
    * - Item
      - Run
      - Figure
-   * - top static IR, functional
-     - T12
-     - 3.04% (VDD) and 2.90% (VSS) against 1.8%, at the partitions' supply nodes; the top's own cells read at most 1.01%
-   * - partition static IR, functional
-     - P11
-     - 0.806% (VDD) against 0.6%; VSS passes
-   * - top outline
-     - T12
-     - 158,340 um2 against 158,300
+   * - partition slew
+     - P13
+     - 322.7 ps at FF against 320 ps at one ICG's test enable on a ``scan_en`` leaf
    * - top setup, ``func`` at SS
-     - T12
-     - -17.9 ps at 13 endpoints, the change page against the fill arbiter's queued walks
-   * - partition setup, ``func`` at SS
-     - P11
-     - -2.9 ps at 3 endpoints
+     - T13
+     - -8.6 ps at 12 endpoints, the ``walk_rsp_valid`` port into ``walk_rsp_ready_reg``, whose leaf is 110 ps early
    * - top hold, ``func``
-     - T12
-     - -24.4 ps at SS and -39.2 ps at FF, on scan links between spine registers
+     - T13
+     - -16.5 ps at SS and -14.2 ps at FF, spine registers between early and late leaves
    * - top hold, ``capture``
-     - T12
-     - -152.0 ps at SS, partition outputs into spine registers, and -55.0 ps at the ``chk_`` outputs, because the four group clocks reach their muxes unequally
+     - T13
+     - -82.0 ps at SS, paths between core and fabric registers of group 0; the paths between partitions and spine pass
    * - top hold, ``shift``
-     - T12
-     - -689.3 ps on the ports of groups 1 to 3 against the ideal edge (flat timing passes them) and -81.7 ps on 55 register paths of group 0 at the register bridge
-   * - top slew
-     - T12
-     - 6 pins over 320 ps at SS, worst 343.0 ps
+     - T13
+     - -647.1 ps on the ports of groups 1 to 3 against the ideal edge (flat timing passes them) and down to -82.0 ps on 8 register paths of group 0
    * - top port skew
-     - T12
-     - 181.6 ps in ``func`` at SS (2 of 123 port registers); the partition passes (19.7 ps)
+     - T13
+     - 108.1 ps in ``func`` at SS (4 of 123 port registers); the partition passes (21.6 ps)
    * - clock skew and insertion (own check)
-     - P11, T12
-     - partition skew 53.3 ps passes, insertion up to 461.0 ps against 450 ps; top skew 253.6 ps, insertion up to 1,023.8 ps
+     - P13, T13
+     - partition skew 74.0 ps, insertion up to 468.9 ps against 450 ps; top skew 184.5 ps, insertion up to 971.2 ps; ``u_part7``'s registers 36.1 ps before the top's mean
    * - hold buffer area (own check)
-     - T12
-     - 19.25% of the top's cell area against 8%
-   * - RTL comparison
-     - T12
-     - 490 of 5,255 registers' next states differ; 15 registers unpaired (renamed in the log). Equivalence with the synthesized netlist passes
+     - T13
+     - 16.09% of the top's cell area against 8%
 
-These figures come from the first ``make signoff`` from a clean checkout,
-which stopped at the top's outline goal; its record is
-``runs/closure_p11_t12.rst``.
+The top's outline, its static IR in both workloads, its slew and the
+comparison with the RTL pass in T13, and the partition's IR and setup pass
+in P13. These figures come from the runs recorded in
+``runs/closure_p13_t13.rst``.
 
 
 Hand-off contents

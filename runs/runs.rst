@@ -301,6 +301,36 @@ preceded it where the run came before the commit.
      - 0
      - n/a
      - 24,939
+   * - T13t
+     - galop_ocu
+     - 4745ae8 flow in a trial build, views of P11, six threads
+     - global route
+     - -83.0
+     - -22,750
+     - -59.5 (func, estimate)
+     - 0 (CUGR)
+     - n/a
+     - 14,781 own
+   * - P13
+     - ocu_part
+     - 5dbb7bf, working build, M5 pairs every 2.7 um, VT-swap ECO
+     - signed off whole
+     - +5.7
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0, drc passes
+     - 24,939
+   * - T13
+     - galop_ocu
+     - 84bc401 flow, working build, views of P13 (before its ECO up to global routing)
+     - signed off whole
+     - -8.6
+     - -52
+     - -14.2 (func FF), -82.0 (capture), -647.1 (shift ports)
+     - 0 (CUGR)
+     - 0, drc passes on its sampled windows
+     - 14,781 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -311,6 +341,7 @@ choice of 40 entries, P5 and P6), ``top_walker_port.rst`` (T1 to T4),
 ``part_route_signoff.rst`` (P7, P8), ``top_clock_tree.rst`` (T5),
 ``top_walker_port.rst`` (T6), ``part_p9_p10.rst`` (P9, P10),
 ``top_clock_route.rst`` (T7 to T10), ``top_ir_eco.rst`` (T11, T11e) and
-``closure_p11_t12.rst`` (P11, T12t, T12, P12).
+``closure_p11_t12.rst`` (P11, T12t, T12, P12) and ``closure_p13_t13.rst``
+(T13t, P13, T13).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.
