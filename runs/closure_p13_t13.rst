@@ -122,3 +122,83 @@ now kept registers (8 flops more).
 
 Slew. Repair before global routing keeps 40% of the slew limit in hand,
 where 20% let six single loads behind BUFx2 repair buffers reach 343 ps.
+
+Sign-off. The first whole run of T13 ended FAIL only on the pending rows
+that no longer had a miss under them (outline, IR, slew, RTL comparison and
+output hold in capture); with those rows removed, the run was repeated on
+the same build (``galop_ocu-func-rerun``) and ended OPEN. The functional IR::
+
+    pass drop/VDD 0.82111 % (at most 1.8), 5.17 mV at delaybuf_9_clk_core (64.908, 299.97)
+    pass drop/VSS 0.69937 % (at most 1.8), 4.41 mV at hold18233 (4.482, 37.8)
+
+The worst nodes are now the top's own cells; the partitions' supply nodes
+read at most 3.25 mV (``u_part0``, VDD) and 2.77 mV (``u_part7``, VSS).
+Capture hold between partitions and spine passes; what remains in capture
+and, at the same places, in shift are paths between core and fabric
+registers of group 0::
+
+    -0.081962 ns, u_regs.access_write_reg/QN to bridge_wdata[25]_reg/SI
+    -0.041942 ns, request_toggle_reg/QN to u_regs.u_request_sync.sync_stage1_reg/D
+
+In the functional mode these clocks are asynchronous, so the flow's hold
+repair never sees these paths, and the fabric tree's match to its core
+neighbours is the only thing that keeps them. A repair in the test modes'
+constraints is the next fix.
+
+The setup miss moved to the walker port: ``walk_rsp_ready_reg`` sits on a
+leaf 110 ps before the mean arrival that the 415 ps budget counts from, and
+five hold buffers on the input path take the rest. The port skew (108.1 ps
+at ``u_fill.port_entry[40]_reg``, also a walker port register) has the same
+cause.
+
+.. list-table:: Top, sign-off at SS unless marked
+   :header-rows: 1
+
+   * - figure
+     - T12
+     - T13
+   * - setup (func)
+     - -17.9 ps, 13 endpoints, inside the spine
+     - -8.6 ps, 12 endpoints, at the walker port
+   * - hold (func, SS and FF)
+     - -24.4 and -39.2 ps
+     - -16.5 and -14.2 ps
+   * - hold (capture)
+     - -152.0 ps, partitions into the spine
+     - -82.0 ps, core and fabric registers of group 0
+   * - output hold (capture)
+     - -55.0 ps
+     - passes
+   * - hold (shift, ports of groups 1 to 3)
+     - -689.3 ps
+     - -647.1 ps
+   * - hold (shift, registers)
+     - -81.7 ps, 55 paths
+     - -82.0 ps, 8 paths (109 at FF)
+   * - slew misses
+     - 6, up to 343.0 ps
+     - none
+   * - port skew (func)
+     - 181.6 ps
+     - 108.1 ps
+   * - IR, functional (VDD, VSS)
+     - 3.04%, 2.90% at 238.3 mW
+     - 0.821%, 0.699% at 238.4 mW
+   * - IR, shift (VDD, VSS)
+     - 1.10%, 1.04%
+     - 0.313%, 0.325%
+   * - hold buffers (own check)
+     - 9,476 (19.25%)
+     - 8,391 (16.09%)
+   * - clock skew, insertion (own check)
+     - 253.6 ps, 770.2 to 1,023.8 ps
+     - 184.5 ps, 786.6 to 971.2 ps
+   * - RTL comparison
+     - 490 registers unproved, 15 unpaired
+     - passes
+   * - outline
+     - 158,340 um2
+     - 158,242 um2
+   * - sign-off
+     - FAIL on the outline goal, 21 pass
+     - OPEN, TOP_PASS pass (open: slack, clocks, levels)

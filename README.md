@@ -15,85 +15,87 @@ staggered shift groups.
 
 ![ocu_part layout](runs/pictures/ocu_part.png)
 
-The design is **not signed off**: in the first `make signoff` from a clean
-checkout (runs P11 and T12, commit f24acd7, with the feed points of 5c41d1f
-for the top's IR) the partition ends OPEN, and the top FAIL on its outline
-goal, 40 um2 over, with its other misses open. The table gives each target against the
-latest measured figure, with the run that produced it; the runs are listed
-in `runs/runs.rst` and this pass is recorded in `runs/closure_p11_t12.rst`.
+The design is **not signed off**. In runs P13 (partition) and T13 (top),
+built in the working build folder from commit 5dbb7bf and signed off whole,
+both levels end OPEN: every miss that remains stands in `signoff/pending`.
+The table gives each target against the latest measured figure, with the run
+that produced it; the runs are listed in `runs/runs.rst` and this pass is
+recorded in `runs/closure_p13_t13.rst` (the first `make signoff` from a clean
+checkout, runs P11 and T12, in `runs/closure_p11_t12.rst`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s; the top's goal passes | T12 sign-off, top bench `+test=workload` |
+| throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s; the top's goal passes | T13 sign-off, top bench `+test=workload` |
 | hit latency | at most 7 cycles west to east | exactly 7 (RTL) | both benches' workload runs |
-| core clock, setup at SS, func | 833.3 ps, no negative slack | partition -2.9 ps at 3 endpoints; top -17.9 ps at 13 endpoints, TNS -90 ps, on the change page against the fill arbiter's queued walks | P11, T12 sign-off |
-| hold at SS and FF | no negative slack in any mode | partition +9.1 ps in every mode; top -24.4 ps (SS) and -39.2 ps (FF) in func on scan links between spine registers, -152.0 ps in capture (unequal group clocks), -689.3 ps in shift on the ports of groups 1 to 3 (ideal clock edge, see Status) and -81.7 ps on group 0's register bridge | P11, T12 sign-off |
-| port skew | port registers within 41.7 ps of the mean | partition 19.7 ps, passes; top 181.6 ps in func at SS, 2 of 123 registers over, shift and capture pass | P11, T12 sign-off |
-| partition utilization and shape | 54%, about 2:1 | 56.8% routed, 171.83 x 86.94 um core (1.98); outline 15,502 um2 against 15,550 | P11, own check and sign-off goal |
-| top outline | at most 158,300 um2 | 158,340 um2 (the spine grew with its kept copies) | T12 sign-off goal |
-| top channels | at most 12 um | 10.84 um | T12, own check |
-| cells | about 217,000 | 214,243 synthesized (8 x 24,935 + 14,763); 288,864 after the back end | P11 and T12, own check |
+| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +5.7 ps; top -8.6 ps at 12 endpoints, the `walk_rsp_valid` port into a register whose leaf is 110 ps early | P13, T13 sign-off |
+| hold at SS and FF | no negative slack in any mode | partition +5.9 ps in every mode; top -16.5 ps (SS) and -14.2 ps (FF) in func between early and late spine leaves, -82.0 ps in capture and -82.0 ps in shift on links between core and fabric registers of group 0, and -647.1 ps in shift on the ports of groups 1 to 3 (ideal clock edge, see Status) | P13, T13 sign-off |
+| port skew | port registers within 41.7 ps of the mean | partition 21.6 ps, passes; top 108.1 ps in func at SS, 4 of 123 registers over, shift and capture pass | P13, T13 sign-off |
+| partition utilization and shape | 54%, about 2:1 | 56.8% routed, 171.83 x 86.94 um core (1.98); outline 15,502 um2 against 15,550 | P13, own check and sign-off goal |
+| top outline | at most 158,300 um2 | 158,242 um2, the spine held to the bound | T13 sign-off goal |
+| top channels | at most 12 um | 10.84 um | T13, own check |
+| cells | about 217,000 | 214,253 synthesized (8 x 24,935 + 14,773); 288,206 after the back end | P13 and T13, own check |
 | tracker entries | 16 to 48 | 40 | `runs/tracker_size.rst` |
-| SLVT share | at most 28% of cells | 0% at both levels | P11 and T12, own checks |
-| hold buffers | under 8% of cell area | partition 4.63% (3,566 buffers); top 19.25% (9,476) | P11 and T12, own checks |
-| clock skew | 60 ps (plan) | partition 53.3 ps; top 253.6 ps, insertion 770.2 to 1,023.8 ps | P11 and T12, own checks |
-| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.806%, VSS 0.58%, 28.24 mW; top VDD 3.04%, VSS 2.90%, 238.3 mW, worst at the partitions' supply nodes (the top's own cells at most 1.01%) | P11 sign-off; T12 `galop_ocu-func-ir` |
-| static IR, shift | as above | partition 0.15%, 10.20 mW; top VDD 1.10%, VSS 1.04%, 88.3 mW, passes | P11 and T12 sign-off, shift variant |
-| scan chains | balanced within each group, no chain crosses a group | partition chains 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,652 and 2,653 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | P11 and T12, own checks |
-| DRC and LVS | clean | partition drc and lvs pass; top drc passes on its sampled windows, lvs passes | P11, T12 sign-off |
-| flat timing | no negative slack in any mode at SS and FF | setup -17.9 ps in func at SS, passes elsewhere; hold -24.4 ps (func SS), -39.2 ps (func FF), -81.7 ps (shift, group 0's register bridge), -183.6 ps (capture); the shift ports of groups 1 to 3 pass | P11 and T12, own check |
-| sign-off | SIGNOFF PASS at every level | partition OPEN, 25 checks pass (shift variant 26); top FAIL on the outline goal, 21 checks pass, open: rtl, ir, slack, clocks, electrical, levels | P11, T12 |
+| SLVT share | at most 28% of cells | 0% at both levels | P13 and T13, own checks |
+| hold buffers | under 8% of cell area | partition 4.66% (3,589 buffers); top 16.09% (8,391) | P13 and T13, own checks |
+| clock skew | 60 ps (plan) | partition 74.0 ps; top 184.5 ps, insertion 786.6 to 971.2 ps | P13 and T13, own checks |
+| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.284%, VSS 0.433%, 28.29 mW; top VDD 0.821%, VSS 0.699%, 238.4 mW; both pass | P13, T13 sign-off |
+| static IR, shift | as above | partition 0.096%, 10.22 mW; top VDD 0.313%, VSS 0.325%, 88.5 mW; both pass | P13 and T13 sign-off, shift variant |
+| slew | 320 ps (Liberty) | partition 322.7 ps at FF at one ICG's test enable; top passes | P13, T13 sign-off |
+| scan chains | balanced within each group, no chain crosses a group | SCAN_ROW | P13 and T13, own checks |
+| DRC and LVS | clean | partition drc and lvs pass; top drc passes on its sampled windows (323 of 1,615), lvs passes | P13, T13 sign-off |
+| RTL comparison | every register proved | partition passes; top passes (5,261 registers), where T12 left 490 unproved | P13, T13 sign-off |
+| flat timing | no negative slack in any mode at SS and FF | setup -26.1 ps in func at SS (a port into a clock gate inside `u_part7`, whose registers are 36.1 ps early), passes elsewhere; hold -15.5 ps (func SS), -16.8 ps (func FF), -41.9 ps (shift), -82.0 ps (capture), on the spine and on the links between core and fabric registers of group 0; the shift ports of groups 1 to 3 pass | P13 and T13, own check |
+| sign-off | SIGNOFF PASS at every level | partition OPEN, 27 checks pass (shift variant 27); top OPEN, TOP_PASS checks pass, open: slack, clocks, levels | P13, T13 |
 
 ## Release 1.0
 
 Release 1.0 is commit 5c41d1f, with its figures from runs P11 and T12
-above. It is **not signed off**: `signoff run --release` fails at the
-partition on ir and slack (VDD drop 0.806% against 0.6%, setup -2.9 ps) and
-was not run at the top, whose whole run already fails on its outline (158,340
-against 158,300 um2) besides the open items in `signoff/pending`. The
-hand-off (`make handoff`) is built from that build, and `doc/integration.rst`
-says what integration receives and what is open.
+(`runs/closure_p11_t12.rst`). It is **not signed off**: `signoff run
+--release` failed at the partition on ir and slack, and the top's whole run
+failed on its outline. The hand-off (`make handoff`) is now built from the
+P13 and T13 build, and `doc/integration.rst` says what integration receives
+and what is open. RELEASE_RUN
 
 ## Status
 
-- Closed in this pass: the spine's per-partition register copies are kept
-  apart by synthesis (the top's worst path and slew misses of T11e are gone,
-  and the RTL comparison's unpaired registers fell from 883 to 15); the
-  partition's port skew (70.8 to 19.7 ps) by a tree balanced from the root
-  down; the top's shift IR (2.10% to 1.10%) with a dense M8/M9 mesh; the
-  clock generator's scan_en path (slack +309.6 ps within one test cycle,
-  from -316.9 ps); the cell count, now judged on
-  the synthesized netlist; three of the four surviving mutants, and a proof
-  that the fourth is equivalent (below); pictures without the power grid,
-  and of both clock trees.
-- Open, largest first: the top's functional IR at the partitions' supply
-  nodes (3.04% against 1.8%); hold in capture (-152.0 ps), because the four
-  group gates reach their muxes unequally (gate 0 drives two muxes through
-  an ICGx1); the top's hold buffers (19.25%), most of them from repair on
-  placement estimates; the partition clock pin of `u_part7`, whose long
-  repeater chain routes faster than its estimate, which the VT-swap ECO
-  corrects only in part; the top's outline (40 um2 over); the partition's
-  VDD drop (0.806%), which trial P12 placed in the via stacks from the M2
-  rails to the M5 straps under the clock buffers; the top's port skew
-  at two log registers; func hold on spine scan links. Each stands in
+- Closed in this pass: the top's outline, held to the specification's bound
+  by the floorplan (158,242 um2); the top's static IR in both workloads
+  (3.04% to 0.821% functional), by an M7 pair on the partitions' middle line
+  and a partition abstract whose supply pins are pieces under the top's
+  straps, since sign-off's solver draws a block's current from the middle
+  of each pin shape; the partition's IR (0.806% to 0.433%), with M5 pairs
+  every 2.7 um; capture hold between partitions and spine (-152.0 ps in
+  T12), with the clock generator's gates and muxes placed together; the
+  top's slew misses; the RTL comparison, with the log's grant kept apart
+  from the spine's credit register; the partition's setup, by VT swaps in a
+  new partition ECO stage.
+- Open, largest first: hold in shift and capture on the links between core
+  and fabric registers of group 0, which the flow never repairs because the
+  two clocks are asynchronous in its constraints (-82.0 ps); the top's hold
+  buffers (16.09%); the top's clock skew and insertion, balanced toward
+  the far spine copies; the top's port skew and setup at the walker port
+  (108.1 ps, -8.6 ps), from leaves that routing left early; func hold on
+  spine registers (-16.5 ps); the partition pin of `u_part7`, whose chain
+  routes faster than its estimate (36.1 ps early); the partition's clock
+  skew (74.0 ps) and one slew miss (322.7 ps at FF). Each stands in
   `signoff/pending` with its figure.
 - In shift mode the ports of groups 1 to 3 count from the ideal edge of their
   group clock, because sign-off's `at_mean_arrival` measures the mean
   arrival over the top's own registers, and these groups clock only
   partition registers. That is a limit of the command. The flat timing
   check, which sees the partitions' registers, stands in for these ports.
-  The same sign-off item also holds 55 register paths of group 0 at the
-  register bridge (down to -81.7 ps), which are the design's, so the row
-  in `signoff/pending` is not yet a 'tool:' row of its own.
-- Mutants: the mutants check passes at both levels, and each survivor of
-  the last pass now has a test that kills it, except the decision stage's
-  slot claim taken for every operation kind (`ocu_decision.sv`), which is
-  equivalent. The claim changes only the lowest free slot's flit, age row
-  and column, and every reader of the miss buffer qualifies a slot by a
-  live state; a slot becomes live only through a new request's claim,
-  which rewrites all three at the same edge in both designs. The
-  partition's outputs were also compared cycle by cycle with the mutation
-  applied, over all 12 runs at seeds 1 to 3, and were identical.
+  The same sign-off item also holds 8 register paths of group 0 at SS (109
+  at FF), which are the design's, so the row in `signoff/pending` is not
+  yet a 'tool:' row of its own.
+- Mutants: the mutants check passes at both levels. The one survivor of the
+  top's run, the decision stage's slot claim taken for every operation kind
+  (`ocu_decision.sv`), is equivalent. The claim changes only the lowest free
+  slot's flit, age row and column, and every reader of the miss buffer
+  qualifies a slot by a live state; a slot becomes live only through a new
+  request's claim, which rewrites all three at the same edge in both
+  designs. The partition's outputs were also compared cycle by cycle with
+  the mutation applied, over all 12 runs at seeds 1 to 3, and were
+  identical.
 
 ## Documents
 
