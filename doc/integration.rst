@@ -566,8 +566,8 @@ meets it.
 Views
 -----
 
-Each level is finished from its routed database (the top's after its ECO
-stage) into ``build/<level>/final``. The finishing script writes the
+Each level is finished from its routed database, after its ECO stage, into
+``build/<level>/final``. The finishing script writes the
 database, DEF and netlist before extraction, then the SPEF and the GDS. The
 views script (``flow/lib/views_final.tcl``) then runs one OpenROAD session per
 corner (SS, FF, TT) for the Liberty views, and one session per mode
@@ -594,7 +594,9 @@ corner's session reads the partition's Liberty view of the same corner.
        the partition's GDS. ``fakeram_256x64`` has no layout in the kit and
        stays an empty cell, so the SRAMs are black boxes in both GDS files
    * - ``<level>.lef``
-     - ``write_abstract_lef -bloat_occupied_layers``, in the SS session
+     - ``write_abstract_lef -bloat_occupied_layers``, in the SS session. The
+       partition's supply pins are first cut into 10.8 um pieces
+       (``flow/ocu_part/abstract.tcl``), for the top's IR analysis
    * - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - ``write_timing_model`` with the final SPEF and the functional
        constraints. The partition's view has no driving cells, since the

@@ -610,6 +610,17 @@ moves the early ones toward the top's mean arrival less the partition's mean
 tree delay. It swaps the LVT buffers of a pin's own chain to RVT, nearest the
 pin first. The two flavours differ only in the VT layer, so no wire changes.
 In run T11e this took the pins from 372 to 492 ps down to 419 to 492 ps.
+The chain of ``u_part7`` has only five buffers, and in T13 all five in RVT
+left its pin at 440.0 ps against 490.8 ps due.
+
+The partition has an ECO stage of the same kind. It swaps every RVT cell on
+a path within 5 ps of a setup miss, and the driver of every pin within 5% of
+the slew limit, to LVT (P13: 45 cells, setup from -1.9 to +5.7 ps).
+
+Hold between the core and fabric registers of group 0 is not repaired by
+the flow. The flow's constraints keep the two clocks asynchronous, as in the
+functional mode, so those paths have no hold check there, and in the test
+modes they rely on the fabric tree's match alone (T13: -82.0 ps in capture).
 
 
 Resets
