@@ -126,7 +126,8 @@ where 20% let six single loads behind BUFx2 repair buffers reach 343 ps.
 Sign-off. The first whole run of T13 ended FAIL only on the pending rows
 that no longer had a miss under them (outline, IR, slew, RTL comparison and
 output hold in capture); with those rows removed, the run was repeated on
-the same build (``galop_ocu-func-rerun``) and ended OPEN. The functional IR::
+the same build and ended OPEN, and its folder took the first run's place
+under ``build/signoff/galop_ocu-func``, from which the hand-off is built. The functional IR::
 
     pass drop/VDD 0.82111 % (at most 1.8), 5.17 mV at delaybuf_9_clk_core (64.908, 299.97)
     pass drop/VSS 0.69937 % (at most 1.8), 4.41 mV at hold18233 (4.482, 37.8)
@@ -201,4 +202,4 @@ cause.
      - 158,242 um2
    * - sign-off
      - FAIL on the outline goal, 21 pass
-     - OPEN, TOP_PASS pass (open: slack, clocks, levels)
+     - OPEN, 26 pass (open: slack, clocks, levels)

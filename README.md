@@ -45,7 +45,7 @@ checkout, runs P11 and T12, in `runs/closure_p11_t12.rst`).
 | DRC and LVS | clean | partition drc and lvs pass; top drc passes on its sampled windows (323 of 1,615), lvs passes | P13, T13 sign-off |
 | RTL comparison | every register proved | partition passes; top passes (5,261 registers), where T12 left 490 unproved | P13, T13 sign-off |
 | flat timing | no negative slack in any mode at SS and FF | setup -26.1 ps in func at SS (a port into a clock gate inside `u_part7`, whose registers are 36.1 ps early), passes elsewhere; hold -15.5 ps (func SS), -16.8 ps (func FF), -41.9 ps (shift), -82.0 ps (capture), on the spine and on the links between core and fabric registers of group 0; the shift ports of groups 1 to 3 pass | P13 and T13, own check |
-| sign-off | SIGNOFF PASS at every level | partition OPEN, 27 checks pass (shift variant 27); top OPEN, TOP_PASS checks pass, open: slack, clocks, levels | P13, T13 |
+| sign-off | SIGNOFF PASS at every level | partition OPEN, 27 checks pass (shift variant 27); top OPEN, 26 checks pass, open: slack, clocks, levels | P13, T13 |
 
 ## Release 1.0
 
