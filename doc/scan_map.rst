@@ -1,11 +1,11 @@
 .. Written by scripts/scan_map.py (make scan-map), not by hand.
-.. Partition chain tables: build/ocu_part/scan, scan stage c5eb0f25647cff8dbecf072d8f143d7a15691c95, 2026-12-26 10:35 UTC.
-.. Top chain tables: build/galop_ocu/scan, scan stage a57714e3800384f98150d0ac74cd90c12f1cd886, 2026-12-26 08:32 UTC.
+.. Partition chain tables: build/ocu_part/scan, scan stage 2eb7ea7253c9104baed17ac028438774487bc75d, 2026-12-26 16:11 UTC.
+.. Top chain tables: build/galop_ocu/scan, scan stage f277f8e3308a37314f7eada51c1f07e10d5c46d8, 2026-12-26 17:36 UTC.
 
 Galop-OCU scan chains
 =====================
 
-The figures below are read from the chain tables that the scan stage of each level wrote, ``build/ocu_part/scan`` (stage hash ``c5eb0f25647c``) and ``build/galop_ocu/scan`` (stage hash ``a57714e38003``).
+The figures below are read from the chain tables that the scan stage of each level wrote, ``build/ocu_part/scan`` (stage hash ``2eb7ea7253c9``) and ``build/galop_ocu/scan`` (stage hash ``f277f8e3308a``).
 Register names are those of the layout database, with brackets escaped as in DEF. Every scan flop is an ``SDFH`` with only a QN output, so a chain of odd length inverts the data that it shifts.
 
 Shift groups
@@ -23,9 +23,9 @@ Shift groups
      - Spread (flops)
    * - 0
      - ``u_part0``, ``u_part4``
-     - 4,393
+     - 5,269
      - 0 to 7
-     - 2,544 to 2,545
+     - 2,653 to 2,654
      - 1
    * - 1
      - ``u_part1``, ``u_part5``
@@ -67,8 +67,8 @@ Chains at the top ports
      - ``scan_in[0]``
      - ``scan_out[0]``
      - top, u_part0 chain 0
-     - 2,545
-     - yes
+     - 2,654
+     - no
      - ``u_log.report_record\[111\]_reg``
      - ``u_part0/u_fill_response.response_entry\[34\]_reg``
    * - 1
@@ -76,63 +76,63 @@ Chains at the top ports
      - ``scan_in[1]``
      - ``scan_out[1]``
      - top, u_part0 chain 1
-     - 2,545
-     - yes
-     - ``u_log.report_record\[84\]_reg``
+     - 2,654
+     - no
+     - ``u_log.report_record\[92\]_reg``
      - ``u_part0/u_fill_response.response_entry\[23\]_reg``
    * - 2
      - 0
      - ``scan_in[2]``
      - ``scan_out[2]``
      - top, u_part0 chain 2
-     - 2,545
-     - yes
-     - ``u_log.report_record\[58\]_reg``
+     - 2,654
+     - no
+     - ``u_log.report_record\[98\]_reg``
      - ``u_part0/block_page\[7\]_reg``
    * - 3
      - 0
      - ``scan_in[3]``
      - ``scan_out[3]``
      - top, u_part0 chain 3
-     - 2,544
+     - 2,654
      - no
-     - ``u_fill.back_ppn\[61\]_reg``
+     - ``key_cfg_index\[0\]_reg``
      - ``u_part0/u_report_queue.queue\[2\]\[8\]_reg``
    * - 4
      - 0
      - ``scan_in[4]``
      - ``scan_out[4]``
      - top, u_part4 chain 0
-     - 2,544
+     - 2,654
      - no
-     - ``u_fill.back_ppn\[108\]_reg``
+     - ``u_fill.back_ppn\[119\]_reg``
      - ``u_part4/u_fill_response.response_entry\[34\]_reg``
    * - 5
      - 0
      - ``scan_in[5]``
      - ``scan_out[5]``
      - top, u_part4 chain 1
-     - 2,544
+     - 2,654
      - no
-     - ``u_fill.back_ppn\[98\]_reg``
+     - ``u_fill.back_ppn\[96\]_reg``
      - ``u_part4/u_fill_response.response_entry\[23\]_reg``
    * - 6
      - 0
      - ``scan_in[6]``
      - ``scan_out[6]``
      - top, u_part4 chain 2
-     - 2,544
+     - 2,654
      - no
-     - ``u_fill.back_slot\[8\]_reg``
+     - ``u_fill.back_ppn\[88\]_reg``
      - ``u_part4/block_page\[7\]_reg``
    * - 7
      - 0
      - ``scan_in[7]``
      - ``scan_out[7]``
      - top, u_part4 chain 3
-     - 2,544
-     - no
-     - ``walk_req_data\[7\]_reg``
+     - 2,653
+     - yes
+     - ``u_fill.back_slot\[3\]_reg``
      - ``u_part4/u_report_queue.queue\[2\]\[8\]_reg``
    * - 8
      - 1
@@ -369,9 +369,9 @@ Each top chain is listed from its scan input. The top's registers come first, an
    * - 0
      - 0
      - top
-     - 549
+     - 658
      - ``u_log.report_record\[111\]_reg``
-     - ``spine_vio_record\[92\]_reg``
+     - ``north_fill_rsp_entry\[448\]_reg``
    * - 0
      - 0
      - u_part0 chain 0
@@ -381,9 +381,9 @@ Each top chain is listed from its scan input. The top's registers come first, an
    * - 1
      - 0
      - top
-     - 550
-     - ``u_log.report_record\[84\]_reg``
-     - ``spine_vio_record\[72\]_reg``
+     - 659
+     - ``u_log.report_record\[92\]_reg``
+     - ``spine_vio_record\[42\]_reg``
    * - 1
      - 0
      - u_part0 chain 1
@@ -393,9 +393,9 @@ Each top chain is listed from its scan input. The top's registers come first, an
    * - 2
      - 0
      - top
-     - 550
-     - ``u_log.report_record\[58\]_reg``
-     - ``u_keys.table_entry\[57\]_reg``
+     - 659
+     - ``u_log.report_record\[98\]_reg``
+     - ``north_fill_rsp_entry\[507\]_reg``
    * - 2
      - 0
      - u_part0 chain 2
@@ -405,9 +405,9 @@ Each top chain is listed from its scan input. The top's registers come first, an
    * - 3
      - 0
      - top
-     - 549
-     - ``u_fill.back_ppn\[61\]_reg``
-     - ``spine_fill_req_ppn\[197\]_reg``
+     - 659
+     - ``key_cfg_index\[0\]_reg``
+     - ``spine_fill_req_ppn\[97\]_reg``
    * - 3
      - 0
      - u_part0 chain 3
@@ -417,9 +417,9 @@ Each top chain is listed from its scan input. The top's registers come first, an
    * - 4
      - 0
      - top
-     - 548
-     - ``u_fill.back_ppn\[108\]_reg``
-     - ``spine_fill_req_ppn\[44\]_reg``
+     - 658
+     - ``u_fill.back_ppn\[119\]_reg``
+     - ``north_chg_ppn\[19\]_reg``
    * - 4
      - 0
      - u_part4 chain 0
@@ -429,9 +429,9 @@ Each top chain is listed from its scan input. The top's registers come first, an
    * - 5
      - 0
      - top
-     - 549
-     - ``u_fill.back_ppn\[98\]_reg``
-     - ``spine_fill_req_ppn\[52\]_reg``
+     - 659
+     - ``u_fill.back_ppn\[96\]_reg``
+     - ``spine_fill_req_ppn\[312\]_reg``
    * - 5
      - 0
      - u_part4 chain 1
@@ -441,9 +441,9 @@ Each top chain is listed from its scan input. The top's registers come first, an
    * - 6
      - 0
      - top
-     - 549
-     - ``u_fill.back_slot\[8\]_reg``
-     - ``spine_fill_req_slot\[30\]_reg``
+     - 659
+     - ``u_fill.back_ppn\[88\]_reg``
+     - ``spine_fill_req_ppn\[275\]_reg``
    * - 6
      - 0
      - u_part4 chain 2
@@ -453,9 +453,9 @@ Each top chain is listed from its scan input. The top's registers come first, an
    * - 7
      - 0
      - top
-     - 549
-     - ``walk_req_data\[7\]_reg``
-     - ``u_fill.port_entry\[48\]_reg``
+     - 658
+     - ``u_fill.back_slot\[3\]_reg``
+     - ``u_fill.port_entry\[53\]_reg``
    * - 7
      - 0
      - u_part4 chain 3

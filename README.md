@@ -41,7 +41,7 @@ checkout, runs P11 and T12, in `runs/closure_p11_t12.rst`).
 | static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.284%, VSS 0.433%, 28.29 mW; top VDD 0.821%, VSS 0.699%, 238.4 mW; both pass | P13, T13 sign-off |
 | static IR, shift | as above | partition 0.096%, 10.22 mW; top VDD 0.313%, VSS 0.325%, 88.5 mW; both pass | P13 and T13 sign-off, shift variant |
 | slew | 320 ps (Liberty) | partition 322.7 ps at FF at one ICG's test enable; top passes | P13, T13 sign-off |
-| scan chains | balanced within each group, no chain crosses a group | SCAN_ROW | P13 and T13, own checks |
+| scan chains | balanced within each group, no chain crosses a group | partition chains of 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,653 and 2,654 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | P13 and T13, own checks |
 | DRC and LVS | clean | partition drc and lvs pass; top drc passes on its sampled windows (323 of 1,615), lvs passes | P13, T13 sign-off |
 | RTL comparison | every register proved | partition passes; top passes (5,261 registers), where T12 left 490 unproved | P13, T13 sign-off |
 | flat timing | no negative slack in any mode at SS and FF | setup -26.1 ps in func at SS (a port into a clock gate inside `u_part7`, whose registers are 36.1 ps early), passes elsewhere; hold -15.5 ps (func SS), -16.8 ps (func FF), -41.9 ps (shift), -82.0 ps (capture), on the spine and on the links between core and fabric registers of group 0; the shift ports of groups 1 to 3 pass | P13 and T13, own check |
