@@ -54,7 +54,10 @@ Release 1.0 is commit 5c41d1f, with its figures from runs P11 and T12
 --release` failed at the partition on ir and slack, and the top's whole run
 failed on its outline. The hand-off (`make handoff`) is now built from the
 P13 and T13 build, and `doc/integration.rst` says what integration receives
-and what is open. RELEASE_RUN
+and what is open. On the P13 and T13 build, `signoff run --release` fails
+at the partition on electrical alone (one slew miss, 28 checks pass) and at
+the top on slack, clocks and levels (27 checks pass); excerpts of the
+hand-off's summaries are in `runs/excerpts/handoff_*_t13.txt`.
 
 ## Status
 
