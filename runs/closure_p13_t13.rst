@@ -214,12 +214,13 @@ sign-off; the shift ports of groups 1 to 3 pass flat with 36 ps.
 What failed
 -----------
 
-- The first trial of the clock generator's placement used gate 1's
-  neighbourhood at the spine's west end; the tree's latest leaf moved from
-  959 to 1,016 ps, so the cells now go to the middle of the spine. The
-  second trial placed them there, but the later repair moved mux 4 back to
-  the fabric registers, 88 um away, with the same 288 ps slew on gate 0; the
-  cells are now fixed after they are placed.
+- The first trial put the clock generator's gates and muxes beside gates 1
+  to 3, at x = 69 um on the spine's south edge, and the tree's latest leaf
+  moved from 959 to 1,016 ps. Mux 0, the next anchor tried, sat at the west
+  edge in that placement. The cells now go to the middle of the spine. There
+  the later repair moved mux 4 back to the fabric registers, 88 um away,
+  with the same 288 ps slew on gate 0, so the cells are now fixed once
+  placed.
 - The fabric tree's target was first computed with ``all_fanout``, which
   OpenROAD's timer does not have, and then stopped on ports among the start
   points, which have no instance.
