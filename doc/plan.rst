@@ -1022,3 +1022,11 @@ stay at or below 28% of cells, and hold buffers below 8% of cell area.
 Eight partitions at one check per core cycle give 8 checks per cycle, which is
 9.6 G checks/s at 833.3 ps. The bench measures it over a steady all-hit window
 of at least 2,000 cycles and prints ``FIGURE checks_per_cycle N``.
+
+
+Releases
+--------
+
+Release 1.0 is commit 5c41d1f, with the figures of runs P11 and T12. It is
+not signed off. The latest build, runs P13 and T13 from commit 5dbb7bf, is
+not a release either; the README gives both with their open items.
