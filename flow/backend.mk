@@ -3,6 +3,8 @@
 clock_script = $(or $(wildcard flow/$(1)/clock.tcl),flow/lib/clock_tree.tcl)
 global_route_script = $(or $(wildcard flow/$(1)/global_route.tcl),flow/lib/global_route.tcl)
 finish_script = $(or $(wildcard flow/$(1)/finish.tcl),flow/lib/finish.tcl)
+# A level with a test-mode hold script repairs hold under its test constraints after the functional repair.
+test_hold_script = $(wildcard flow/$(1)/test_hold.tcl)
 # A level with an ECO script changes its routed database in a stage of its own, which the finishing stage then reads.
 eco_script = $(wildcard flow/$(1)/eco.tcl)
 routed_stage = $(if $(call eco_script,$(1)),eco,route)
@@ -17,9 +19,11 @@ clock-tree-$(2): scan-$(2)
 	$$(call stage,$(1),clock_tree,build/$(1)/scan.stamp $(call clock_script,$(1)) flow/lib/clock_balance.tcl,clock_tree.odb,\
 	  $$(call flow_env,$(1)) $$(OPENROAD) $(call clock_script,$(1)))
 
+# With a test-mode hold script, the stage repairs in the functional constraints, then in the test constraints, and
+# then routes, each in a session of its own.
 global-route-$(2): clock-tree-$(2)
-	$$(call stage,$(1),global_route,build/$(1)/clock_tree.stamp $(call global_route_script,$(1)),global_route.odb,\
-	  $$(call flow_env,$(1)) $$(OPENROAD) $(call global_route_script,$(1)))
+	$$(call stage,$(1),global_route,build/$(1)/clock_tree.stamp $(call global_route_script,$(1))$(if $(call test_hold_script,$(1)), $(call test_hold_script,$(1)) constraints/$(1)/flow_test.sdc),global_route.odb,\
+	  $(if $(call test_hold_script,$(1)),{ $$(call flow_env,$(1)) GR_STEP=repair $$(OPENROAD) $(call global_route_script,$(1)) && $$(call flow_env,$(1)) $$(OPENROAD) $(call test_hold_script,$(1)) && $$(call flow_env,$(1)) GR_STEP=route $$(OPENROAD) $(call global_route_script,$(1)); },$$(call flow_env,$(1)) $$(OPENROAD) $(call global_route_script,$(1))))
 
 route-$(2): global-route-$(2)
 	$$(call stage,$(1),route,build/$(1)/global_route.stamp flow/lib/detail_route.tcl,route.odb,\

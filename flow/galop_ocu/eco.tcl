@@ -93,6 +93,36 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {$inst getName}]] {
     puts [format "eco: %s from %.1f to %.1f ps, %d buffers in its chain" $pin $before [pin_latency $pin] [llength $chain]]
 }
 puts "eco: [expr {[llength $swaps] / 2}] buffers to RVT"
+
+# SETUP
+# Every RVT cell on a path within 5 ps of a setup miss goes to LVT, as in the partition's ECO, apart from hold
+# buffers, whose delay other paths need. Hold repair with 30 ps in hand had put a hold buffer on the output of
+# change_ppn[18]_reg, which also starts the spine's worst setup path (T14 on the views of P14t: -20.8 ps at
+# u_fill.walk_stale[0]_reg). The paths are read in full first, because a swap invalidates the paths found.
+set picked [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 5] {
+    foreach pin [[$path_end path] pins] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set name [get_full_name $cell]
+        if {[string match *_ASAP7_75t_R [get_property $cell ref_name]] && ![string match hold* $name]} {
+            dict set picked $name 1
+        }
+    }
+}
+set setup_swaps 0
+foreach name [dict keys $picked] {
+    set cell [get_cells $name]
+    set master [string range [get_property $cell ref_name] 0 end-1]L
+    replace_cell $cell $master
+    lappend swaps $name $master
+    incr setup_swaps
+}
+puts "eco: $setup_swaps cells on paths within 5 ps of a setup miss to LVT"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 set file [open $build/eco/swaps.txt w]
 puts $file $swaps
 close $file

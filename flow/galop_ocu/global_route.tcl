@@ -1,24 +1,35 @@
 source flow/lib/stage.tcl
 set corners {SS FF}
-open_stage clock_tree flow
 set ::clock_tree_built 1
-read_sdc constraints/$design/flow.sdc
 
-# REPAIR
-# Repair comes ahead of the route and works on placement estimates. With CUGR's routes as the parasitics source it
-# stayed in its first iteration for 20 minutes, and a second CUGR run in the same session counted the first run's
-# wires again (14,578 nets with overflow, against none).
-# Clock wires are estimated on M5, as at the clock tree stage, where the partition pins were aligned. On the
-# platform's average clock wire the far partitions' pins read up to 180 ps late, and hold repair padded their inputs
-# with 7,143 buffers (T11).
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-# Slew keeps 40% in hand. With 20%, six single loads behind BUFx2 repair buffers on long wires came out of routing
-# at up to 343 ps against 320 (T12).
-repair_design -slew_margin 40 -cap_margin 10
-repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
-detailed_placement
+# The stage runs in three sessions: the repair in the functional constraints, the hold repair in the test modes'
+# constraints (test_hold.tcl), and the global route.
+if {$::env(GR_STEP) eq "repair"} {
+    open_stage clock_tree flow
+
+    # REPAIR
+    # Repair comes ahead of the route and works on placement estimates. With CUGR's routes as the parasitics source it
+    # stayed in its first iteration for 20 minutes, and a second CUGR run in the same session counted the first run's
+    # wires again (14,578 nets with overflow, against none).
+    # Clock wires are estimated on M5, as at the clock tree stage, where the partition pins were aligned. On the
+    # platform's average clock wire the far partitions' pins read up to 180 ps late, and hold repair padded their inputs
+    # with 7,143 buffers (T11).
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    # Slew keeps 40% in hand. With 20%, six single loads behind BUFx2 repair buffers on long wires came out of routing
+    # at up to 343 ps against 320 (T12).
+    repair_design -slew_margin 40 -cap_margin 10
+    repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
+    # Hold keeps 30 ps in hand. With 15, routing left hold misses down to -16.5 ps at SS and -14.2 ps at FF on the
+    # spine's fill response copies and their scan links (T13), so the routed paths came out up to 31.5 ps shorter
+    # than their estimates.
+    repair_timing -hold -hold_margin 30 -max_buffer_percent 40
+    detailed_placement
+    save_stage repair
+    exit
+}
+
+open_stage repair flow
 
 # GLOBAL ROUTE
 # The top uses the CUGR router. FastRoute assigned the nets that cross the partitions to M3 and M5, which the
