@@ -15,14 +15,16 @@ each partition at its own row.
 The kit is ASAP7. The core clock runs at 1.2 GHz (833.3 ps in the SDC), the
 fabric clock at 400 MHz, asynchronous to it, and scan runs in four shift
 groups staggered by 1.25 ns. The block holds 32 SRAMs (``fakeram_256x64``,
-four per partition) and 214,253 synthesized cells, 288,206 after the back end
-(runs P13 and T13).
+four per partition) and 214,253 synthesized cells, 295,002 after the back end
+(runs P13 and T14).
 
 **The design is not signed off.** The views that ``make handoff`` collects
-come from partition run P13 and top run T13, and the clock insertion, power,
-IR and open items below are theirs. The pins and port budgets were taken from
+come from partition run P13 and top run T14. The open items below are
+theirs. The clock insertion, power and IR sections still give P13 and T13;
+T14's clock, power and IR figures are in the README and in
+``runs/closure_p14_t14.rst``. The pins and port budgets were taken from
 an earlier pass (partition P10, top T11e) and are marked so; the flows have
-not moved a pin since. The top's outline is 186.948 x 846.45 um in T13,
+not moved a pin since. The top's outline is 186.948 x 846.45 um in T13 and T14,
 7.8 um taller than in T11e, with the spine grown by the kept register copies
 and then held to the specification's outline. The README and
 ``runs/closure_p13_t13.rst`` give the P13 and T13 figures.
@@ -799,31 +801,31 @@ lists them by size. Nothing here is signed off.
      - P13
      - 322.7 ps at FF against 320 ps at one ICG's test enable on a ``scan_en`` leaf
    * - top setup, ``func`` at SS
-     - T13
-     - -8.6 ps at 12 endpoints, the ``walk_rsp_valid`` port into ``walk_rsp_ready_reg``, whose leaf is 110 ps early
+     - T14
+     - -2.9 ps at 5 endpoints, the ``walk_rsp_entry`` ports into walker port registers that are clocked early
    * - top hold, ``func``
-     - T13
-     - -16.5 ps at SS and -14.2 ps at FF, spine registers between early and late leaves
+     - T14
+     - -2.2 ps at SS (1 endpoint) and -6.5 ps at FF (31 endpoints), the spine's fill request copies and the request ports into the partitions
    * - top hold, ``capture``
-     - T13
-     - -82.0 ps at SS, paths between core and fabric registers of group 0; the paths between partitions and spine pass
+     - T14
+     - -3.2 ps at FF on the spine's fill request copies; SS and TT pass
    * - top hold, ``shift``
-     - T13
-     - -647.1 ps on the ports of groups 1 to 3 against the ideal edge (flat timing passes them) and down to -82.0 ps on 8 register paths of group 0
+     - T14
+     - -656.8 ps at SS on the ports of groups 1 to 3 against the ideal edge (flat timing stands in); at FF also 26 register paths down to -3.2 ps
    * - top port skew
-     - T13
-     - 108.1 ps in ``func`` at SS (4 of 123 port registers); the partition passes (21.6 ps)
+     - T14
+     - 71.0 ps in ``func`` at SS (4 of 123 port registers), 42.6 ps at FF; the partition passes (21.6 ps)
    * - clock skew and insertion (own check)
-     - P13, T13
-     - partition skew 74.0 ps, insertion up to 468.9 ps against 450 ps; top skew 184.5 ps, insertion up to 971.2 ps; ``u_part7``'s registers 36.1 ps before the top's mean
+     - P13, T14
+     - partition skew 74.0 ps, insertion up to 468.9 ps against 450 ps; top skew 116.4 ps, insertion up to 964.7 ps; ``u_part2``'s registers 38.0 ps after the top's mean
    * - hold buffer area (own check)
-     - T13
-     - 16.09% of the top's cell area against 8%
+     - T14
+     - 24.61% of the top's cell area against 8%
 
 The top's outline, its static IR in both workloads, its slew and the
-comparison with the RTL pass in T13, and the partition's IR and setup pass
+comparison with the RTL pass in T14, and the partition's IR and setup pass
 in P13. These figures come from the runs recorded in
-``runs/closure_p13_t13.rst``.
+``runs/closure_p13_t13.rst`` and ``runs/closure_p14_t14.rst``.
 
 
 Hand-off contents

@@ -592,11 +592,25 @@ tree and spread them over 470 ps:
   port budgets count.
 - Long leaf wires are repeated every 40 um, which keeps the clock pins
   within the 60 ps slew limit at the typical corner.
+- Such a repeater drives the registers near it and, through the next
+  repeater, the rest of its net. The balancing delays whole branches, so it
+  cannot delay those near registers without the far ones, and they stayed
+  early: the walker port registers sat 127 ps before the target and set the
+  top's port skew (T13). After the balancing, every core register still a
+  balancing step (28 ps) or more before the target gets a delay chain of its
+  own, one chain for each driver.
 
 Port budgets are then read from the mean arrival of the finished tree.
 
 Hold is repaired at the clock tree stage and again before global routing,
 both times with clock wires estimated on M5, as when the tree was aligned.
+Before global routing it keeps 30 ps in hand, since with 15 ps the routed
+paths into the spine's fill response copies came out up to 31.5 ps shorter
+than their estimates (T13: -16.5 ps at SS, -14.2 ps at FF). The flow's
+constraints leave scan_en and test_mode free, so that the scan links are
+timed, but cut every path from the two ports themselves. Sign-off holds both
+constant in every mode, and the clock generator closes the group gates in the
+cycle in which scan_en changes, so no path from them is real.
 On the platform's average clock wire the far partition pins read up to
 180 ps late, and the repair padded their inputs with 7,143 buffers (T11).
 
@@ -615,12 +629,24 @@ left its pin at 440.0 ps against 490.8 ps due.
 
 The partition has an ECO stage of the same kind. It swaps every RVT cell on
 a path within 5 ps of a setup miss, and the driver of every pin within 5% of
-the slew limit, to LVT (P13: 45 cells, setup from -1.9 to +5.7 ps).
+the slew limit, to LVT (P13: 45 cells, setup from -1.9 to +5.7 ps). The swap
+cannot help where the wire, not the driver, sets the slew, as on a scan_en
+leaf of 70 loads in P13 (322.7 ps at FF against 320 ps). Neither a split of
+that net in the ECO (P14t) nor a repair margin of 40% before detailed routing
+(P14) gave a clean route, so the miss stays open.
 
-Hold between the core and fabric registers of group 0 is not repaired by
-the flow. The flow's constraints keep the two clocks asynchronous, as in the
-functional mode, so those paths have no hold check there, and in the test
-modes they rely on the fabric tree's match alone (T13: -82.0 ps in capture).
+Hold between the core and fabric registers of group 0 gets a repair of its
+own before global routing. The flow's constraints keep the two clocks
+asynchronous, as in the functional mode, so those paths have no hold check
+there. In the test modes group 0 clocks both trees, which share only the path
+to the clock muxes, and below the muxes each runs about 650 ps on its own, so
+the 5% derates alone take some 65 ps from every such path (T13: -82.0 ps in
+capture). The repair reads the functional constraints with the hold cuts
+between the two clocks taken out and the fabric clock 20 ps later, which is
+how far the two muxes' edges move apart between the functional mode and
+capture. The test modes' own constraints served badly for this: on placement
+estimates they showed 3,271 hold misses, mostly between partitions and
+spine, where sign-off had found 9 on the routed T13.
 
 
 Resets

@@ -1,11 +1,11 @@
 .. Written by scripts/scan_map.py (make scan-map), not by hand.
 .. Partition chain tables: build/ocu_part/scan, scan stage 2eb7ea7253c9104baed17ac028438774487bc75d, 2026-12-26 16:11 UTC.
-.. Top chain tables: build/galop_ocu/scan, scan stage f277f8e3308a37314f7eada51c1f07e10d5c46d8, 2026-12-26 17:36 UTC.
+.. Top chain tables: build/galop_ocu/scan, scan stage 82803bf0e76b9a25c59fc7ec0bb61dd33598ca43, 2026-12-26 23:29 UTC.
 
 Galop-OCU scan chains
 =====================
 
-The figures below are read from the chain tables that the scan stage of each level wrote, ``build/ocu_part/scan`` (stage hash ``2eb7ea7253c9``) and ``build/galop_ocu/scan`` (stage hash ``f277f8e3308a``).
+The figures below are read from the chain tables that the scan stage of each level wrote, ``build/ocu_part/scan`` (stage hash ``2eb7ea7253c9``) and ``build/galop_ocu/scan`` (stage hash ``82803bf0e76b``).
 Register names are those of the layout database, with brackets escaped as in DEF. Every scan flop is an ``SDFH`` with only a QN output, so a chain of odd length inverts the data that it shifts.
 
 Shift groups
@@ -78,7 +78,7 @@ Chains at the top ports
      - top, u_part0 chain 1
      - 2,654
      - no
-     - ``u_log.report_record\[92\]_reg``
+     - ``u_log.report_record\[82\]_reg``
      - ``u_part0/u_fill_response.response_entry\[23\]_reg``
    * - 2
      - 0
@@ -96,7 +96,7 @@ Chains at the top ports
      - top, u_part0 chain 3
      - 2,654
      - no
-     - ``key_cfg_index\[0\]_reg``
+     - ``key_cfg_index\[1\]_reg``
      - ``u_part0/u_report_queue.queue\[2\]\[8\]_reg``
    * - 4
      - 0
@@ -105,7 +105,7 @@ Chains at the top ports
      - top, u_part4 chain 0
      - 2,654
      - no
-     - ``u_fill.back_ppn\[119\]_reg``
+     - ``u_fill.back_ppn\[107\]_reg``
      - ``u_part4/u_fill_response.response_entry\[34\]_reg``
    * - 5
      - 0
@@ -114,7 +114,7 @@ Chains at the top ports
      - top, u_part4 chain 1
      - 2,654
      - no
-     - ``u_fill.back_ppn\[96\]_reg``
+     - ``u_fill.back_ppn\[106\]_reg``
      - ``u_part4/u_fill_response.response_entry\[23\]_reg``
    * - 6
      - 0
@@ -123,7 +123,7 @@ Chains at the top ports
      - top, u_part4 chain 2
      - 2,654
      - no
-     - ``u_fill.back_ppn\[88\]_reg``
+     - ``u_fill.back_ppn\[86\]_reg``
      - ``u_part4/block_page\[7\]_reg``
    * - 7
      - 0
@@ -371,7 +371,7 @@ Each top chain is listed from its scan input. The top's registers come first, an
      - top
      - 658
      - ``u_log.report_record\[111\]_reg``
-     - ``north_fill_rsp_entry\[448\]_reg``
+     - ``spine_vio_record\[94\]_reg``
    * - 0
      - 0
      - u_part0 chain 0
@@ -382,7 +382,7 @@ Each top chain is listed from its scan input. The top's registers come first, an
      - 0
      - top
      - 659
-     - ``u_log.report_record\[92\]_reg``
+     - ``u_log.report_record\[82\]_reg``
      - ``spine_vio_record\[42\]_reg``
    * - 1
      - 0
@@ -406,8 +406,8 @@ Each top chain is listed from its scan input. The top's registers come first, an
      - 0
      - top
      - 659
-     - ``key_cfg_index\[0\]_reg``
-     - ``spine_fill_req_ppn\[97\]_reg``
+     - ``key_cfg_index\[1\]_reg``
+     - ``spine_fill_req_ppn\[119\]_reg``
    * - 3
      - 0
      - u_part0 chain 3
@@ -418,7 +418,7 @@ Each top chain is listed from its scan input. The top's registers come first, an
      - 0
      - top
      - 658
-     - ``u_fill.back_ppn\[119\]_reg``
+     - ``u_fill.back_ppn\[107\]_reg``
      - ``north_chg_ppn\[19\]_reg``
    * - 4
      - 0
@@ -430,8 +430,8 @@ Each top chain is listed from its scan input. The top's registers come first, an
      - 0
      - top
      - 659
-     - ``u_fill.back_ppn\[96\]_reg``
-     - ``spine_fill_req_ppn\[312\]_reg``
+     - ``u_fill.back_ppn\[106\]_reg``
+     - ``north_fill_rsp_entry\[496\]_reg``
    * - 5
      - 0
      - u_part4 chain 1
@@ -442,7 +442,7 @@ Each top chain is listed from its scan input. The top's registers come first, an
      - 0
      - top
      - 659
-     - ``u_fill.back_ppn\[88\]_reg``
+     - ``u_fill.back_ppn\[86\]_reg``
      - ``spine_fill_req_ppn\[275\]_reg``
    * - 6
      - 0

@@ -331,6 +331,36 @@ preceded it where the run came before the commit.
      - 0 (CUGR)
      - 0, drc passes on its sampled windows
      - 14,781 own
+   * - P14t
+     - ocu_part
+     - tree before 120964b, working build, ECO split of one scan_en leaf on P13's route
+     - ECO route, dropped
+     - +5.7 (ECO estimate)
+     - 0
+     - n/a
+     - 0
+     - 1,068 after 64 iterations
+     - 24,939
+   * - P14
+     - ocu_part
+     - tree before 120964b, working build, slew margin 40% before detailed routing
+     - detailed route, stopped
+     - -5.5 (global route)
+     - -8
+     - +14.0 (global route)
+     - 0
+     - 13, stalled for five iterations
+     - 24,939
+   * - T14
+     - galop_ocu
+     - 120964b, working build, views of P13
+     - signed off whole
+     - -2.9
+     - -6
+     - -6.5 (func FF), -3.2 (capture FF), -656.8 (shift ports)
+     - 0 (CUGR)
+     - 0, drc passes on its sampled windows
+     - 14,781 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -341,7 +371,7 @@ choice of 40 entries, P5 and P6), ``top_walker_port.rst`` (T1 to T4),
 ``part_route_signoff.rst`` (P7, P8), ``top_clock_tree.rst`` (T5),
 ``top_walker_port.rst`` (T6), ``part_p9_p10.rst`` (P9, P10),
 ``top_clock_route.rst`` (T7 to T10), ``top_ir_eco.rst`` (T11, T11e) and
-``closure_p11_t12.rst`` (P11, T12t, T12, P12) and ``closure_p13_t13.rst``
-(T13t, P13, T13).
+``closure_p11_t12.rst`` (P11, T12t, T12, P12), ``closure_p13_t13.rst``
+(T13t, P13, T13) and ``closure_p14_t14.rst`` (P14t, P14, T14).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.

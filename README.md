@@ -15,37 +15,38 @@ staggered shift groups.
 
 ![ocu_part layout](runs/pictures/ocu_part.png)
 
-The design is **not signed off**. In runs P13 (partition) and T13 (top),
-built in the working build folder from commit 5dbb7bf and signed off whole,
-both levels end OPEN: every miss that remains stands in `signoff/pending`.
-The table gives each target against the latest measured figure, with the run
-that produced it; the runs are listed in `runs/runs.rst` and this pass is
-recorded in `runs/closure_p13_t13.rst` (the first `make signoff` from a clean
+The design is **not signed off**. In runs P13 (partition) and T14 (top),
+built in the working build folder and signed off whole, both levels end
+OPEN: every miss that remains stands in `signoff/pending`. The table gives
+each target against the latest measured figure, with the run that produced
+it; the runs are listed in `runs/runs.rst`, P13 is recorded in
+`runs/closure_p13_t13.rst` and T14 with the partition's two dropped
+attempts in `runs/closure_p14_t14.rst` (the first `make signoff` from a clean
 checkout, runs P11 and T12, in `runs/closure_p11_t12.rst`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s; the top's goal passes | T13 sign-off, top bench `+test=workload` |
+| throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s; the top's goal passes | T14 sign-off, top bench `+test=workload` |
 | hit latency | at most 7 cycles west to east | exactly 7 (RTL) | both benches' workload runs |
-| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +5.7 ps; top -8.6 ps at 12 endpoints, the `walk_rsp_valid` port into a register whose leaf is 110 ps early | P13, T13 sign-off |
-| hold at SS and FF | no negative slack in any mode | partition +5.9 ps in every mode; top -16.5 ps (SS) and -14.2 ps (FF) in func between early and late spine leaves, -82.0 ps in capture and -82.0 ps in shift on links between core and fabric registers of group 0, and -647.1 ps in shift on the ports of groups 1 to 3 (ideal clock edge, see Status) | P13, T13 sign-off |
-| port skew | port registers within 41.7 ps of the mean | partition 21.6 ps, passes; top 108.1 ps in func at SS, 4 of 123 registers over, shift and capture pass | P13, T13 sign-off |
+| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +5.7 ps; top -2.9 ps at 5 endpoints, the `walk_rsp_entry` ports into walker port registers that are still clocked early | P13, T14 sign-off |
+| hold at SS and FF | no negative slack in any mode | partition +5.9 ps in every mode; top -2.2 ps (SS, 1 endpoint) and -6.5 ps (FF, 31 endpoints) in func on the spine's fill request copies and request ports, capture passes at SS and misses by 3.2 ps at FF on the same spine copies, shift registers pass at SS and TT, and -656.8 ps in shift on the ports of groups 1 to 3 (ideal clock edge, see Status) | P13, T14 sign-off |
+| port skew | port registers within 41.7 ps of the mean | partition 21.6 ps, passes; top 71.0 ps in func at SS (4 of 123 registers over), 42.6 ps at FF, shift and capture pass | P13, T14 sign-off |
 | partition utilization and shape | 54%, about 2:1 | 56.8% routed, 171.83 x 86.94 um core (1.98); outline 15,502 um2 against 15,550 | P13, own check and sign-off goal |
-| top outline | at most 158,300 um2 | 158,242 um2, the spine held to the bound | T13 sign-off goal |
-| top channels | at most 12 um | 10.84 um | T13, own check |
-| cells | about 217,000 | 214,253 synthesized (8 x 24,935 + 14,773); 288,206 after the back end | P13 and T13, own check |
+| top outline | at most 158,300 um2 | 158,242 um2, the spine held to the bound | T14 sign-off goal |
+| top channels | at most 12 um | 10.84 um | T14, own check |
+| cells | about 217,000 | 214,253 synthesized (8 x 24,935 + 14,773); 295,002 after the back end | P13 and T14, own check |
 | tracker entries | 16 to 48 | 40 | `runs/tracker_size.rst` |
-| SLVT share | at most 28% of cells | 0% at both levels | P13 and T13, own checks |
-| hold buffers | under 8% of cell area | partition 4.66% (3,589 buffers); top 16.09% (8,391) | P13 and T13, own checks |
-| clock skew | 60 ps (plan) | partition 74.0 ps; top 184.5 ps, insertion 786.6 to 971.2 ps | P13 and T13, own checks |
-| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.284%, VSS 0.433%, 28.29 mW; top VDD 0.821%, VSS 0.699%, 238.4 mW; both pass | P13, T13 sign-off |
-| static IR, shift | as above | partition 0.096%, 10.22 mW; top VDD 0.313%, VSS 0.325%, 88.5 mW; both pass | P13 and T13 sign-off, shift variant |
-| slew | 320 ps (Liberty) | partition 322.7 ps at FF at one ICG's test enable; top passes | P13, T13 sign-off |
-| scan chains | balanced within each group, no chain crosses a group | partition chains of 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,653 and 2,654 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | P13 and T13, own checks |
-| DRC and LVS | clean | partition drc and lvs pass; top drc passes on its sampled windows (323 of 1,615), lvs passes | P13, T13 sign-off |
-| RTL comparison | every register proved | partition passes; top passes (5,261 registers), where T12 left 490 unproved | P13, T13 sign-off |
-| flat timing | no negative slack in any mode at SS and FF | setup -26.1 ps in func at SS (a port into a clock gate inside `u_part7`, whose registers are 36.1 ps early), passes elsewhere; hold -15.5 ps (func SS), -16.8 ps (func FF), -41.9 ps (shift), -82.0 ps (capture), on the spine and on the links between core and fabric registers of group 0; the shift ports of groups 1 to 3 pass | P13 and T13, own check |
-| sign-off | SIGNOFF PASS at every level | partition OPEN, 27 checks pass (shift variant 27); top OPEN, 26 checks pass, open: slack, clocks, levels | P13, T13 |
+| SLVT share | at most 28% of cells | 0% at both levels | P13 and T14, own checks |
+| hold buffers | under 8% of cell area | partition 4.66% (3,589 buffers); top 24.61% (15,223), up from 16.09% with the wider hold margin | P13 and T14, own checks |
+| clock skew | 60 ps (plan) | partition 74.0 ps; top 116.4 ps, insertion 848.3 to 964.7 ps | P13 and T14, own checks |
+| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.284%, VSS 0.433%, 28.29 mW; top VDD 0.784%, VSS 0.756%, 238.2 mW; both pass | P13, T14 sign-off |
+| static IR, shift | as above | partition 0.096%, 10.22 mW; top VDD 0.321%, VSS 0.320%, 88.9 mW; both pass | P13 and T14 sign-off, shift variant |
+| slew | 320 ps (Liberty) | partition 322.7 ps at FF at one ICG's test enable; top passes | P13, T14 sign-off |
+| scan chains | balanced within each group, no chain crosses a group | partition chains of 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,653 and 2,654 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | P13 and T14, own checks |
+| DRC and LVS | clean | partition drc and lvs pass; top drc passes on its sampled windows (323 of 1,615), lvs passes | P13, T14 sign-off |
+| RTL comparison | every register proved | partition passes; top passes | P13, T14 sign-off |
+| flat timing | no negative slack in any mode at SS and FF | setup -26.5 ps in func at SS (a request port into `u_part0`), passes elsewhere; hold -14.9 ps (func SS), -14.3 ps (func FF), -22.9 and -12.0 ps (capture SS and FF, from `u_part7` into the spine), -5.0 ps (shift FF, a request port); the shift ports of groups 1 to 3 pass at SS | P13 and T14, own check |
+| sign-off | SIGNOFF PASS at every level | partition OPEN, 27 checks pass (shift variant 27); top OPEN, 26 checks pass, open: slack, clocks, levels | P13, T14 |
 
 ## Release 1.0
 
@@ -53,43 +54,41 @@ Release 1.0 is commit 5c41d1f, with its figures from runs P11 and T12
 (`runs/closure_p11_t12.rst`). It is **not signed off**: `signoff run
 --release` failed at the partition on ir and slack, and the top's whole run
 failed on its outline. The hand-off (`make handoff`) is now built from the
-P13 and T13 build, and `doc/integration.rst` says what integration receives
-and what is open. On the P13 and T13 build, `signoff run --release` fails
+P13 and T14 build, and `doc/integration.rst` says what integration receives
+and what is open. On the P13 and T13 build, `signoff run --release` failed
 at the partition on electrical alone (one slew miss, 28 checks pass) and at
-the top on slack, clocks and levels (27 checks pass); excerpts of the
+the top on slack, clocks and levels (27 checks pass); it was not run on T14,
+whose whole run is open on the same three checks. Excerpts of the
 hand-off's summaries are in `runs/excerpts/handoff_*_t13.txt`.
 
 ## Status
 
-- Closed in this pass: the top's outline, held to the specification's bound
-  by the floorplan (158,242 um2); the top's static IR in both workloads
-  (3.04% to 0.821% functional), by an M7 pair on the partitions' middle line
-  and a partition abstract whose supply pins are pieces under the top's
-  straps, since sign-off's solver draws a block's current from the middle
-  of each pin shape; the partition's IR (0.806% to 0.433%), with M5 pairs
-  every 2.7 um; capture hold between partitions and spine (-152.0 ps in
-  T12), with the clock generator's gates and muxes placed together; the
-  top's slew misses; the RTL comparison, with the log's grant kept apart
-  from the spine's credit register; the partition's setup, by VT swaps in a
-  new partition ECO stage.
-- Open, largest first: hold in shift and capture on the links between core
-  and fabric registers of group 0, which the flow never repairs because the
-  two clocks are asynchronous in its constraints (-82.0 ps); the top's hold
-  buffers (16.09%); the top's clock skew and insertion, balanced toward
-  the far spine copies; the top's port skew and setup at the walker port
-  (108.1 ps, -8.6 ps), from leaves that routing left early; func hold on
-  spine registers (-16.5 ps); the partition pin of `u_part7`, whose chain
-  routes faster than its estimate (36.1 ps early); the partition's clock
-  skew (74.0 ps) and one slew miss (322.7 ps at FF). Each stands in
+- Closed or nearly closed in this pass: hold in capture and shift on the
+  links between core and fabric registers of group 0 (-82.0 ps in T13),
+  by a hold repair before routing under the functional constraints with the
+  cuts between the two clocks taken out; the walker port registers that the
+  leaf balancing could not delay, now on delay chains of their own (port
+  skew 108.1 to 71.0 ps, setup -8.6 to -2.9 ps); func hold, from -16.5 to
+  -2.2 ps at SS, with 30 ps of hold margin before routing; the pin of
+  `u_part7`, now 5.6 ps before the top's mean (36.1 ps in T13).
+- Open, largest first: the top's hold buffers, 24.61% of its cell area,
+  which the wider hold margin raised from 16.09%; the top's clock skew and
+  insertion (116.4 ps, up to 964.7 ps); the top's port skew (71.0 ps at the
+  log's report registers) and setup at the walker ports (-2.9 ps); hold at FF
+  on the spine's fill request copies (-6.5 ps func, -3.2 ps capture and
+  shift); `u_part2`'s pin, swapped 9 ps past its target by the ECO (38.0 ps
+  late); the partition's clock skew (74.0 ps) and one slew miss (322.7 ps at
+  FF at one scan_en leaf), which three fixes have not closed. Each stands in
   `signoff/pending` with its figure.
 - In shift mode the ports of groups 1 to 3 count from the ideal edge of their
   group clock, because sign-off's `at_mean_arrival` measures the mean
   arrival over the top's own registers, and these groups clock only
-  partition registers. That is a limit of the command. The flat timing
-  check, which sees the partitions' registers, stands in for these ports.
-  The same sign-off item also holds 8 register paths of group 0 at SS (109
-  at FF), which are the design's, so the row in `signoff/pending` is not
-  yet a 'tool:' row of its own.
+  partition registers. That is a limit of the command. At SS and TT these
+  ports are now the only shift misses, so both items stand in
+  `signoff/pending` as rows whose reason starts with 'tool:'; at FF the same
+  item also holds 26 register paths of the spine, which are the design's.
+  The flat timing check, which sees the partitions' registers, stands in
+  for these ports.
 - Mutants: the mutants check passes at both levels. The one survivor of the
   top's run, the decision stage's slot claim taken for every operation kind
   (`ocu_decision.sv`), is equivalent. The claim changes only the lowest free
