@@ -163,7 +163,12 @@ still miss by 2.9 ps: their registers sit 143 ps before the register that the
 415 ps budget counts from (781 against 924 ps, late arrivals), and seven hold
 buffers on the input take 210 ps.
 
-Own checks. The top's hold buffers rose from 8,391 (16.09%) to 15,223
+Hand-off. ``make handoff`` rebuilt the hand-off from this build (38 files,
+manifest at commit a1372cf, tree clean); excerpts of its summaries are in
+``runs/excerpts/handoff_timing_t14.txt`` and ``handoff_ir_t14.txt``.
+
+Own checks. ``make own-checks`` passes with every miss listed in
+``signoff/pending``. The top's hold buffers rose from 8,391 (16.09%) to 15,223
 (24.61%) with the wider hold margin before routing; that is the price of the
 hold figures above, and the buffers have not been broken down by path. The
 core clock's skew fell from 184.5 to 116.4 ps. The ECO's swaps brought

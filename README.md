@@ -59,7 +59,7 @@ and what is open. On the P13 and T13 build, `signoff run --release` failed
 at the partition on electrical alone (one slew miss, 28 checks pass) and at
 the top on slack, clocks and levels (27 checks pass); it was not run on T14,
 whose whole run is open on the same three checks. Excerpts of the
-hand-off's summaries are in `runs/excerpts/handoff_*_t13.txt`.
+hand-off's summaries are in `runs/excerpts/handoff_*_t14.txt`.
 
 ## Status
 
