@@ -88,7 +88,8 @@ hand-off's summaries are in `runs/excerpts/handoff_*_t14.txt`.
   `signoff/pending` as rows whose reason starts with 'tool:'; at FF the same
   item also holds 26 register paths of the spine, which are the design's.
   The flat timing check, which sees the partitions' registers, stands in
-  for these ports.
+  for these ports and passes them at SS (+20.1 ps); at FF it misses two
+  request ports by 5.0 and 1.8 ps, which are the design's.
 - Mutants: the mutants check passes at both levels. The one survivor of the
   top's run, the decision stage's slot claim taken for every operation kind
   (`ocu_decision.sv`), is equivalent. The claim changes only the lowest free
