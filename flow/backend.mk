@@ -7,6 +7,9 @@ finish_script = $(or $(wildcard flow/$(1)/finish.tcl),flow/lib/finish.tcl)
 test_hold_script = $(wildcard flow/$(1)/test_hold.tcl)
 # A level with an ECO script changes its routed database in a stage of its own, which the finishing stage then reads.
 eco_script = $(wildcard flow/$(1)/eco.tcl)
+# Scripts that a level's clock and route stages, and its ECO, source besides their own.
+hold_script = $(wildcard flow/$(1)/hold.tcl)
+eco_timing_script = $(wildcard flow/$(1)/eco_timing.tcl)
 routed_stage = $(if $(call eco_script,$(1)),eco,route)
 
 # $(call backend,BLOCK,LEVEL) defines the stages from the placed database to the hand-off views of one level.
@@ -16,13 +19,13 @@ scan-$(2): place-$(2) $(if $(filter top,$(2)),views-final-part)
 	  $$(call flow_env,$(1)) $$(OPENROAD) flow/lib/scan_stitch.tcl)
 
 clock-tree-$(2): scan-$(2)
-	$$(call stage,$(1),clock_tree,build/$(1)/scan.stamp $(call clock_script,$(1)) flow/lib/clock_balance.tcl,clock_tree.odb,\
+	$$(call stage,$(1),clock_tree,build/$(1)/scan.stamp $(call clock_script,$(1)) flow/lib/clock_balance.tcl $(call hold_script,$(1)),clock_tree.odb,\
 	  $$(call flow_env,$(1)) $$(OPENROAD) $(call clock_script,$(1)))
 
 # With a test-mode hold script, the stage repairs in the functional constraints, then in the test constraints, and
 # then routes, each in a session of its own.
 global-route-$(2): clock-tree-$(2)
-	$$(call stage,$(1),global_route,build/$(1)/clock_tree.stamp $(call global_route_script,$(1))$(if $(call test_hold_script,$(1)), $(call test_hold_script,$(1)) constraints/$(1)/flow_test.sdc),global_route.odb,\
+	$$(call stage,$(1),global_route,build/$(1)/clock_tree.stamp $(call global_route_script,$(1)) $(call hold_script,$(1))$(if $(call test_hold_script,$(1)), $(call test_hold_script,$(1)) constraints/$(1)/flow_test.sdc),global_route.odb,\
 	  $(if $(call test_hold_script,$(1)),{ $$(call flow_env,$(1)) GR_STEP=repair $$(OPENROAD) $(call global_route_script,$(1)) && $$(call flow_env,$(1)) $$(OPENROAD) $(call test_hold_script,$(1)) && $$(call flow_env,$(1)) GR_STEP=route $$(OPENROAD) $(call global_route_script,$(1)); },$$(call flow_env,$(1)) $$(OPENROAD) $(call global_route_script,$(1))))
 
 route-$(2): global-route-$(2)
@@ -30,8 +33,8 @@ route-$(2): global-route-$(2)
 	  $$(call flow_env,$(1)) $$(OPENROAD) flow/lib/detail_route.tcl)
 
 eco-$(2): route-$(2)
-	$(if $(call eco_script,$(1)),$$(call stage,$(1),eco,build/$(1)/route.stamp $(call eco_script,$(1)),eco.odb,\
-	  for step in pick apply; do $$(call flow_env,$(1)) ECO_STEP=$$$$step $$(OPENROAD) $(call eco_script,$(1)) || exit 1; done))
+	$(if $(call eco_script,$(1)),$$(call stage,$(1),eco,build/$(1)/route.stamp $(call eco_script,$(1)) $(call eco_timing_script,$(1)),eco.odb,\
+	  for step in $(if $(call eco_timing_script,$(1)),pick timing apply,pick apply); do $$(call flow_env,$(1)) ECO_STEP=$$$$step $$(OPENROAD) $(call eco_script,$(1)) || exit 1; done))
 
 final-$(2): eco-$(2)
 	$$(call stage,$(1),final,build/$(1)/$(call routed_stage,$(1)).stamp $(call finish_script,$(1)),final/$(1).gds,\

@@ -1,4 +1,5 @@
 source flow/lib/stage.tcl
+source flow/galop_ocu/hold.tcl
 set corners {SS FF}
 open_stage scan flow
 set block [ord::get_db_block]
@@ -507,9 +508,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR
-# Hold keeps 15 ps in hand and setup 30 ps, as in the partition.
+# Hold keeps 15 ps in hand and setup 30 ps, as in the partition, and links within one leaf 10 ps.
 repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+repair_hold 15 10
 
 # DETAILED PLACEMENT
 detailed_placement

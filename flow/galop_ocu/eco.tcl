@@ -1,16 +1,25 @@
 source flow/lib/stage.tcl
-set corners {SS}
+# The timing step reads both corners, since its swaps are judged on setup at SS and hold at FF. The functional
+# constraints have no generated clock, whose latency would mix the corners.
+set corners [expr {$::env(ECO_STEP) eq "timing" ? {SS FF} : {SS}}]
 set ::clock_tree_built 1
 open_stage route flow
 set block [ord::get_db_block]
 file mkdir $build/eco
 
-# The stage runs twice. The first session extracts the routed database and picks the cells to change, and the second
-# changes them in a fresh copy, because extraction drops the router's patches from the database in memory.
-if {$::env(ECO_STEP) eq "apply"} {
+proc read_swaps {} {
+    global build
     set file [open $build/eco/swaps.txt]
     set swaps [read $file]
     close $file
+    return $swaps
+}
+
+# The stage runs in three sessions. The first extracts the routed database and aligns the partition pins, the second
+# changes cells for setup and hold on both corners, and the third makes all changes in a fresh copy, because
+# extraction drops the router's patches from the database in memory.
+if {$::env(ECO_STEP) eq "apply"} {
+    set swaps [read_swaps]
     foreach {inst master} $swaps {
         replace_cell [get_cells $inst] $master
     }
@@ -29,6 +38,20 @@ foreach net [$block getNets] {
 }
 
 # PARASITICS
+if {$::env(ECO_STEP) eq "timing"} {
+    foreach corner $corners {
+        read_spef -corner $corner $build/eco/route.spef
+    }
+    set swaps [read_swaps]
+    foreach {inst master} $swaps {
+        replace_cell [get_cells $inst] $master
+    }
+    source flow/galop_ocu/eco_timing.tcl
+    set file [open $build/eco/swaps.txt w]
+    puts $file $swaps
+    close $file
+    exit
+}
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/eco/route.spef
 read_spef $build/eco/route.spef
@@ -78,51 +101,30 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {$inst getName}]] {
         lappend chain $driver
         set driver [net_driver [[$driver findITerm A] getNet]]
     }
+    # A swap that would take the pin further past the target than it stood short of it is undone, and the chain
+    # ends there. Stopping at the first swap past the target left u_part2 9 ps late in T14.
     foreach buffer $chain {
-        if {[pin_latency $pin] >= $target - 5} {
+        set latency [pin_latency $pin]
+        if {$latency >= $target} {
             break
         }
         set master [[$buffer getMaster] getName]
         if {![string match *_ASAP7_75t_L $master]} {
             continue
         }
-        set master [string range $master 0 end-1]R
-        replace_cell [get_cells [$buffer getName]] $master
-        lappend swaps [$buffer getName] $master
+        set slower [string range $master 0 end-1]R
+        replace_cell [get_cells [$buffer getName]] $slower
+        if {[pin_latency $pin] - $target > $target - $latency} {
+            replace_cell [get_cells [$buffer getName]] $master
+            break
+        }
+        lappend swaps [$buffer getName] $slower
     }
     puts [format "eco: %s from %.1f to %.1f ps, %d buffers in its chain" $pin $before [pin_latency $pin] [llength $chain]]
 }
 puts "eco: [expr {[llength $swaps] / 2}] buffers to RVT"
 
-# SETUP
-# Every RVT cell on a path within 5 ps of a setup miss goes to LVT, as in the partition's ECO, apart from hold
-# buffers, whose delay other paths need. Hold repair with 30 ps in hand had put a hold buffer on the output of
-# change_ppn[18]_reg, which also starts the spine's worst setup path (T14 on the views of P14t: -20.8 ps at
-# u_fill.walk_stale[0]_reg). The paths are read in full first, because a swap invalidates the paths found.
-set picked [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 5] {
-    foreach pin [[$path_end path] pins] {
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq "" || [get_property $pin direction] ne "output"} {
-            continue
-        }
-        set name [get_full_name $cell]
-        if {[string match *_ASAP7_75t_R [get_property $cell ref_name]] && ![string match hold* $name]} {
-            dict set picked $name 1
-        }
-    }
-}
-set setup_swaps 0
-foreach name [dict keys $picked] {
-    set cell [get_cells $name]
-    set master [string range [get_property $cell ref_name] 0 end-1]L
-    replace_cell $cell $master
-    lappend swaps $name $master
-    incr setup_swaps
-}
-puts "eco: $setup_swaps cells on paths within 5 ps of a setup miss to LVT"
 report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 set file [open $build/eco/swaps.txt w]
 puts $file $swaps
 close $file

@@ -1,4 +1,5 @@
 source flow/lib/stage.tcl
+source flow/galop_ocu/hold.tcl
 set corners {SS FF}
 set ::clock_tree_built 1
 
@@ -20,10 +21,10 @@ if {$::env(GR_STEP) eq "repair"} {
     # at up to 343 ps against 320 (T12).
     repair_design -slew_margin 40 -cap_margin 10
     repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
-    # Hold keeps 30 ps in hand. With 15, routing left hold misses down to -16.5 ps at SS and -14.2 ps at FF on the
-    # spine's fill response copies and their scan links (T13), so the routed paths came out up to 31.5 ps shorter
-    # than their estimates.
-    repair_timing -hold -hold_margin 30 -max_buffer_percent 40
+    # Hold keeps 30 ps in hand between leaves and 10 ps within one. With 15, routing left hold misses down to -16.5 ps
+    # at SS and -14.2 ps at FF on the spine's fill response copies and their scan links (T13), so the routed paths
+    # came out up to 31.5 ps shorter than their estimates.
+    repair_hold 30 10
     detailed_placement
     save_stage repair
     exit

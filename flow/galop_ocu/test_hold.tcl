@@ -1,4 +1,5 @@
 source flow/lib/stage.tcl
+source flow/galop_ocu/hold.tcl
 set corners {SS FF}
 set ::clock_tree_built 1
 open_stage repair flow_test
@@ -15,7 +16,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-repair_timing -hold -hold_margin 30 -max_buffer_percent 10
+repair_hold 30 10 10
 detailed_placement
 check_placement
 

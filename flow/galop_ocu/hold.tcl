@@ -1,0 +1,68 @@
+# HOLD REPAIR BY LEAF
+# A margin for the error of the placement estimate is needed only where launch and capture clocks part above their
+# leaf. Where a register's data or scan input is driven, through buffers alone, by a register on the same leaf net,
+# both clock pins share the whole tree and the estimate's error is the short data wire's. Such links take the
+# smaller margin. With one margin of 30 ps for every path, 3,109 scan links on one leaf carried 3,910 hold buffers in
+# T14, and sign-off still gave them 28 ps or more at FF.
+proc one_leaf_links {} {
+    set links {}
+    foreach cell [all_registers -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            continue
+        }
+        foreach pin_name {SI D} {
+            set iterm [$inst findITerm $pin_name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set driver [link_driver [$iterm getNet]]
+            if {$driver eq ""} {
+                continue
+            }
+            set driver_clock [$driver findITerm CLK]
+            if {$driver_clock ne "NULL" && [$driver_clock getNet] eq [$clock getNet]} {
+                lappend links [get_pins [get_full_name $cell]/$pin_name]
+            }
+        }
+    }
+    return $links
+}
+
+# The register that drives a net through single-input buffers, or nothing.
+proc link_driver {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match SDFH* $master]} {
+            return $driver
+        }
+        if {![string match BUF* $master] && ![string match HB* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Hold buffers are the kit's delay cells in RVT, which give about twice the delay of BUFx2 for their area (36 ps
+# against 14 ps at FF for HB4xp67).
+proc repair_hold {margin one_leaf_margin {buffer_percent 40}} {
+    set links [one_leaf_links]
+    puts "hold: [llength $links] links within one leaf take $one_leaf_margin ps, the others $margin ps"
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    unset_dont_use $delay_cells
+    set_false_path -hold -to $links
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+    unset_path_exceptions -hold -to $links
+    repair_timing -hold -hold_margin $one_leaf_margin -max_buffer_percent $buffer_percent
+    set_dont_use $delay_cells
+}
