@@ -1,9 +1,12 @@
 # Setup and hold by VT swaps, sourced by the ECO's timing step with SS and FF loaded. A swap keeps the cell's
 # layout apart from its VT layer, so no wire changes. Each swap is timed at once and undone if it costs the other
-# check its margin.
+# check its margin. The windows are wider than a miss, because sign-off read the walker and request ports about 4 ps
+# worse than this session did on T14's route.
+set setup_window 10
+set hold_window 5
 
-# The cells on a path's data part that a swap may change: standard cells only, since the partitions and SRAMs have no
-# flavour to change to.
+# The cells of a path from its startpoint on that a swap may change: standard cells only, since the partitions and
+# SRAMs have no flavour to change to.
 proc path_cells {path_end} {
     set cells {}
     foreach point [get_property $path_end points] {
@@ -42,41 +45,50 @@ proc swap_flavour {name flavour} {
 }
 
 # SETUP
-# Every RVT cell on a path within 5 ps of a setup miss goes to LVT. A hold buffer goes too where its hold slack stays
-# 5 ps or more: the walker's entry inputs kept seven hold buffers in T14 after routing had left their port registers
-# 143 ps early, and missed setup by 2.9 ps.
-set picked [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 5] {
-    foreach name [path_cells $path_end] {
-        if {[string match *_R [get_property [get_cells $name] ref_name]]} {
-            dict set picked $name 1
+# Every RVT cell on a path within the window of a setup miss goes to LVT where its hold slack stays 2 ps or more, and
+# a hold buffer where it stays 5 ps: the walker's entry inputs kept seven hold buffers in T14 after routing had left
+# their port registers 143 ps early, and missed setup by 2.9 ps. The pass runs again after the hold swaps, which
+# change the loads and slews of the paths around them. The paths are read in full first, because a swap invalidates
+# the paths found.
+proc repair_setup {} {
+    global swaps setup_window
+    set picked [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_window] {
+        foreach name [path_cells $path_end] {
+            if {[string match *_R [get_property [get_cells $name] ref_name]]} {
+                dict set picked $name 1
+            }
         }
     }
-}
-set setup_swaps 0
-foreach name [dict keys $picked] {
-    set before [swap_flavour $name L]
-    if {[string match hold* $name] && [cell_slack $name min] < 5} {
-        replace_cell [get_cells $name] $before
-        continue
+    set count 0
+    foreach name [dict keys $picked] {
+        set before [swap_flavour $name L]
+        if {[cell_slack $name min] < ([string match hold* $name] ? 5 : 2)} {
+            replace_cell [get_cells $name] $before
+            continue
+        }
+        lappend swaps $name [get_property [get_cells $name] ref_name]
+        incr count
     }
-    lappend swaps $name [get_property [get_cells $name] ref_name]
-    incr setup_swaps
+    return $count
 }
-puts "eco: $setup_swaps cells on paths within 5 ps of a setup miss to LVT"
+puts "eco: [repair_setup] cells on paths within $setup_window ps of a setup miss to LVT"
 
 # HOLD
-# Paths within 2 ps of a hold miss take one LVT cell to RVT per round, nearest the endpoint first, where setup keeps
-# 10 ps through it. Sign-off left 31 such endpoints at FF in T14, none worse than -6.5 ps. The paths are read in
-# full first, because a swap invalidates the paths found.
+# Paths within the window of a hold miss take one LVT cell to RVT per round, nearest the endpoint first, where setup
+# keeps 10 ps through it. Sign-off left 31 such endpoints at FF in T14, none worse than -6.5 ps.
 set hold_swaps 0
+set blocked [dict create]
 for {set round 1} {$round <= 4} {incr round} {
     set changed 0
-    set paths [lmap path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 2] {
-        lreverse [path_cells $path_end]
-    }]
-    foreach path $paths {
-        foreach name $path {
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_window] {
+        lappend paths [list [get_full_name [get_property $path_end endpoint]] [lreverse [path_cells $path_end]]]
+    }
+    foreach entry $paths {
+        lassign $entry endpoint cells
+        set done 0
+        foreach name $cells {
             if {![string match *_L [get_property [get_cells $name] ref_name]] || [cell_slack $name max] < 20} {
                 continue
             }
@@ -87,7 +99,11 @@ for {set round 1} {$round <= 4} {incr round} {
             }
             lappend swaps $name [get_property [get_cells $name] ref_name]
             incr changed
+            set done 1
             break
+        }
+        if {!$done} {
+            dict set blocked $endpoint 1
         }
     }
     puts "eco: hold round $round, $changed cells to RVT"
@@ -96,7 +112,72 @@ for {set round 1} {$round <= 4} {incr round} {
         break
     }
 }
-puts "eco: $hold_swaps cells on paths within 2 ps of a hold miss to RVT"
+puts "eco: $hold_swaps cells on paths within $hold_window ps of a hold miss to RVT"
+
+# PARTITION PINS BACK
+# An input of a partition with no cell left to slow, such as a request valid behind its single port buffer, is
+# helped by the partition's pin coming earlier. The buffers that the alignment took to RVT go back to LVT, nearest the
+# pin first, while setup into the partition keeps 5 ps and hold out of it the window. In T14 the alignment had moved
+# four pins 15 to 62 ps later after the repair, and req_valid[0] into u_part0 missed by 7.3 ps at FF.
+proc worst_slack {side args} {
+    set path_end [lindex [find_timing_paths -path_delay $side -group_path_count 1 {*}$args] 0]
+    expr {$path_end eq "" ? 1e9 : [get_property $path_end slack]}
+}
+proc chain_buffers {inst} {
+    set chain {}
+    set net [[$inst findITerm clk] getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^clock_(repeater|delay)} [$driver getName]]} {
+            return $chain
+        }
+        lappend chain [$driver getName]
+        set net [[$driver findITerm A] getNet]
+    }
+}
+set early 0
+set partitions [dict create]
+foreach endpoint [dict keys $blocked] {
+    set inst [$block findInst [file dirname $endpoint]]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] in $hardened} {
+        dict set partitions [$inst getName] 1
+    }
+}
+foreach name [dict keys $partitions] {
+    set inputs {}
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "clk"} {
+            lappend inputs $pin
+        }
+    }
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    foreach buffer [chain_buffers [$block findInst $name]] {
+        set hold_in [worst_slack min -to $inputs]
+        if {$hold_in >= $hold_window} {
+            break
+        }
+        if {![string match *_R [get_property [get_cells $buffer] ref_name]]} {
+            continue
+        }
+        set before [swap_flavour $buffer L]
+        if {[worst_slack min -to $inputs] <= $hold_in || [worst_slack max -to $inputs] < 5 \
+            || [worst_slack min -through $outputs] < $hold_window} {
+            replace_cell [get_cells $buffer] $before
+            break
+        }
+        lappend swaps $buffer [get_property [get_cells $buffer] ref_name]
+        incr early
+    }
+    puts [format "eco: %s inputs at %.1f ps of hold" $name [worst_slack min -to $inputs]]
+}
+puts "eco: $early partition chain buffers back to LVT"
+puts "eco: [repair_setup] cells on paths within $setup_window ps of a setup miss to LVT after the hold swaps"
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
