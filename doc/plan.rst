@@ -606,7 +606,15 @@ Hold is repaired at the clock tree stage and again before global routing,
 both times with clock wires estimated on M5, as when the tree was aligned.
 Before global routing it keeps 30 ps in hand, since with 15 ps the routed
 paths into the spine's fill response copies came out up to 31.5 ps shorter
-than their estimates (T13: -16.5 ps at SS, -14.2 ps at FF). The flow's
+than their estimates (T13: -16.5 ps at SS, -14.2 ps at FF). That margin is
+for paths whose two clocks part above their leaves. A register input driven,
+through buffers only, by a register on the same leaf net shares its whole
+clock path, so it keeps 10 ps. These are nearly all scan links: 3,109 of
+them carried 3,910 of T14's 15,223 hold buffers. Hold is padded with the
+kit's HB4xp67 delay cells in RVT, which give about 35 ps at FF for the area
+of 1.4 BUFx2 (14 ps). They are weak drivers, so a delay cell whose net spans
+more than 25 um is made a BUFx2 and the paths through it are repaired again
+with buffers alone. The flow's
 constraints leave scan_en and test_mode free, so that the scan links are
 timed, but cut every path from the two ports themselves. Sign-off holds both
 constant in every mode, and the clock generator closes the group gates in the
@@ -626,6 +634,15 @@ pin first. The two flavours differ only in the VT layer, so no wire changes.
 In run T11e this took the pins from 372 to 492 ps down to 419 to 492 ps.
 The chain of ``u_part7`` has only five buffers, and in T13 all five in RVT
 left its pin at 440.0 ps against 490.8 ps due.
+
+After the alignment the top's ECO swaps flavours for timing, with both
+corners loaded. RVT cells on paths within 10 ps of a setup miss go to LVT
+where hold keeps 2 ps, and LVT cells on paths within 5 ps of a hold miss go
+to RVT where setup keeps 10 ps. A partition whose inputs still miss hold with
+no cell left to slow, such as a request valid behind its one port buffer,
+gets buffers of its chain back to LVT while setup into it keeps 5 ps. The
+windows are wider than a miss, because sign-off read the port paths about
+4 ps worse than the ECO's session did (T14e).
 
 The partition has an ECO stage of the same kind. It swaps every RVT cell on
 a path within 5 ps of a setup miss, and the driver of every pin within 5% of

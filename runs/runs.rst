@@ -361,6 +361,26 @@ preceded it where the run came before the commit.
      - 0 (CUGR)
      - 0, drc passes on its sampled windows
      - 14,781 own
+   * - T14e
+     - galop_ocu
+     - bf0092f ECO on a copy of T14's route, views of P13
+     - ECO, sign-off slack and clocks only
+     - pass
+     - 0
+     - -2.4 (func FF, 1 endpoint), -3.4 (capture SS, 1), -637.8 (shift ports)
+     - 0 (CUGR)
+     - n/a
+     - 14,781 own
+   * - T15
+     - galop_ocu
+     - bf0092f, working build, views of P13
+     - signed off whole
+     - -0.8
+     - -1
+     - -18.5 (func SS), -15.8 (func FF), -8.0 (capture FF), -637.4 (shift ports)
+     - 0 (CUGR)
+     - 0, drc passes on its sampled windows
+     - 14,781 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -372,6 +392,7 @@ choice of 40 entries, P5 and P6), ``top_walker_port.rst`` (T1 to T4),
 ``top_walker_port.rst`` (T6), ``part_p9_p10.rst`` (P9, P10),
 ``top_clock_route.rst`` (T7 to T10), ``top_ir_eco.rst`` (T11, T11e) and
 ``closure_p11_t12.rst`` (P11, T12t, T12, P12), ``closure_p13_t13.rst``
-(T13t, P13, T13) and ``closure_p14_t14.rst`` (P14t, P14, T14).
+(T13t, P13, T13), ``closure_p14_t14.rst`` (P14t, P14, T14) and
+``closure_t15.rst`` (T14e, T15, T16).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.

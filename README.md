@@ -15,38 +15,40 @@ staggered shift groups.
 
 ![ocu_part layout](runs/pictures/ocu_part.png)
 
-The design is **not signed off**. In runs P13 (partition) and T14 (top),
-built in the working build folder and signed off whole, both levels end
-OPEN: every miss that remains stands in `signoff/pending`. The table gives
-each target against the latest measured figure, with the run that produced
-it; the runs are listed in `runs/runs.rst`, P13 is recorded in
-`runs/closure_p13_t13.rst` and T14 with the partition's two dropped
-attempts in `runs/closure_p14_t14.rst` (the first `make signoff` from a clean
-checkout, runs P11 and T12, in `runs/closure_p11_t12.rst`).
+The design is **not signed off**. In runs P13 (partition) and T15 (top),
+built in the working build folder and signed off whole, the partition ends
+OPEN and the top FAIL, the latter against the pending list of its time,
+which did not yet name T15's new misses; every miss that remains now stands
+in `signoff/pending`. The table gives each target against the latest
+measured figure, with the run that produced it; the runs are listed in
+`runs/runs.rst`, P13 is recorded in `runs/closure_p13_t13.rst`, T14 in
+`runs/closure_p14_t14.rst` and T15 with the ECO trial T14e in
+`runs/closure_t15.rst` (the first `make signoff` from a clean checkout, runs
+P11 and T12, in `runs/closure_p11_t12.rst`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s; the top's goal passes | T14 sign-off, top bench `+test=workload` |
+| throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s; the top's goal passes | T15 sign-off, top bench `+test=workload` |
 | hit latency | at most 7 cycles west to east | exactly 7 (RTL) | both benches' workload runs |
-| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +5.7 ps; top -2.9 ps at 5 endpoints, the `walk_rsp_entry` ports into walker port registers that are still clocked early | P13, T14 sign-off |
-| hold at SS and FF | no negative slack in any mode | partition +5.9 ps in every mode; top -2.2 ps (SS, 1 endpoint) and -6.5 ps (FF, 31 endpoints) in func on the spine's fill request copies and request ports, capture passes at SS and misses by 3.2 ps at FF on the same spine copies, shift registers pass at SS and TT, and -656.8 ps in shift on the ports of groups 1 to 3 (ideal clock edge, see Status) | P13, T14 sign-off |
-| port skew | port registers within 41.7 ps of the mean | partition 21.6 ps, passes; top 71.0 ps in func at SS (4 of 123 registers over), 42.6 ps at FF, shift and capture pass | P13, T14 sign-off |
+| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +5.7 ps; top -0.8 ps at one endpoint (`req_valid[6]` into `u_part6`) | P13, T15 sign-off |
+| hold at SS and FF | no negative slack in any mode | partition +5.9 ps in every mode; top -18.5 ps (SS, 37 endpoints) and -15.8 ps (FF, 51) in func, all but one at the walker inputs, whose port registers routing left 60.6 ps late at FF; the same inputs miss in capture (-3.7 and -8.0 ps) and shift (down to -8.0 ps at FF), and -637.4 ps in shift on the ports of groups 1 to 3 (ideal clock edge, see Status) | P13, T15 sign-off |
+| port skew | port registers within 41.7 ps of the mean | partition 21.6 ps, passes; top 73.9 ps in func at SS (4 of 123 registers over), 44.9 ps at FF, shift and capture pass | P13, T15 sign-off |
 | partition utilization and shape | 54%, about 2:1 | 56.8% routed, 171.83 x 86.94 um core (1.98); outline 15,502 um2 against 15,550 | P13, own check and sign-off goal |
-| top outline | at most 158,300 um2 | 158,242 um2, the spine held to the bound | T14 sign-off goal |
-| top channels | at most 12 um | 10.84 um | T14, own check |
-| cells | about 217,000 | 214,253 synthesized (8 x 24,935 + 14,773); 295,002 after the back end | P13 and T14, own check |
+| top outline | at most 158,300 um2 | 158,242 um2, the spine held to the bound | T15 sign-off goal |
+| top channels | at most 12 um | 10.84 um | T15, own check |
+| cells | about 217,000 | 214,253 synthesized (8 x 24,935 + 14,773); 284,346 after the back end | P13 and T15, own check |
 | tracker entries | 16 to 48 | 40 | `runs/tracker_size.rst` |
-| SLVT share | at most 28% of cells | 0% at both levels | P13 and T14, own checks |
-| hold buffers | under 8% of cell area | partition 4.66% (3,589 buffers); top 24.61% (15,223), up from 16.09% with the wider hold margin | P13 and T14, own checks |
-| clock skew | 60 ps (plan) | partition 74.0 ps; top 116.4 ps, insertion 848.3 to 964.7 ps | P13 and T14, own checks |
-| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.284%, VSS 0.433%, 28.29 mW; top VDD 0.784%, VSS 0.756%, 238.2 mW; both pass | P13, T14 sign-off |
-| static IR, shift | as above | partition 0.096%, 10.22 mW; top VDD 0.321%, VSS 0.320%, 88.9 mW; both pass | P13 and T14 sign-off, shift variant |
-| slew | 320 ps (Liberty) | partition 322.7 ps at FF at one ICG's test enable; top passes | P13, T14 sign-off |
-| scan chains | balanced within each group, no chain crosses a group | partition chains of 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,653 and 2,654 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | P13 and T14, own checks |
-| DRC and LVS | clean | partition drc and lvs pass; top drc passes on its sampled windows (323 of 1,615), lvs passes | P13, T14 sign-off |
-| RTL comparison | every register proved | partition passes; top passes | P13, T14 sign-off |
-| flat timing | no negative slack in any mode at SS and FF | setup -26.5 ps in func at SS (a request port into `u_part0`), passes elsewhere; hold -14.9 ps (func SS), -14.3 ps (func FF), -22.9 and -12.0 ps (capture SS and FF, from `u_part7` into the spine), -5.0 ps (shift FF, a request port); the shift ports of groups 1 to 3 pass at SS | P13 and T14, own check |
-| sign-off | SIGNOFF PASS at every level | partition OPEN, 27 checks pass (shift variant 27); top OPEN, 26 checks pass, open: slack, clocks, levels | P13, T14 |
+| SLVT share | at most 28% of cells | 0% at both levels | P13 and T15, own checks |
+| hold buffers | under 8% of cell area | partition 4.66% (3,589 buffers); top 11.22% (4,565 cells, mostly HB4xp67 delay cells), down from 24.61% in T14 | P13 and T15, own checks |
+| clock skew | 60 ps (plan) | partition 74.0 ps; top 119.6 ps, insertion 857.7 to 977.3 ps | P13 and T15, own checks |
+| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.284%, VSS 0.433%, 28.29 mW; top VDD 0.784%, VSS 0.756%, 237.4 mW; both pass | P13, T15 sign-off |
+| static IR, shift | as above | partition 0.096%, 10.22 mW; top VDD 0.310%, VSS 0.310%, 88.3 mW; both pass | P13 and T15 sign-off, shift variant |
+| slew | 320 ps (Liberty) | partition 322.7 ps at FF at one ICG's test enable; top 457 ps at SS at 6 pins, three delay cells on 91 um nets into the spine | P13, T15 sign-off |
+| scan chains | balanced within each group, no chain crosses a group | partition chains of 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,653 and 2,654 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | P13 and T15, own checks |
+| DRC and LVS | clean | partition drc and lvs pass; top drc passes on its sampled windows (323 of 1,615), lvs passes | P13, T15 sign-off |
+| RTL comparison | every register proved | partition passes; top passes | P13, T15 sign-off |
+| flat timing | no negative slack in any mode at SS and FF | setup -7.1 ps in func at SS, passes elsewhere; hold -30.0 ps (func SS), -22.5 ps (func FF), -36.1 and -14.7 ps (capture SS and FF), -3.5 and -7.9 ps (shift SS and FF) | P13 and T15, own check |
+| sign-off | SIGNOFF PASS at every level | partition OPEN, 27 checks pass (shift variant 27); top FAIL, 25 checks pass, failed: slack, electrical, open: clocks, levels | P13, T15 |
 
 ## Release 1.0
 
@@ -59,37 +61,40 @@ and what is open. On the P13 and T13 build, `signoff run --release` failed
 at the partition on electrical alone (one slew miss, 28 checks pass) and at
 the top on slack, clocks and levels (27 checks pass); it was not run on T14,
 whose whole run is open on the same three checks. Excerpts of the
-hand-off's summaries are in `runs/excerpts/handoff_*_t14.txt`.
+hand-off's summaries are in `runs/excerpts/handoff_*_t14.txt`. The hand-off
+stays on T14: T15 has far fewer hold buffers but misses hold at the walker
+inputs and slew at three delay cells, where T14 came closer to sign-off.
 
 ## Status
 
-- Closed or nearly closed in this pass: hold in capture and shift on the
-  links between core and fabric registers of group 0 (-82.0 ps in T13),
-  by a hold repair before routing under the functional constraints with the
-  cuts between the two clocks taken out; the walker port registers that the
-  leaf balancing could not delay, now on delay chains of their own (port
-  skew 108.1 to 71.0 ps, setup -8.6 to -2.9 ps); func hold, from -16.5 to
-  -2.2 ps at SS, with 30 ps of hold margin before routing; the pin of
-  `u_part7`, now 5.6 ps before the top's mean (36.1 ps in T13).
-- Open, largest first: the top's hold buffers, 24.61% of its cell area,
-  which the wider hold margin raised from 16.09%; the top's clock skew and
-  insertion (116.4 ps, up to 964.7 ps); the top's port skew (71.0 ps at the
-  log's report registers) and setup at the walker ports (-2.9 ps); hold at FF
-  on the spine's fill request copies (-6.5 ps func, -3.2 ps capture and
-  shift); `u_part2`'s pin, swapped 9 ps past its target by the ECO (38.0 ps
-  late); the partition's clock skew (74.0 ps) and one slew miss (322.7 ps at
-  FF at one scan_en leaf), which three fixes have not closed. Each stands in
-  `signoff/pending` with its figure.
+- Closed or nearly closed in this pass: the top's hold buffers, from 24.61%
+  to 11.22% of its cell area, with a 10 ps hold margin for scan links
+  within one leaf (30 ps elsewhere) and HB4xp67 delay cells in place of
+  BUFx2; the walker ports' setup (-2.9 ps in T14, passes); `u_part2`'s pin,
+  now placed by the ECO at the swap nearest its target (own alignment
+  passes at every partition); the spine's fill request copies at FF, by the
+  ECO's hold swaps. The same ECO on T14's route (T14e) left one hold miss in
+  func (-2.4 ps at FF) and one in capture (-3.4 ps at SS).
+- Opened by T15: hold at the walker inputs (-18.5 ps at SS, -15.8 ps at
+  FF), whose port registers routing left late where T14's came out early,
+  with no cell left on the input paths to slow; slew at three delay cells
+  that drive 91 um nets into the spine (457 ps at SS), for which the flow now
+  makes such cells BUFx2 (run T16, routed after this record, not signed
+  off).
+- Open, largest first: the walker inputs above; the top's clock skew and
+  insertion (119.6 ps, up to 977.3 ps); the top's port skew (73.9 ps at the
+  log's report registers); the hold buffers still over 8%; the partition's
+  clock skew (74.0 ps) and one slew miss (322.7 ps at FF at one scan_en
+  leaf), which three fixes have not closed. Each stands in `signoff/pending`
+  with its figure.
 - In shift mode the ports of groups 1 to 3 count from the ideal edge of their
   group clock, because sign-off's `at_mean_arrival` measures the mean
   arrival over the top's own registers, and these groups clock only
-  partition registers. That is a limit of the command. At SS and TT these
-  ports are now the only shift misses, so both items stand in
-  `signoff/pending` as rows whose reason starts with 'tool:'; at FF the same
-  item also holds 26 register paths of the spine, which are the design's.
-  The flat timing check, which sees the partitions' registers, stands in
-  for these ports and passes them at SS (+20.1 ps); at FF it misses two
-  request ports by 5.0 and 1.8 ps, which are the design's.
+  partition registers. That is a limit of the command, and the flat timing
+  check, which sees the partitions' registers, stands in for these ports.
+  In T14 they were the only shift misses at SS and TT, and both items stood
+  as rows whose reason starts with 'tool:'. In T15 the same items also hold
+  walker inputs, which are the design's, so they are design rows again.
 - Mutants: the mutants check passes at both levels. The one survivor of the
   top's run, the decision stage's slot claim taken for every operation kind
   (`ocu_decision.sv`), is equivalent. The claim changes only the lowest free
