@@ -1,9 +1,10 @@
 T14e, T15 and T16: hold repair by leaf, delay cells and timing swaps
 ====================================================================
 
-T15 and T16 were built in the working checkout, with ``build/`` linked to
-the cache folder, at eight threads for every stage, on the partition views
-of P13, which stays the partition of record. T14e is an ECO trial on a copy
+T15 was built in the working checkout, with ``build/`` linked to the cache
+folder, and T16 in a clone of the checkout with a cache folder of its own,
+both at eight threads for every stage and on the partition views of P13,
+which stays the partition of record. T14e is an ECO trial on a copy
 of T14's routed database, timed by sign-off's slack and clocks checks only.
 
 Cause
@@ -180,15 +181,83 @@ flat hold paths were not broken down by class.
 T16
 ---
 
-T16 starts from T15's placement with the delay cells on nets over 25 um
-made BUFx2 and the paths through them repaired again with buffers alone,
-every other endpoint cut from that second repair. A first try of T16 ran
-the second repair over every endpoint and added 1,800 buffers at global
-route (6,402 hold cells, 681.0 um2); it was stopped before detailed routing.
-The second try read 4,583 hold cells (466.3 um2) at global route, with 7
-delay cells replaced at the clock tree stage and 17 before global routing;
-setup -107.0 ps and hold -56.3 ps on the estimate. Its detailed route had
-not ended when this record was written, so it is not signed off.
+T16 started from T15's placement, in a build folder of its own, with the
+flow of 0370689: a delay cell on a net over 25 um becomes a BUFx2, and a
+second repair with buffers only makes up the delay on the paths through it,
+every other endpoint cut from that repair. A first try ran the second repair
+over every endpoint and added 1,800 buffers at global route (6,402 hold
+cells, 681.0 um2), where setup had left no room for a delay cell; it was
+stopped before detailed routing. The second try replaced 7 delay cells at
+the clock tree stage and 17 before global routing and read 4,583 hold cells
+(466.3 um2), setup -107.0 ps and hold -56.3 ps on the estimate. Detailed
+routing ended with no violation. The ECO aligned the pins, swapped cells for
+setup and hold and took 12 chain buffers back to LVT (267 cells changed).
+
+.. list-table:: Top, sign-off at SS unless marked
+   :header-rows: 1
+
+   * - figure
+     - T14
+     - T15
+     - T16
+   * - setup (func)
+     - -2.9 ps, 5 endpoints
+     - -0.8 ps, 1
+     - passes
+   * - hold (func, SS, TT, FF)
+     - -2.2, passes, -6.5 ps
+     - -18.5, -13.7, -15.8 ps
+     - -5.4 (1), -6.0 (30), -11.0 ps (48)
+   * - hold (capture, SS and FF)
+     - passes and -3.2 ps (26)
+     - -3.7 (2) and -8.0 ps (35)
+     - passes and -3.5 ps (5)
+   * - hold (shift, SS and TT)
+     - the 852 ports of groups 1 to 3 only
+     - the ports and walker inputs
+     - the 852 ports of groups 1 to 3 only
+   * - slew
+     - passes
+     - 457 ps at 6 pins
+     - passes
+   * - port skew (func, SS)
+     - 71.0 ps
+     - 73.9 ps
+     - 69.7 ps
+   * - hold buffers (own check)
+     - 24.61%
+     - 11.22%
+     - 11.23%
+
+The misses left in func are the walker inputs again (walk_rsp_valid
+-5.4 ps at SS, 45 walker inputs at FF down to -10.2 ps) and three request
+valid ports into ``u_part0``, ``u_part3`` and ``u_part4`` at FF (worst
+-11.0 ps at ``req_valid[0]``, behind its one RVT port buffer). The walker
+port registers came out later than their estimate again, though less than
+in T15, and the ECO's session read the walker inputs at -11.0 ps where
+T15's read -26.2 ps. In shift at SS and TT only the ports of groups 1 to 3
+miss, so those two items are rows whose reason starts with 'tool:' again.
+
+The whole sign-off run of T16 (with ``--record``) read FAIL with 25 checks
+passing: its slack and electrical checks each failed on a pending row of T15
+under which nothing failed any more (setup and the top's slew), as the
+command requires such rows to be removed. With those two rows removed, a run
+of slack, electrical and levels (``t16_pending_check``) read electrical as
+passed and slack and levels as open, and the whole run's clocks check was
+open (port skew in the table), so T16 stands OPEN with 26 checks passing. IR at the
+top: VDD 0.784% and VSS 0.756% at 237.3 mW in func, 0.310% and 0.306% at
+88.3 mW in shift. Drc passed on its 323 sampled windows of 1,615, and lvs,
+equiv, rtl, crossings, bench, coverage, mutants and gatesim passed.
+
+Own checks of T16 (``make own-checks`` in its clone, on its sign-off's
+extraction): hold buffers 4,583 (466.34 um2, 11.23%), core clock skew
+117.6 ps and insertion 855.2 to 972.7 ps, every partition within 30 ps of
+the top's mean; flat setup -8.3 ps (func SS), flat hold -18.8 and -20.8 ps
+(func SS and FF), -28.3 and -8.4 ps (capture) and -11.1 ps (shift FF), with
+shift at SS passing (+6.4 ps); scan shift passes on all 32 chains, scan_en
+settles and the cell count passes (284,364 routed cells). Every miss is
+listed in ``signoff/pending``. The layout and clock pictures and the top's
+IR maps in ``runs/pictures`` are T16's.
 
 Not checked
 -----------
@@ -197,4 +266,4 @@ The walker port registers' late leaf was not traced to its routed wires.
 The three-way difference in the walker inputs' hold between the ECO's
 session, a session with FF alone and sign-off was not explained. Flat
 timing's paths were not broken down. ``signoff run --release`` was not run
-on T15, and the hand-off stays on P13 and T14.
+on T15 or T16, and the hand-off stays on P13 and T14.

@@ -381,6 +381,16 @@ preceded it where the run came before the commit.
      - 0 (CUGR)
      - 0, drc passes on its sampled windows
      - 14,781 own
+   * - T16
+     - galop_ocu
+     - 0370689, own build folder from T15's placement, views of P13
+     - signed off whole
+     - +5.5
+     - 0
+     - -5.4 (func SS), -11.0 (func FF), -3.5 (capture FF), -635.7 (shift ports)
+     - 0 (CUGR)
+     - 0, drc passes on its sampled windows
+     - 14,781 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
