@@ -59,7 +59,7 @@ P13 and T14 build, and `doc/integration.rst` says what integration receives
 and what is open. On the P13 and T13 build, `signoff run --release` failed
 at the partition on electrical alone (one slew miss, 28 checks pass) and at
 the top on slack, clocks and levels (27 checks pass); it was not run on T14,
-whose whole run is open on the same three checks. Excerpts of the
+T15 or T16, whose whole runs leave the same three checks open at least. Excerpts of the
 hand-off's summaries are in `runs/excerpts/handoff_*_t14.txt`. The hand-off
 stays on T14; T16, signed off after it, was not handed off in this pass.
 
