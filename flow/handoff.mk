@@ -58,4 +58,15 @@ handoff-bad:
 	  "FAIL handoff_ir ocu_part: no IR map at .*/ocu_part-shift_VDD.png")
 	@echo "every hand-off script failed on its bad input"
 
-.PHONY: handoff handoff-bad
+# INTEGRATION TABLES
+# The build folder does not record which runs wrote it, so the labels that the captions carry are given on the command
+# line (make integration-tables PART_RUN=P13 TOP_RUN=T16).
+integration-tables:
+	@if [ -z "$(PART_RUN)" ] || [ -z "$(TOP_RUN)" ]; then \
+	  echo "integration-tables needs PART_RUN and TOP_RUN, the run labels of the build (PART_RUN=P13 TOP_RUN=T16)"; \
+	  exit 1; \
+	fi
+	@python3 -B scripts/integration_tables.py --build build --part-run $(PART_RUN) --top-run $(TOP_RUN) \
+	  --out doc/integration_tables.rst
+
+.PHONY: handoff handoff-bad integration-tables
