@@ -391,6 +391,46 @@ preceded it where the run came before the commit.
      - 0 (CUGR)
      - 0, drc passes on its sampled windows
      - 14,781 own
+   * - P15
+     - ocu_part
+     - 04bef95, make signoff from a clean checkout
+     - signed off whole, and --release
+     - +5.7
+     - 0
+     - +5.9 (every mode)
+     - 0
+     - 0, drc and lvs pass
+     - 24,935
+   * - T17
+     - galop_ocu
+     - 04bef95, make signoff from a clean checkout, views of P15
+     - signed off whole, and --release
+     - +5.5
+     - 0
+     - -5.6 (func SS), -10.8 (func FF), -3.4 (capture FF), -635.7 (shift ports)
+     - 0 (CUGR)
+     - 0, drc passes on its sampled windows
+     - 14,781 own
+   * - T16h
+     - galop_ocu
+     - 42efb94 with a delay-cell ECO, on a copy of T16's route
+     - ECO, stopped in detailed route (DRT-1231)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 889 after the second pass
+     - 14,781 own
+   * - T18
+     - galop_ocu
+     - 42efb94 with delay cells at inputs, from T17's clock tree, views of P15
+     - detailed route, not finished when recorded
+     - n/a
+     - n/a
+     - n/a
+     - 0 (CUGR)
+     - n/a
+     - 14,781 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -403,6 +443,7 @@ choice of 40 entries, P5 and P6), ``top_walker_port.rst`` (T1 to T4),
 ``top_clock_route.rst`` (T7 to T10), ``top_ir_eco.rst`` (T11, T11e) and
 ``closure_p11_t12.rst`` (P11, T12t, T12, P12), ``closure_p13_t13.rst``
 (T13t, P13, T13), ``closure_p14_t14.rst`` (P14t, P14, T14) and
-``closure_t15.rst`` (T14e, T15, T16).
+``closure_t15.rst`` (T14e, T15, T16) and ``closure_p15_t17.rst`` (P15, T17,
+T16h, T18).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.

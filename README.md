@@ -15,86 +15,76 @@ staggered shift groups.
 
 ![ocu_part layout](runs/pictures/ocu_part.png)
 
-The design is **not signed off**. In runs P13 (partition) and T16 (top),
-signed off whole, both levels stand OPEN: every miss that remains stands in
-`signoff/pending` (the top's whole run read FAIL only on two rows of that
-list that T16 no longer needed, see the table). The table gives each target against the latest measured
-figure, with the run that produced it; the runs are listed in
-`runs/runs.rst`, P13 is recorded in `runs/closure_p13_t13.rst`, T14 in
-`runs/closure_p14_t14.rst`, and T15 and T16 with the ECO trial T14e in
-`runs/closure_t15.rst` (the first `make signoff` from a clean checkout, runs
-P11 and T12, in `runs/closure_p11_t12.rst`).
+The design is **not signed off**. Runs P15 (partition) and T17 (top) are
+one `make signoff` from a clean checkout of 04bef95, and both levels stand
+OPEN: every miss that remains stands in `signoff/pending`. P15 repeats P13
+figure for figure, and T17 repeats T16 to within a few picoseconds. The table
+gives each target against the figure of that run unless it names another;
+the runs are listed in `runs/runs.rst`, and P15 and T17, with the trials
+T16h and T18 on hold at the inputs, are recorded in
+`runs/closure_p15_t17.rst` (T16 and earlier in `runs/closure_t15.rst`,
+`runs/closure_p14_t14.rst` and `runs/closure_p13_t13.rst`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s; the top's goal passes | T16 sign-off, top bench `+test=workload` |
+| throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s; the top's goal passes | T17 sign-off, top bench `+test=workload` |
 | hit latency | at most 7 cycles west to east | exactly 7 (RTL) | both benches' workload runs |
-| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +5.7 ps; top passes (T15 -0.8 ps, T14 -2.9 ps) | P13, T16 sign-off |
-| hold at SS and FF | no negative slack in any mode | partition +5.9 ps in every mode; top -5.4 ps (SS, 1 endpoint), -6.0 ps (TT, 30) and -11.0 ps (FF, 48) in func, at the walker inputs, whose port registers routing leaves late, and at three request valid ports at FF; capture passes at SS and misses by 3.5 ps at FF (5), shift registers pass at SS and TT, and -635.7 ps in shift on the ports of groups 1 to 3 (ideal clock edge, see Status) | P13, T16 sign-off |
-| port skew | port registers within 41.7 ps of the mean | partition 21.6 ps, passes; top 69.7 ps in func at SS (4 of 123 registers over), 42.9 ps at FF, shift and capture pass | P13, T16 sign-off |
-| partition utilization and shape | 54%, about 2:1 | 56.8% routed, 171.83 x 86.94 um core (1.98); outline 15,502 um2 against 15,550 | P13, own check and sign-off goal |
-| top outline | at most 158,300 um2 | 158,242 um2, the spine held to the bound | T16 sign-off goal |
-| top channels | at most 12 um | 10.84 um | T16, own check |
-| cells | about 217,000 | 214,253 synthesized (8 x 24,935 + 14,773); 284,364 after the back end | P13 and T16, own check |
+| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +5.7 ps; top +5.5 ps | P15, T17 sign-off |
+| hold at SS and FF | no negative slack in any mode | partition +5.9 ps in every mode; top -5.6 ps (SS, 1 endpoint), -7.5 ps (TT, 32) and -10.8 ps (FF, 48) in func, at the walker inputs and three request valid ports into partitions, where the 5% derate on the top's clock tree meets an input path with no cell left to slow; capture passes at SS and TT and misses by 3.4 ps at FF (5); in shift only the ports of groups 1 to 3 miss at SS and TT (-635.7 ps, ideal clock edge, see Status), and the same five inputs at FF | P15, T17 sign-off |
+| port skew | port registers within 41.7 ps of the mean | partition 21.6 ps, passes; top 69.8 ps in func at SS (4 of 123 registers over), 43.0 ps at FF, shift and capture pass | P15, T17 sign-off |
+| partition utilization and shape | 54%, about 2:1 | 56.8% routed, 171.83 x 86.94 um core (1.98); outline 15,502 um2 against 15,550 | P15, own check and sign-off goal |
+| top outline | at most 158,300 um2 | 158,242 um2, the spine held to the bound | T17 sign-off goal |
+| top channels | at most 12 um | 10.84 um | T17, own check |
+| cells | about 217,000 | 214,253 synthesized (8 x 24,935 + 14,773); 284,364 after the back end | P15 and T17, own check |
 | tracker entries | 16 to 48 | 40 | `runs/tracker_size.rst` |
-| SLVT share | at most 28% of cells | 0% at both levels | P13 and T16, own checks |
-| hold buffers | under 8% of cell area | partition 4.66% (3,589 buffers); top 11.23% (4,583 cells, mostly HB4xp67 delay cells), down from 24.61% in T14 | P13 and T16, own checks |
-| clock skew | 60 ps (plan) | partition 74.0 ps; top 117.6 ps, insertion 855.2 to 972.7 ps | P13 and T16, own checks |
-| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.284%, VSS 0.433%, 28.29 mW; top VDD 0.784%, VSS 0.756%, 237.3 mW; both pass | P13, T16 sign-off |
-| static IR, shift | as above | partition 0.096%, 10.22 mW; top VDD 0.310%, VSS 0.306%, 88.3 mW; both pass | P13 and T16 sign-off, shift variant |
-| slew | 320 ps (Liberty) | partition 322.7 ps at FF at one ICG's test enable; top passes (T15: 457 ps at 6 pins, three delay cells on 91 um nets) | P13, T16 sign-off |
-| scan chains | balanced within each group, no chain crosses a group | partition chains of 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,653 and 2,654 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | P13 and T16, own checks |
-| DRC and LVS | clean | partition drc and lvs pass; top drc passes on its sampled windows (323 of 1,615), lvs passes | P13, T16 sign-off |
-| RTL comparison | every register proved | partition passes; top passes | P13, T16 sign-off |
-| flat timing | no negative slack in any mode at SS and FF | setup -8.3 ps in func at SS, passes elsewhere; hold -18.8 ps (func SS), -20.8 ps (func FF), -28.3 and -8.4 ps (capture SS and FF), -11.1 ps (shift FF); shift at SS passes (+6.4 ps) | P13 and T16, own check |
-| sign-off | SIGNOFF PASS at every level | partition OPEN, 27 checks pass (shift variant 27); top OPEN, 26 checks pass, open: slack, clocks, levels (its whole run read FAIL on two pending rows of T15, setup and electrical, that had nothing left to fail under them; with them removed electrical passes) | P13, T16 |
+| SLVT share | at most 28% of cells | 0% at both levels | P15 and T17, own checks |
+| hold buffers | under 8% of cell area | partition 4.66% (3,589 buffers); top 11.23% (4,583 cells, 466.34 um2, mostly HB4xp67 delay cells), down from 24.61% in T14 | P15 and T17, own checks |
+| clock skew | 60 ps (plan) | partition 74.0 ps; top 117.8 ps, insertion 855.0 to 972.7 ps | P15 and T17, own checks |
+| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.284%, VSS 0.433%, 28.29 mW; top VDD 0.784%, VSS 0.756%, 237.3 mW; both pass | P15, T17 sign-off |
+| static IR, shift | as above | partition 0.096%, 10.22 mW; top VDD 0.310%, VSS 0.306%, 88.3 mW; both pass | P15 and T17 sign-off, shift variant |
+| slew | 320 ps (Liberty) | partition 322.7 ps at FF at one ICG's test enable; top passes | P15, T17 sign-off |
+| scan chains | balanced within each group, no chain crosses a group | partition chains of 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,653 and 2,654 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | P15 and T17, own checks |
+| DRC and LVS | clean | partition drc and lvs pass; top drc passes on its sampled windows (323 of 1,615), lvs passes | P15, T17 sign-off |
+| RTL comparison | every register proved | partition passes; top passes | P15, T17 sign-off |
+| flat timing | no negative slack in any mode at SS and FF | setup -9.2 ps in func at SS, passes elsewhere; hold -19.1 ps (func SS), -20.9 ps (func FF), -28.6 and -8.6 ps (capture SS and FF), -11.4 ps (shift FF); shift at SS passes (+8.0 ps) | P15 and T17, own check |
+| sign-off | SIGNOFF PASS at every level | partition OPEN, 27 checks pass (shift variant 27), electrical open; top OPEN, 26 checks pass, open: slack, clocks, levels | P15, T17 |
 
 ## Release 1.0
 
 Release 1.0 is commit 5c41d1f, with its figures from runs P11 and T12
-(`runs/closure_p11_t12.rst`). It is **not signed off**: `signoff run
---release` failed at the partition on ir and slack, and the top's whole run
-failed on its outline. The hand-off (`make handoff`) is now built from the
-P13 and T14 build, and `doc/integration.rst` says what integration receives
-and what is open. On the P13 and T13 build, `signoff run --release` failed
-at the partition on electrical alone (one slew miss, 28 checks pass) and at
-the top on slack, clocks and levels (27 checks pass); it was not run on T14,
-T15 or T16, whose whole runs leave the same three checks open at least. Excerpts of the
-hand-off's summaries are in `runs/excerpts/handoff_*_t14.txt`. The hand-off
-stays on T14; T16, signed off after it, was not handed off in this pass.
+(`runs/closure_p11_t12.rst`). It is **not signed off**. The hand-off
+(`make handoff`) is now built from P15 and T17, the build of the clean
+`make signoff`, and `doc/integration.rst` says what integration receives and
+what is open. On that build `signoff run --release` failed at the partition
+on electrical alone (one slew miss, 28 checks pass) and at the top on
+slack, clocks and levels (27 checks pass), the items of `signoff/pending`. Excerpts
+of the hand-off's summaries are in `runs/excerpts/handoff_*_t17.txt`.
 
 ## Status
 
-- Closed or nearly closed in this pass: the top's hold buffers, from 24.61%
-  to 11.23% of its cell area, with a 10 ps hold margin for scan links
-  within one leaf (30 ps elsewhere) and HB4xp67 delay cells in place of
-  BUFx2, made BUFx2 where their net spans more than 25 um; setup at the
-  walker ports (-2.9 ps in T14, passes); `u_part2`'s pin, now placed by the
-  ECO at the swap nearest its target (own alignment passes at every
-  partition); hold on the spine's fill request copies at FF and in capture,
-  by the ECO's hold swaps. In shift at SS and TT only the ports of groups 1
-  to 3 miss again.
-- Open, largest first: hold at the walker inputs (-5.4 ps at SS, down to
-  -10.2 ps at FF), whose port registers routing leaves later than their
-  estimate, and at three request valid ports into partitions at FF (-11.0 ps
-  at `req_valid[0]`), with no cell left on those input paths to slow; the
-  top's clock skew and insertion (117.6 ps, up to 972.7 ps); the top's port
-  skew (69.7 ps at the log's report registers); the hold buffers still over
+- Open, largest first: hold at the walker inputs (-5.6 ps at SS, down to
+  -10.8 ps at FF) and at three request valid ports into partitions at FF,
+  which the 5% derate on the top's tree of up to 973 ps makes tight, since
+  an input's check gets no clock reconvergence credit against its
+  reference register; the top's clock skew and insertion; the top's port
+  skew (69.8 ps at the log's report registers); the hold buffers still over
   8%; the partition's clock skew (74.0 ps) and one slew miss (322.7 ps at
   FF at one scan_en leaf), which three fixes have not closed. Each stands in
   `signoff/pending` with its figure.
-- T15, the same flow without the BUFx2 rule, missed slew at three delay
-  cells on 91 um nets (457 ps at SS) and hold at the walker inputs by up to
-  18.5 ps; it is recorded with T16.
+- Tried on the inputs' hold in this pass: delay cells on the routed top
+  (T16h), which the detailed router took up whole and stopped on a pin
+  without access (DRT-1231); and delay cells at the walker inputs before
+  routing (T18), where `repair_timing -hold` had declined them. T18 had not
+  finished routing when this table was written.
 - In shift mode the ports of groups 1 to 3 count from the ideal edge of their
   group clock, because sign-off's `at_mean_arrival` measures the mean
   arrival over the top's own registers, and these groups clock only
   partition registers. That is a limit of the command. At SS and TT these
-  ports are the only shift misses in T16, so both items stand in
+  ports are the only shift misses in T17, as in T16, so both items stand in
   `signoff/pending` as rows whose reason starts with 'tool:'; at FF the same
   item also holds five design misses (the walker inputs and `req_valid[0]`).
   The flat timing check, which sees the partitions' registers, stands in for
-  these ports.
+  these ports. Signoff 1.6d, unchanged since T14, read them so again in T17.
 - Mutants: the mutants check passes at both levels. The one survivor of the
   top's run, the decision stage's slot claim taken for every operation kind
   (`ocu_decision.sv`), is equivalent. The claim changes only the lowest free
@@ -148,6 +138,7 @@ never copied), `jq`, and for `make model` the Debian package `rumur`.
 | `make own-checks` | the project's own checks (scan shift, four-state, chains, targets, clock trees, flat timing, feed points); a miss passes only where `signoff/pending` lists it |
 | `make signoff` | every level from a clean checkout to GDS, sign-off of both levels with their figures recorded, the own checks, the IR maps and the pictures (about three hours at eight threads) |
 | `make handoff` | the hand-off from the signed-off build into `build/handoff`: ODB, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, timing and IR summaries, and a manifest |
+| `make integration-tables PART_RUN=P15 TOP_RUN=T17` | the outline, placement, pin and clock-insertion tables of `doc/integration_tables.rst`, from the build's final views |
 | `make scan-map` | the map of chains and groups, `doc/scan_map.rst`, from the chain tables of both scan stages |
 | `make pictures` | layout and clock-tree pictures of both final databases |
 
