@@ -1071,5 +1071,7 @@ Releases
 --------
 
 Release 1.0 is commit 5c41d1f, with the figures of runs P11 and T12. It is
-not signed off. The latest build, runs P13 and T13 from commit 5dbb7bf, is
-not a release either; the README gives both with their open items.
+not signed off. The latest build, runs P15 and T17, is a ``make signoff``
+from a clean checkout of commit 04bef95 and is what the hand-off carries.
+It is not a release either, since sign-off stands OPEN at both levels; the
+README gives both with their open items.
