@@ -10,6 +10,7 @@ eco_script = $(wildcard flow/$(1)/eco.tcl)
 # Scripts that a level's clock and route stages, and its ECO, source besides their own.
 hold_script = $(wildcard flow/$(1)/hold.tcl)
 eco_timing_script = $(wildcard flow/$(1)/eco_timing.tcl)
+input_hold_script = $(wildcard flow/$(1)/input_hold.tcl)
 routed_stage = $(if $(call eco_script,$(1)),eco,route)
 
 # $(call backend,BLOCK,LEVEL) defines the stages from the placed database to the hand-off views of one level.
@@ -25,7 +26,7 @@ clock-tree-$(2): scan-$(2)
 # With a test-mode hold script, the stage repairs in the functional constraints, then in the test constraints, and
 # then routes, each in a session of its own.
 global-route-$(2): clock-tree-$(2)
-	$$(call stage,$(1),global_route,build/$(1)/clock_tree.stamp $(call global_route_script,$(1)) $(call hold_script,$(1))$(if $(call test_hold_script,$(1)), $(call test_hold_script,$(1)) constraints/$(1)/flow_test.sdc),global_route.odb,\
+	$$(call stage,$(1),global_route,build/$(1)/clock_tree.stamp $(call global_route_script,$(1)) $(call hold_script,$(1)) $(call input_hold_script,$(1))$(if $(call test_hold_script,$(1)), $(call test_hold_script,$(1)) constraints/$(1)/flow_test.sdc),global_route.odb,\
 	  $(if $(call test_hold_script,$(1)),{ $$(call flow_env,$(1)) GR_STEP=repair $$(OPENROAD) $(call global_route_script,$(1)) && $$(call flow_env,$(1)) $$(OPENROAD) $(call test_hold_script,$(1)) && $$(call flow_env,$(1)) GR_STEP=route $$(OPENROAD) $(call global_route_script,$(1)); },$$(call flow_env,$(1)) $$(OPENROAD) $(call global_route_script,$(1))))
 
 route-$(2): global-route-$(2)

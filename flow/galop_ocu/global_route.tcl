@@ -25,6 +25,7 @@ if {$::env(GR_STEP) eq "repair"} {
     # at SS and -14.2 ps at FF on the spine's fill response copies and their scan links (T13), so the routed paths
     # came out up to 31.5 ps shorter than their estimates.
     repair_hold 30 10
+    source flow/galop_ocu/input_hold.tcl
     detailed_placement
     save_stage repair
     exit
