@@ -614,7 +614,23 @@ them carried 3,910 of T14's 15,223 hold buffers. Hold is padded with the
 kit's HB4xp67 delay cells in RVT, which give about 35 ps at FF for the area
 of 1.4 BUFx2 (14 ps). They are weak drivers, so a delay cell whose net spans
 more than 25 um is made a BUFx2 and the paths through it are repaired again
-with buffers alone. The flow's
+with buffers alone.
+
+Inputs need more. An input's hold check launches at its reference
+register's early clock and captures at the port register's late clock, and
+no clock reconvergence credit applies between a port and its reference pin,
+so the 5% derate takes some 45 ps at FF on a tree of 500 ps. The repair
+declines these endpoints (``u_fill.port_entry[16]_reg/D`` kept -22.3 ps on
+its own, with 98.8 ps of setup), so the global route stage adds delay cells
+itself on every path from an input port to a top register that is within
+5 ps of a miss on the estimate, growing each cell from BUFx2 to HB4xp67
+while setup through it keeps 10 ps (T18: 63 cells, and every walker input
+passed at sign-off). Partition inputs are left to the ECO, since the
+estimate reads the far partitions' pins late until it aligns them. The
+request valid ports stay short, because their setup into the partitions at
+SS leaves no room for delay.
+
+The flow's
 constraints leave scan_en and test_mode free, so that the scan links are
 timed, but cut every path from the two ports themselves. Sign-off holds both
 constant in every mode, and the clock generator closes the group gates in the

@@ -250,7 +250,56 @@ stopped at global route, and partition inputs are now left to the ECO.
      - -56.3 ps, -2,295 ps
      - -56.3 ps, -1,488 ps
 
-T18 had not finished routing when this record was written.
+Detailed routing took 7,078 s at six threads on the shared machine and
+ended with no violation. The ECO then changed 345 cells (T17: 273), 210 of
+them to LVT for setup where T17 took 141. Sign-off was run on T18 for
+slack, clocks and electrical only (``--only``):
+
+::
+
+    PASS  electrical   19 of 19 items passed, 118 s
+    OPEN  slack        49 of 54 items passed, 118 s
+    fail hold/func/FF: -0.011303 ns (at least 0), req_valid[0] to u_part0/req_valid; 3 of 12702 endpoints miss, by 0.01318 ns in all
+    fail hold/capture/FF: -0.004138 ns (at least 0), req_valid[0] to u_part0/req_valid; 1 of 12763 endpoints miss, by 0.004138 ns in all
+
+.. list-table:: Top, sign-off
+   :header-rows: 1
+
+   * - figure
+     - T17
+     - T18
+   * - setup (func, SS)
+     - +5.5 ps
+     - +5.5 ps
+   * - hold (func, SS)
+     - -5.6 ps (1)
+     - passes (+1.7 ps)
+   * - hold (func, TT)
+     - -7.5 ps (32)
+     - passes
+   * - hold (func, FF)
+     - -10.8 ps (48)
+     - -11.3 ps (3: ``req_valid[0]``, ``[3]`` and ``[4]`` into their partitions)
+   * - hold (capture, FF)
+     - -3.4 ps (5)
+     - -4.1 ps (1, ``req_valid[0]``)
+   * - hold (shift, FF)
+     - -399.9 ps on 857
+     - -399.7 ps on 853 (the 852 ports and ``req_valid[0]``)
+   * - port skew (func, SS)
+     - 69.8 ps
+     - 69.6 ps
+   * - hold cells (own check)
+     - 4,583, 466.34 um2, 11.23%
+     - 4,646, 471.55 um2, 11.34%
+
+Every walker input now passes, the tightest at +0.8 ps at FF
+(``u_fill.port_entry[47]_reg``). What is left are the request valid ports
+into partitions, whose setup at SS leaves no room for delay. T18 was not
+signed off whole: its drc, lvs, equivalence, power, IR and the own checks
+other than the hold-cell count were not run, and it is not the hand-off's
+build. The flow change is in the repository, so the next ``make signoff``
+builds it.
 
 Not checked
 -----------

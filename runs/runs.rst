@@ -423,13 +423,13 @@ preceded it where the run came before the commit.
      - 14,781 own
    * - T18
      - galop_ocu
-     - 42efb94 with delay cells at inputs, from T17's clock tree, views of P15
-     - detailed route, not finished when recorded
-     - n/a
-     - n/a
-     - n/a
+     - b8b96e8 (delay cells at inputs), from T17's clock tree, views of P15
+     - sign-off slack, clocks and electrical only
+     - +5.5
+     - 0
+     - passes (func SS, TT), -11.3 (func FF, 3), -4.1 (capture FF, 1), -635.3 (shift ports)
      - 0 (CUGR)
-     - n/a
+     - 0
      - 14,781 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and

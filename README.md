@@ -30,7 +30,7 @@ T16h and T18 on hold at the inputs, are recorded in
 | throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s; the top's goal passes | T17 sign-off, top bench `+test=workload` |
 | hit latency | at most 7 cycles west to east | exactly 7 (RTL) | both benches' workload runs |
 | core clock, setup at SS, func | 833.3 ps, no negative slack | partition +5.7 ps; top +5.5 ps | P15, T17 sign-off |
-| hold at SS and FF | no negative slack in any mode | partition +5.9 ps in every mode; top -5.6 ps (SS, 1 endpoint), -7.5 ps (TT, 32) and -10.8 ps (FF, 48) in func, at the walker inputs and three request valid ports into partitions, where the 5% derate on the top's clock tree meets an input path with no cell left to slow; capture passes at SS and TT and misses by 3.4 ps at FF (5); in shift only the ports of groups 1 to 3 miss at SS and TT (-635.7 ps, ideal clock edge, see Status), and the same five inputs at FF | P15, T17 sign-off |
+| hold at SS and FF | no negative slack in any mode | partition +5.9 ps in every mode; top, clean run: -5.6 ps (SS, 1 endpoint), -7.5 ps (TT, 32) and -10.8 ps (FF, 48) in func, at the walker inputs and three request valid ports into partitions, where the 5% derate on the top's clock tree meets an input path with no cell left to slow; capture misses by 3.4 ps at FF (5); in shift only the ports of groups 1 to 3 miss at SS and TT (-635.7 ps, ideal clock edge, see Status), and the same five inputs at FF. With delay cells at the inputs (flow of b8b96e8, T18): func passes at SS and TT and misses at FF by 11.3 ps at three request valid ports only, capture by 4.1 ps at one | P15, T17 sign-off; T18 sign-off of slack, clocks and electrical |
 | port skew | port registers within 41.7 ps of the mean | partition 21.6 ps, passes; top 69.8 ps in func at SS (4 of 123 registers over), 43.0 ps at FF, shift and capture pass | P15, T17 sign-off |
 | partition utilization and shape | 54%, about 2:1 | 56.8% routed, 171.83 x 86.94 um core (1.98); outline 15,502 um2 against 15,550 | P15, own check and sign-off goal |
 | top outline | at most 158,300 um2 | 158,242 um2, the spine held to the bound | T17 sign-off goal |
@@ -74,8 +74,11 @@ of the hand-off's summaries are in `runs/excerpts/handoff_*_t17.txt`.
 - Tried on the inputs' hold in this pass: delay cells on the routed top
   (T16h), which the detailed router took up whole and stopped on a pin
   without access (DRT-1231); and delay cells at the walker inputs before
-  routing (T18), where `repair_timing -hold` had declined them. T18 had not
-  finished routing when this table was written.
+  routing (T18, from T17's clock tree), where `repair_timing -hold` had
+  declined them. T18 cut the func hold misses to three request valid ports
+  at FF (-11.3 ps) and passes at SS and TT; it was signed off for slack,
+  clocks and electrical only, and its flow (b8b96e8) has not yet had a
+  `make signoff` of its own.
 - In shift mode the ports of groups 1 to 3 count from the ideal edge of their
   group clock, because sign-off's `at_mean_arrival` measures the mean
   arrival over the top's own registers, and these groups clock only
