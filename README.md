@@ -62,7 +62,7 @@ of the hand-off's summaries are in `runs/excerpts/handoff_*_t17.txt`.
 
 ## Status
 
-- Open, largest first: hold at the walker inputs (-5.6 ps at SS, down to
+- Open, largest first, in the clean run T17: hold at the walker inputs (-5.6 ps at SS, down to
   -10.8 ps at FF) and at three request valid ports into partitions at FF,
   which the 5% derate on the top's tree of up to 973 ps makes tight, since
   an input's check gets no clock reconvergence credit against its
