@@ -553,7 +553,11 @@ of the period). Each leaf is therefore given the delay it lacks against the
 below a buffer allow, so that one buffer moves many registers. The first
 round counts in steps of 30 ps and the later rounds with the delay that the
 buffers placed so far show (29 ps). On the same tree this took the leaves to
-422.9 to 458.1 ps with 373 buffers.
+422.9 to 458.1 ps with 373 buffers. The tree is legalized before the
+balancing. The builder leaves buffers on their Steiner points, some over the
+SRAMs, and the stage's closing legalization moved cells by up to 18.6 um
+after the balancing had measured them (P15). Legalized first, the routed
+tree held its registers within 63.5 ps, against 74.0 ps (trial P17).
 
 The top builds its tree in steps, because the builder, left to itself,
 balanced the top's registers against the partitions' insertion delay on one
@@ -627,8 +631,16 @@ itself on every path from an input port to a top register that is within
 while setup through it keeps 10 ps (T18: 63 cells, and every walker input
 passed at sign-off). Partition inputs are left to the ECO, since the
 estimate reads the far partitions' pins late until it aligns them. The
-request valid ports stay short, because their setup into the partitions at
-SS leaves no room for delay.
+request valid ports cannot be slowed at the top, because their setup into
+the partitions at SS leaves no room. Inside the partition ``req_valid`` has
+a long path, to the port registers' clock gate, and a short one, to the west
+port register, and only the short one is tight for hold. The partition's
+flow constraints therefore hold ``req_valid`` for an input 30 ps early, so
+the hold repair pads the short path alone. In trial P17 the view's hold at
+``req_valid`` at FF fell from 168.4 to 144.3 ps, and a timing session on
+T19's routed top, with sign-off's extraction and those views, read every
+request valid port passing at FF (worst +12.7 ps) and setup at SS at
++3.0 ps.
 
 The flow's
 constraints leave scan_en and test_mode free, so that the scan links are
@@ -666,7 +678,9 @@ the slew limit, to LVT (P13: 45 cells, setup from -1.9 to +5.7 ps). The swap
 cannot help where the wire, not the driver, sets the slew, as on a scan_en
 leaf of 70 loads in P13 (322.7 ps at FF against 320 ps). Neither a split of
 that net in the ECO (P14t) nor a repair margin of 40% before detailed routing
-(P14) gave a clean route, so the miss stays open.
+(P14) gave a clean route. Leaves cut to 40 enables after placement (P17)
+removed that leaf, but their 202 BUFx12 pushed the nets above them to
+336 ps, so the miss stays open.
 
 Hold between the core and fabric registers of group 0 gets a repair of its
 own before global routing. The flow's constraints keep the two clocks

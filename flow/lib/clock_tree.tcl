@@ -106,6 +106,11 @@ foreach entry $sram_clocks {
 # pins at up to 85 ps of slew at the typical corner, against 60 ps. Their wires are repeated.
 repair_clock_nets -max_wire_length 40
 
+# LEGAL TREE
+# The builder and the wire repair place buffers on their Steiner points, some of them over the SRAMs, and the closing
+# legalization moved cells by up to 18.6 um after the balancing had measured them (P15). The tree is legalized first.
+detailed_placement
+
 # BALANCING
 # Registers behind clock gates came 60 to 120 ps after the free ones (P10: leaves from 340 to 475 ps, skew 145.8 ps,
 # 59 port registers outside the port window). The early branches are delayed toward the 90th percentile of the leaves.
