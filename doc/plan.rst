@@ -628,8 +628,8 @@ declines these endpoints (``u_fill.port_entry[16]_reg/D`` kept -22.3 ps on
 its own, with 98.8 ps of setup), so the global route stage adds delay cells
 itself on every path from an input port to a top register that is within
 5 ps of a miss on the estimate, growing each cell from BUFx2 to HB4xp67
-while setup through it keeps 10 ps (T18: 63 cells, and every walker input
-passed at sign-off). Partition inputs are left to the ECO, since the
+while setup through it keeps 10 ps (T18 and T19: 63 cells, and every walker
+input passed at sign-off). Partition inputs are left to the ECO, since the
 estimate reads the far partitions' pins late until it aligns them. The
 request valid ports cannot be slowed at the top, because their setup into
 the partitions at SS leaves no room. Inside the partition ``req_valid`` has
@@ -1101,7 +1101,7 @@ Releases
 --------
 
 Release 1.0 is commit 5c41d1f, with the figures of runs P11 and T12. It is
-not signed off. The latest build, runs P15 and T17, is a ``make signoff``
-from a clean checkout of commit 04bef95 and is what the hand-off carries.
+not signed off. The latest build, runs P16 and T19, is a ``make signoff``
+from a clean checkout of commit 26d268c and is what the hand-off carries.
 It is not a release either, since sign-off stands OPEN at both levels; the
 README gives both with their open items.

@@ -431,6 +431,56 @@ preceded it where the run came before the commit.
      - 0 (CUGR)
      - 0
      - 14,781 own
+   * - P16
+     - ocu_part
+     - 26d268c, make signoff from a clean checkout
+     - signed off whole, and --release
+     - +5.7
+     - 0
+     - +5.9 (every mode)
+     - 0
+     - 0, drc and lvs pass
+     - 24,935
+   * - T19
+     - galop_ocu
+     - 26d268c, make signoff from a clean checkout, views of P16
+     - signed off whole, and --release
+     - +5.5
+     - 0
+     - +1.7 (func SS), -11.3 (func FF, 3), -4.1 (capture FF, 1), -635.3 (shift ports)
+     - 0 (CUGR)
+     - 0, drc passes on its sampled windows
+     - 14,781 own
+   * - P17
+     - ocu_part
+     - 26d268c with leaves of 40 enables, a req_valid hold margin and the tree legalized first, from P15's global placement
+     - ECO and views; flow's own extraction
+     - +7.6 (flow)
+     - 0
+     - +9.1 (flow)
+     - 0
+     - 0
+     - 24,935
+   * - P18
+     - ocu_part
+     - P17 with BUFx4 for the leaves and a second slew repair, from P15's global placement
+     - stopped in detailed route (22 violations for two passes)
+     - +15.5 (global route)
+     - 0
+     - +14.4 (global route)
+     - 0
+     - 22
+     - 24,935
+   * - T20
+     - galop_ocu
+     - 26d268c with the tree legalized first, from T17's scan database, views of P15
+     - global route
+     - -91.2
+     - -3,622
+     - -54.6 (func, estimate)
+     - 0 (CUGR)
+     - n/a
+     - 14,781 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -443,7 +493,7 @@ choice of 40 entries, P5 and P6), ``top_walker_port.rst`` (T1 to T4),
 ``top_clock_route.rst`` (T7 to T10), ``top_ir_eco.rst`` (T11, T11e) and
 ``closure_p11_t12.rst`` (P11, T12t, T12, P12), ``closure_p13_t13.rst``
 (T13t, P13, T13), ``closure_p14_t14.rst`` (P14t, P14, T14) and
-``closure_t15.rst`` (T14e, T15, T16) and ``closure_p15_t17.rst`` (P15, T17,
-T16h, T18).
+``closure_t15.rst`` (T14e, T15, T16), ``closure_p15_t17.rst`` (P15, T17,
+T16h, T18) and ``closure_p16_t19.rst`` (P16, T19, P17, P18, T20).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.

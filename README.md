@@ -15,79 +15,86 @@ staggered shift groups.
 
 ![ocu_part layout](runs/pictures/ocu_part.png)
 
-The design is **not signed off**. Runs P15 (partition) and T17 (top) are
-one `make signoff` from a clean checkout of 04bef95, and both levels stand
-OPEN: every miss that remains stands in `signoff/pending`. P15 repeats P13
-figure for figure, and T17 repeats T16 to within a few picoseconds. The table
-gives each target against the figure of that run unless it names another;
-the runs are listed in `runs/runs.rst`, and P15 and T17, with the trials
-T16h and T18 on hold at the inputs, are recorded in
-`runs/closure_p15_t17.rst` (T16 and earlier in `runs/closure_t15.rst`,
+The design is **not signed off**. Runs P16 (partition) and T19 (top) are
+one `make signoff` from a clean checkout of 26d268c, and both levels stand
+OPEN: every miss that remains stands in `signoff/pending`. P16 repeats P15
+figure for figure, and T19 repeats the trial T18, whose delay cells at the
+inputs it was the first clean run of. The table gives each target against
+the figure of that run unless it names another; the runs are listed in
+`runs/runs.rst`, and P16 and T19, with the trials P17, P18 and T20, are
+recorded in `runs/closure_p16_t19.rst` (earlier runs in
+`runs/closure_p15_t17.rst`, `runs/closure_t15.rst`,
 `runs/closure_p14_t14.rst` and `runs/closure_p13_t13.rst`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s; the top's goal passes | T17 sign-off, top bench `+test=workload` |
+| throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s; the top's goal passes | T19 sign-off, top bench `+test=workload` |
 | hit latency | at most 7 cycles west to east | exactly 7 (RTL) | both benches' workload runs |
-| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +5.7 ps; top +5.5 ps | P15, T17 sign-off |
-| hold at SS and FF | no negative slack in any mode | partition +5.9 ps in every mode; top, clean run: -5.6 ps (SS, 1 endpoint), -7.5 ps (TT, 32) and -10.8 ps (FF, 48) in func, at the walker inputs and three request valid ports into partitions, where the 5% derate on the top's clock tree meets an input path with no cell left to slow; capture misses by 3.4 ps at FF (5); in shift only the ports of groups 1 to 3 miss at SS and TT (-635.7 ps, ideal clock edge, see Status), and the same five inputs at FF. With delay cells at the inputs (flow of b8b96e8, T18): func passes at SS and TT and misses at FF by 11.3 ps at three request valid ports only, capture by 4.1 ps at one | P15, T17 sign-off; T18 sign-off of slack, clocks and electrical |
-| port skew | port registers within 41.7 ps of the mean | partition 21.6 ps, passes; top 69.8 ps in func at SS (4 of 123 registers over), 43.0 ps at FF, shift and capture pass | P15, T17 sign-off |
-| partition utilization and shape | 54%, about 2:1 | 56.8% routed, 171.83 x 86.94 um core (1.98); outline 15,502 um2 against 15,550 | P15, own check and sign-off goal |
-| top outline | at most 158,300 um2 | 158,242 um2, the spine held to the bound | T17 sign-off goal |
-| top channels | at most 12 um | 10.84 um | T17, own check |
-| cells | about 217,000 | 214,253 synthesized (8 x 24,935 + 14,773); 284,364 after the back end | P15 and T17, own check |
+| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +5.7 ps; top +5.5 ps | P16, T19 sign-off |
+| hold at SS and FF | no negative slack in any mode | partition +5.9 ps in every mode; top func +1.7 ps at SS and +9.7 ps at TT, -11.3 ps at FF on three request valid ports into partitions, where the 5% derate on the top's clock tree meets a short path inside the partition; capture -4.1 ps at FF (1); in shift only the ports of groups 1 to 3 miss at SS and TT (-635.3 ps, ideal clock edge, see Status), and at FF also `req_valid[0]` | P16, T19 sign-off |
+| port skew | port registers within 41.7 ps of the mean | partition 21.6 ps, passes; top 69.6 ps in func at SS (4 of 123 registers over), 42.9 ps at FF, shift and capture pass | P16, T19 sign-off |
+| partition utilization and shape | 54%, about 2:1 | 56.8% routed, 171.83 x 86.94 um core (1.98); outline 15,502 um2 against 15,550 | P16, own check and sign-off goal |
+| top outline | at most 158,300 um2 | 158,242 um2, the spine held to the bound | T19 sign-off goal |
+| top channels | at most 12 um | 10.84 um | T19, own check |
+| cells | about 217,000 | 214,253 synthesized (8 x 24,935 + 14,773); 284,427 after the back end | P16 and T19, own check |
 | tracker entries | 16 to 48 | 40 | `runs/tracker_size.rst` |
-| SLVT share | at most 28% of cells | 0% at both levels | P15 and T17, own checks |
-| hold buffers | under 8% of cell area | partition 4.66% (3,589 buffers); top 11.23% (4,583 cells, 466.34 um2, mostly HB4xp67 delay cells), down from 24.61% in T14 | P15 and T17, own checks |
-| clock skew | 60 ps (plan) | partition 74.0 ps; top 117.8 ps, insertion 855.0 to 972.7 ps | P15 and T17, own checks |
-| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.284%, VSS 0.433%, 28.29 mW; top VDD 0.784%, VSS 0.756%, 237.3 mW; both pass | P15, T17 sign-off |
-| static IR, shift | as above | partition 0.096%, 10.22 mW; top VDD 0.310%, VSS 0.306%, 88.3 mW; both pass | P15 and T17 sign-off, shift variant |
-| slew | 320 ps (Liberty) | partition 322.7 ps at FF at one ICG's test enable; top passes | P15, T17 sign-off |
-| scan chains | balanced within each group, no chain crosses a group | partition chains of 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,653 and 2,654 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | P15 and T17, own checks |
-| DRC and LVS | clean | partition drc and lvs pass; top drc passes on its sampled windows (323 of 1,615), lvs passes | P15, T17 sign-off |
-| RTL comparison | every register proved | partition passes; top passes | P15, T17 sign-off |
-| flat timing | no negative slack in any mode at SS and FF | setup -9.2 ps in func at SS, passes elsewhere; hold -19.1 ps (func SS), -20.9 ps (func FF), -28.6 and -8.6 ps (capture SS and FF), -11.4 ps (shift FF); shift at SS passes (+8.0 ps) | P15 and T17, own check |
-| sign-off | SIGNOFF PASS at every level | partition OPEN, 27 checks pass (shift variant 27), electrical open; top OPEN, 26 checks pass, open: slack, clocks, levels | P15, T17 |
+| SLVT share | at most 28% of cells | 0% at both levels | P16 and T19, own checks |
+| hold buffers | under 8% of cell area | partition 4.66% (3,589 buffers); top 11.34% (4,646 cells, 471.55 um2, mostly HB4xp67 delay cells), down from 24.61% in T14 | P16 and T19, own checks |
+| clock skew | 60 ps (plan) | partition 74.0 ps; top 118.0 ps, insertion 855.1 to 973.0 ps | P16 and T19, own checks |
+| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.284%, VSS 0.433%, 28.29 mW; top VDD 0.784%, VSS 0.756%, 237.4 mW; both pass | P16, T19 sign-off |
+| static IR, shift | as above | partition 0.096%, 10.22 mW; top VDD 0.310%, VSS 0.313%, 88.3 mW; both pass | P16 and T19 sign-off, shift variant |
+| slew | 320 ps (Liberty) | partition 322.7 ps at FF at one ICG's test enable; top passes | P16, T19 sign-off |
+| scan chains | balanced within each group, no chain crosses a group | partition chains of 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,653 and 2,654 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | P16 and T19, own checks |
+| DRC and LVS | clean | partition drc and lvs pass; top drc passes on its sampled windows (323 of 1,615), lvs passes | P16, T19 sign-off |
+| RTL comparison | every register proved | partition passes; top passes | P16, T19 sign-off |
+| flat timing | no negative slack in any mode at SS and FF | setup -7.6 ps in func at SS, passes elsewhere; hold -19.0 ps (func SS), -21.6 ps (func FF), -28.5 and -8.5 ps (capture SS and FF), -12.3 ps (shift FF); shift at SS passes (+20.1 ps) | P16 and T19, own check |
+| sign-off | SIGNOFF PASS at every level | partition OPEN, 27 checks pass (shift variant 27), electrical open; top OPEN, 26 checks pass, open: slack, clocks, levels | P16, T19 |
 
 ## Release 1.0
 
 Release 1.0 is commit 5c41d1f, with its figures from runs P11 and T12
 (`runs/closure_p11_t12.rst`). It is **not signed off**. The hand-off
-(`make handoff`) is now built from P15 and T17, the build of the clean
-`make signoff`, and `doc/integration.rst` says what integration receives and
-what is open. On that build `signoff run --release` failed at the partition
-on electrical alone (one slew miss, 28 checks pass) and at the top on
-slack, clocks and levels (27 checks pass), the items of `signoff/pending`. Excerpts
-of the hand-off's summaries are in `runs/excerpts/handoff_*_t17.txt`.
+(`make handoff`) is now built from P16 and T19, the build of the clean
+`make signoff` of 26d268c, and `doc/integration.rst` says what integration
+receives and what is open. On that build `signoff run --release` failed at
+the partition on electrical alone (one slew miss, 28 checks pass) and at
+the top on slack, clocks and levels (27 checks pass), the items of
+`signoff/pending`. Excerpts of the hand-off's summaries are in
+`runs/excerpts/handoff_*_t19.txt`.
 
 ## Status
 
-- Open, largest first, in the clean run T17: hold at the walker inputs (-5.6 ps at SS, down to
-  -10.8 ps at FF) and at three request valid ports into partitions at FF,
-  which the 5% derate on the top's tree of up to 973 ps makes tight, since
-  an input's check gets no clock reconvergence credit against its
-  reference register; the top's clock skew and insertion; the top's port
-  skew (69.8 ps at the log's report registers); the hold buffers still over
-  8%; the partition's clock skew (74.0 ps) and one slew miss (322.7 ps at
-  FF at one scan_en leaf), which three fixes have not closed. Each stands in
-  `signoff/pending` with its figure.
-- Tried on the inputs' hold in this pass: delay cells on the routed top
-  (T16h), which the detailed router took up whole and stopped on a pin
-  without access (DRT-1231); and delay cells at the walker inputs before
-  routing (T18, from T17's clock tree), where `repair_timing -hold` had
-  declined them. T18 cut the func hold misses to three request valid ports
-  at FF (-11.3 ps) and passes at SS and TT; it was signed off for slack,
-  clocks and electrical only, and its flow (b8b96e8) has not yet had a
-  `make signoff` of its own.
+- Open, largest first, in the clean run T19: hold at three request valid
+  ports into partitions at FF (-11.3 ps), where the 5% derate on the
+  clock paths of the top's reference register and the partition's west port
+  register, with no reconvergence credit for an input, meets a short path
+  inside the partition; the top's port skew (69.6 ps at the heads of scan
+  chains 0 to 3, the log's report registers); the top's clock skew and
+  insertion; the hold cells still over 8%; the partition's clock skew
+  (74.0 ps) and one slew miss (322.7 ps at FF at one scan_en leaf). Each
+  stands in `signoff/pending` with its figure.
+- The delay cells at the inputs (b8b96e8) had their first clean run in
+  T19: every walker input passes, and func hold passes at SS and TT, where
+  T17 missed on 48 endpoints at FF.
+- Since T19 the partition's flow holds `req_valid` for an input 30 ps early
+  and legalizes its clock tree before balancing it (79ffc70). In trial P17
+  the view's hold at `req_valid` at FF fell from 168.4 to 144.3 ps, a timing
+  session on T19's top with those views passed every request valid port at
+  FF (worst +12.7 ps), and the routed partition skew fell to 63.5 ps. That
+  flow has not had a `make signoff` of its own yet. Cutting the scan_en
+  leaves (P17, P18) did not close the slew miss and was not kept, and
+  legalizing the top's tree first (T20) moved its skew rather than
+  removing it, so the top's tree is unchanged.
 - In shift mode the ports of groups 1 to 3 count from the ideal edge of their
   group clock, because sign-off's `at_mean_arrival` measures the mean
   arrival over the top's own registers, and these groups clock only
   partition registers. That is a limit of the command. At SS and TT these
-  ports are the only shift misses in T17, as in T16, so both items stand in
+  ports are the only shift misses in T19, as in T17, so both items stand in
   `signoff/pending` as rows whose reason starts with 'tool:'; at FF the same
-  item also holds five design misses (the walker inputs and `req_valid[0]`).
-  The flat timing check, which sees the partitions' registers, stands in for
-  these ports. Signoff 1.6d, unchanged since T14, read them so again in T17.
+  item also holds one design miss (`req_valid[0]`). The flat timing check,
+  which sees the partitions' registers, stands in for these ports and passes
+  at SS (+20.1 ps). Signoff 1.6d, unchanged since T14, read them so again in
+  T19.
 - Mutants: the mutants check passes at both levels. The one survivor of the
   top's run, the decision stage's slot claim taken for every operation kind
   (`ocu_decision.sv`), is equivalent. The claim changes only the lowest free
@@ -141,7 +148,7 @@ never copied), `jq`, and for `make model` the Debian package `rumur`.
 | `make own-checks` | the project's own checks (scan shift, four-state, chains, targets, clock trees, flat timing, feed points); a miss passes only where `signoff/pending` lists it |
 | `make signoff` | every level from a clean checkout to GDS, sign-off of both levels with their figures recorded, the own checks, the IR maps and the pictures (about three hours at eight threads) |
 | `make handoff` | the hand-off from the signed-off build into `build/handoff`: ODB, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, timing and IR summaries, and a manifest |
-| `make integration-tables PART_RUN=P15 TOP_RUN=T17` | the outline, placement, pin and clock-insertion tables of `doc/integration_tables.rst`, from the build's final views |
+| `make integration-tables PART_RUN=P16 TOP_RUN=T19` | the outline, placement, pin and clock-insertion tables of `doc/integration_tables.rst`, from the build's final views |
 | `make scan-map` | the map of chains and groups, `doc/scan_map.rst`, from the chain tables of both scan stages |
 | `make pictures` | layout and clock-tree pictures of both final databases |
 
