@@ -603,6 +603,22 @@ tree and spread them over 470 ps:
   top's port skew (T13). After the balancing, every core register still a
   balancing step (28 ps) or more before the target gets a delay chain of its
   own, one chain for each driver.
+- The stage's closing legalization moves the cells that the builder and the
+  wire repair left on their Steiner points, some over the partitions. The
+  log's clock gate stood inside ``u_part2`` during the balancing and was
+  moved by up to 45 um into the channel afterwards, which left the heads of
+  scan chains 0 to 3, the log's report registers, 70 ps before the port
+  registers' mean after routing (T19). The port registers, those on paths
+  from the data and scan inputs and to the outputs, are therefore measured
+  again on the legal tree, and each driver's group more than 15 ps before
+  their mean gets one more BUFx4 ahead of it, a round at a time, until none
+  is. Legalizing the tree before the balancing put the heads in place but
+  split the walker's port registers by 75 ps on the global route estimate
+  (trial T20), so the tree is corrected after legalization instead. In
+  trial T23, built with this step from T19's scan database on P16's views,
+  the heads' three register groups got three BUFx4 each, and sign-off read
+  the top's port skew at 32.4, 24.9 and 20.7 ps at SS, TT and FF, against
+  74.6, 57.1 and 46.6 ps in T21.
 
 Port budgets are then read from the mean arrival of the finished tree.
 
@@ -680,7 +696,15 @@ leaf of 70 loads in P13 (322.7 ps at FF against 320 ps). Neither a split of
 that net in the ECO (P14t) nor a repair margin of 40% before detailed routing
 (P14) gave a clean route. Leaves cut to 40 enables after placement (P17)
 removed that leaf, but their 202 BUFx12 pushed the nets above them to
-336 ps, so the miss stays open.
+336 ps. In P19, the first clean run with the partition's tree legalized
+before its balancing, the worst scan_en pin read 314.3 ps at FF
+(``_39685_/SE``), so the slew passes, with 5.7 ps in hand. The change was not
+aimed at the leaves, and how it moved their wires was not traced. The leaves are still those of the scan stage's repair, about
+70 enables strung over up to 80 um. Grouping the enables by place before
+that repair, at most 48 within 20 um under one BUFx12 at their centre, gave
+262 groups and cost no setup at global route (trial P20: +28.4 ps against
++22.2 ps in P19), but that trial was stopped in detailed routing and is not
+part of the flow.
 
 Hold between the core and fabric registers of group 0 gets a repair of its
 own before global routing. The flow's constraints keep the two clocks

@@ -516,6 +516,55 @@ repair_hold 15 10
 detailed_placement
 check_placement
 
+# PORT REGISTERS
+# Sign-off holds the registers on port paths within 5% of the period of their mean arrival. The heads of scan chains
+# 0 to 3, the log's report registers, hang on a clock gate that stood over u_part2 while the tree was balanced, and the
+# legalization above moved it and its repeaters by up to 45 um into the channel, which left those registers 70 ps
+# before the port registers' mean after routing (T19). The port registers are therefore measured again on the legal
+# tree, and each driver's group that is more than 15 ps before their mean gets a delay chain toward it.
+estimate_parasitics -placement
+set data_ports [get_ports -filter "direction == input" {req_* chk_* flush_* walk_* scan_in*}]
+set port_cells [concat [get_fanout -from $data_ports -endpoints_only -only_cells -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]]
+set port_clock_pins [dict create]
+foreach cell $port_cells {
+    if {![string match SDFH* [get_property $cell ref_name]]} {
+        continue
+    }
+    set pin [get_pins -of_objects $cell -filter "name == CLK"]
+    if {[get_full_name [get_property $pin clocks]] eq "clk_core"} {
+        dict set port_clock_pins [get_full_name $pin] $pin
+    }
+}
+set port_clock_pins [dict values $port_clock_pins]
+for {set round 0} {$round < 4} {incr round} {
+    set arrivals [lmap pin $port_clock_pins {get_property $pin arrival_max_rise}]
+    set port_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set early [dict create]
+    foreach pin $port_clock_pins arrival $arrivals {
+        if {$port_mean - $arrival > 15} {
+            set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+            dict lappend early [get_full_name $driver] $pin
+        }
+    }
+    # One buffer for each early group a round, measured before the next, since a buffer that drives one or two
+    # registers takes more than the balancing buffers' mean step.
+    dict for {driver pins} $early {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation] x y
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clock_delay -net_name clock_delay
+    }
+    estimate_parasitics -placement
+    set sorted [lsort -real [lmap pin $port_clock_pins {get_property $pin arrival_max_rise}]]
+    puts [format "clock: %d port registers around %.1f ps, %d early on %d drivers, now from %.1f to %.1f ps" \
+        [llength $port_clock_pins] $port_mean [tcl::mathop::+ 0 {*}[lmap pins [dict values $early] {llength $pins}]] \
+        [dict size $early] [lindex $sorted 0] [lindex $sorted end]]
+    if {![dict size $early]} {
+        break
+    }
+}
+detailed_placement
+
 # REPORTS
 estimate_parasitics -placement
 report_setup clock_tree
