@@ -557,7 +557,10 @@ buffers placed so far show (29 ps). On the same tree this took the leaves to
 balancing. The builder leaves buffers on their Steiner points, some over the
 SRAMs, and the stage's closing legalization moved cells by up to 18.6 um
 after the balancing had measured them (P15). Legalized first, the routed
-tree held its registers within 63.5 ps, against 74.0 ps (trial P17).
+tree held its registers within 63.5 ps, against 74.0 ps (trial P17), and
+within 54.8 ps in the clean run P19, at 404.9 to 459.8 ps from ``clk``. The
+latest leaves still sit above the 90th percentile that the balancing aims
+at, so the insertion misses its 450 ps.
 
 The top builds its tree in steps, because the builder, left to itself,
 balanced the top's registers against the partitions' insertion delay on one
@@ -645,18 +648,21 @@ its own, with 98.8 ps of setup), so the global route stage adds delay cells
 itself on every path from an input port to a top register that is within
 5 ps of a miss on the estimate, growing each cell from BUFx2 to HB4xp67
 while setup through it keeps 10 ps (T18 and T19: 63 cells, and every walker
-input passed at sign-off). Partition inputs are left to the ECO, since the
+input passed at sign-off; T21: 67 cells, and the walker inputs missed by up
+to 13.4 ps at FF, for a reason not yet traced). Partition inputs are left to the ECO, since the
 estimate reads the far partitions' pins late until it aligns them. The
 request valid ports cannot be slowed at the top, because their setup into
 the partitions at SS leaves no room. Inside the partition ``req_valid`` has
 a long path, to the port registers' clock gate, and a short one, to the west
 port register, and only the short one is tight for hold. The partition's
-flow constraints therefore hold ``req_valid`` for an input 30 ps early, so
-the hold repair pads the short path alone. In trial P17 the view's hold at
-``req_valid`` at FF fell from 168.4 to 144.3 ps, and a timing session on
-T19's routed top, with sign-off's extraction and those views, read every
-request valid port passing at FF (worst +12.7 ps) and setup at SS at
-+3.0 ps.
+flow constraints therefore hold ``req_valid`` for an input 30 ps early, for
+the hold repair to pad the short path. In trial P17 the view's hold at
+``req_valid`` at FF fell from 168.4 to 144.3 ps, and in the clean run T21
+every request valid port passes hold at the top. The repair put its three
+BUFx2 ahead of the input's fork, though, so the long path carries them too,
+and ``req_valid[7]`` misses setup into ``u_part7`` by 4.2 ps at sign-off
+(-33.2 ps to the port registers' clock gate in flat timing). The delay
+belongs on the branch to the west port register alone; that is open.
 
 The flow's
 constraints leave scan_en and test_mode free, so that the scan links are
@@ -1125,7 +1131,8 @@ Releases
 --------
 
 Release 1.0 is commit 5c41d1f, with the figures of runs P11 and T12. It is
-not signed off. The latest build, runs P16 and T19, is a ``make signoff``
-from a clean checkout of commit 26d268c and is what the hand-off carries.
-It is not a release either, since sign-off stands OPEN at both levels; the
-README gives both with their open items.
+not signed off. The latest build, runs P19 and T21, is a ``make signoff``
+from a clean checkout of commit 0f53ccd and is what the hand-off carries.
+The partition passes sign-off there, also with ``--release``, and the top
+does not, so it is not a release either; the README gives both with their
+open items.

@@ -481,6 +481,56 @@ preceded it where the run came before the commit.
      - 0 (CUGR)
      - n/a
      - 14,781 own
+   * - P19
+     - ocu_part
+     - 0f53ccd, make signoff from a clean checkout (pending row removed in bcac570)
+     - signed off whole, and --release: PASS
+     - +10.4
+     - 0
+     - +8.7 (every mode, FF)
+     - 0
+     - 0, drc and lvs pass
+     - 24,935
+   * - T21
+     - galop_ocu
+     - 0f53ccd, make signoff from a clean checkout, views of P19
+     - signed off whole, and --release
+     - -4.2 (1)
+     - -4
+     - -12.9 (func SS, 5), -13.4 (func FF, 24), -5.8 (capture FF, 5), -629.4 (shift ports)
+     - 0 (CUGR)
+     - 0, drc passes on its sampled windows
+     - 14,781 own
+   * - P20
+     - ocu_part
+     - 0f53ccd with scan_en enables grouped before the repair, from P16's global placement
+     - global route; detailed route stopped
+     - +28.4 (estimate)
+     - 0
+     - +14.3 (estimate)
+     - 0
+     - n/a
+     - 24,935
+   * - T22
+     - galop_ocu
+     - 0f53ccd with port registers delayed after legalization, from T19's scan database, views of P16
+     - global route
+     - -107.0
+     - -11,101
+     - -56.3 (func, estimate)
+     - 0 (CUGR)
+     - n/a
+     - 14,781 own
+   * - T23
+     - galop_ocu
+     - as T22, one buffer a round (aaee058)
+     - routed, ECO and views; sign-off clocks and slack alone
+     - +5.2
+     - 0
+     - -13.7 (func SS, 1), -10.6 (func FF, 4), -636.8 (shift ports)
+     - 0 (CUGR)
+     - not run
+     - 14,781 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -494,6 +544,7 @@ choice of 40 entries, P5 and P6), ``top_walker_port.rst`` (T1 to T4),
 ``closure_p11_t12.rst`` (P11, T12t, T12, P12), ``closure_p13_t13.rst``
 (T13t, P13, T13), ``closure_p14_t14.rst`` (P14t, P14, T14) and
 ``closure_t15.rst`` (T14e, T15, T16), ``closure_p15_t17.rst`` (P15, T17,
-T16h, T18) and ``closure_p16_t19.rst`` (P16, T19, P17, P18, T20).
+T16h, T18), ``closure_p16_t19.rst`` (P16, T19, P17, P18, T20) and
+``closure_p19_t21.rst`` (P19, T21, P20, T22, T23).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.

@@ -4,51 +4,51 @@ galop_ocu-func,bench_peak_from_ns,3027.6
 galop_ocu-func,bench_peak_to_ns,3358.7
 galop_ocu-func,bench_shift_from_ns,2374.4
 galop_ocu-func,bench_shift_to_ns,6374.4
-galop_ocu-func,cell_area_um2,4156.79
+galop_ocu-func,cell_area_um2,4168.77
 galop_ocu-func,core_area_um2,156015
 galop_ocu-func,die_area_um2,158242
 galop_ocu-func,excepted_endpoints,256
 galop_ocu-func,exceptions,17
 galop_ocu-func,gchecks_per_s,9.60038
-galop_ocu-func,hold_slack_ns,-0.635315
+galop_ocu-func,hold_slack_ns,-0.629401
 galop_ocu-func,max_delays_ns,5.8333
 galop_ocu-func,period_ns,0.8333
-galop_ocu-func,power_mw,237.359
-galop_ocu-func,setup_slack_ns,0.005527
+galop_ocu-func,power_mw,238.385
+galop_ocu-func,setup_slack_ns,-0.004169
 galop_ocu-func,synth_cells,14773
 galop_ocu-func,timed_endpoints,42871
-galop_ocu-func,wire_length_um,434401
+galop_ocu-func,wire_length_um,436491
 ocu_part-func,bench_checks_per_cycle,1
 ocu_part-func,bench_shift_from_ns,38.8
 ocu_part-func,bench_shift_to_ns,30038.8
 ocu_part-func,bench_workload_from_ns,898.8
 ocu_part-func,bench_workload_to_ns,2650.2
-ocu_part-func,cell_area_um2,5613.26
+ocu_part-func,cell_area_um2,5636.64
 ocu_part-func,core_area_um2,14938.7
 ocu_part-func,die_area_um2,15502.3
 ocu_part-func,excepted_endpoints,0
 ocu_part-func,exceptions,6
-ocu_part-func,hold_slack_ns,0.00586
+ocu_part-func,hold_slack_ns,0.008664
 ocu_part-func,period_ns,0.8333
-ocu_part-func,power_mw,28.2868
-ocu_part-func,setup_slack_ns,0.005738
+ocu_part-func,power_mw,28.384
+ocu_part-func,setup_slack_ns,0.010379
 ocu_part-func,synth_cells,24935
 ocu_part-func,timed_endpoints,49805
-ocu_part-func,wire_length_um,289674
+ocu_part-func,wire_length_um,290623
 ocu_part-shift,bench_checks_per_cycle,1
 ocu_part-shift,bench_shift_from_ns,38.8
 ocu_part-shift,bench_shift_to_ns,30038.8
 ocu_part-shift,bench_workload_from_ns,898.8
 ocu_part-shift,bench_workload_to_ns,2650.2
-ocu_part-shift,cell_area_um2,5613.26
+ocu_part-shift,cell_area_um2,5636.64
 ocu_part-shift,core_area_um2,14938.7
 ocu_part-shift,die_area_um2,15502.3
 ocu_part-shift,excepted_endpoints,0
 ocu_part-shift,exceptions,6
-ocu_part-shift,hold_slack_ns,0.00586
+ocu_part-shift,hold_slack_ns,0.008664
 ocu_part-shift,period_ns,0.8333
-ocu_part-shift,power_mw,10.2239
-ocu_part-shift,setup_slack_ns,0.005738
+ocu_part-shift,power_mw,10.2504
+ocu_part-shift,setup_slack_ns,0.010379
 ocu_part-shift,synth_cells,24935
 ocu_part-shift,timed_endpoints,49805
-ocu_part-shift,wire_length_um,289674
+ocu_part-shift,wire_length_um,290623
