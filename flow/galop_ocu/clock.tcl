@@ -5,6 +5,51 @@ open_stage scan flow
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# CLOCK NET TYPES
+# Nets that insert_buffer adds to the clock network are signal nets to the database, and the placement estimate gives
+# them the signal wire's resistance and capacitance in place of the clock layer set below. The repeater chains to the
+# partition pins, 100 to 127 um a stage, read up to 105 ps late on that account at this stage, and after routing the
+# far partitions' pins came 25 to 81 ps before their due arrival, more than the ECO can delay (T21). Every net from a
+# clock port through buffers, clock gates and the clock muxes is therefore marked as a clock net before it is measured.
+proc mark_clock_nets {} {
+    global block
+    set front [lmap port {clk_core clk_fab clk_test} {[$block findBTerm $port] getNet}]
+    set seen [dict create]
+    set marked 0
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            if {[$net getSigType] ne "CLOCK"} {
+                $net setSigType CLOCK
+                incr marked
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set through [expr {[regexp {^(BUF|HB)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")
+                    || [string match u_clkgen.u_mux*.u_select_ao [$inst getName]]}]
+                if {!$through} {
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $marked
+}
+
 # CLOCK GENERATOR CELLS
 # In the test modes every group clock runs from its gate through a clock mux, and gate 0 drives both mux 0 and mux 4.
 # The placer put gate 0 and mux 4 at the fabric registers and mux 0 at the core tree's root, 115 um apart, so gate 0's
@@ -237,6 +282,7 @@ foreach entry $block_clocks {
 # The constraints are read again only once the partition pins are aligned, because a port budget's reference register
 # is chosen when they are read, and an input delay with a reference cannot be set twice.
 set_propagated_clock [all_clocks]
+puts "clock: [mark_clock_nets] nets marked as clock nets"
 estimate_parasitics -placement
 
 # PARTITION CLOCK WIRES
@@ -296,6 +342,7 @@ foreach entry $block_clocks {
     }
     buffer_ahead $load $pin_x $spine_y
 }
+puts "clock: [mark_clock_nets] repeater nets marked as clock nets"
 estimate_parasitics -placement
 
 proc pin_arrival {pin} {
@@ -311,7 +358,9 @@ proc delay_loads {pins count} {
     for {set index 0} {$index < $count} {incr index} {
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] -location $location \
             -buffer_name clock_delay -net_name clock_delay
-        set pins [list [[pin_driver [lindex $pins 0]] getName]/A]
+        set driver [pin_driver [lindex $pins 0]]
+        [[$driver findITerm Y] getNet] setSigType CLOCK
+        set pins [list [$driver getName]/A]
     }
     return $pins
 }
@@ -396,6 +445,9 @@ for {set round 0} {$round < 2} {incr round} {
         break
     }
 }
+
+puts "clock: [mark_clock_nets] balancing nets marked as clock nets"
+estimate_parasitics -placement
 
 # REGISTER TREE AGAINST THE PARTITIONS
 # A partition's registers sit behind its own tree, whose mean is taken as midway between the shortest and the longest
@@ -483,10 +535,14 @@ puts [format "clock: fabric registers %.1f ps below mux 4, their core neighbours
 # Every pin is delayed to the latest one, or to the registers' mean less the partition's mean tree delay if that is
 # later. The repeater chains cross the partitions on M7, so the pins are measured with M7 wires. With the M5 estimate
 # of the register tree, the routed chains to the four outer partitions came out 47 to 78 ps early.
+# The registers' mean is measured with M7 wires too: on T21's routed placement the M5 estimate read it at 899.0 ps,
+# the M7 estimate at 863.4 ps and the extracted routing at 856.6 ps. The pins aim 10 ps early, because the ECO can
+# delay a pin by flavour swaps in its chain but cannot speed one up.
 set_wire_rc -clock -layer M7
 estimate_parasitics -placement
+set mean [mean_clock_arrival clk_core SS]
 set latest [tcl::mathfunc::max {*}[lmap pin $pins {pin_arrival $pin}]]
-set latest [expr {max($latest, $mean - $insertion)}]
+set latest [expr {max($latest, $mean - $insertion - 10)}]
 foreach pin $pins {
     set before [pin_arrival $pin]
     delay_to [list $pin] $latest
@@ -494,7 +550,7 @@ foreach pin $pins {
 }
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-puts [format "clock: top registers at %.1f ps on average, partition registers at %.1f ps" [mean_clock_arrival clk_core SS] [expr {$latest + $insertion}]]
+puts [format "clock: top registers at %.1f ps on average on M7 wires, partition registers at %.1f ps" $mean [expr {$latest + $insertion}]]
 
 # TIMING
 # Port budgets now count from the mean clock arrival of the finished tree.
@@ -554,6 +610,7 @@ for {set round 0} {$round < 4} {incr round} {
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name clock_delay -net_name clock_delay
     }
+    mark_clock_nets
     estimate_parasitics -placement
     set sorted [lsort -real [lmap pin $port_clock_pins {get_property $pin arrival_max_rise}]]
     puts [format "clock: %d port registers around %.1f ps, %d early on %d drivers, now from %.1f to %.1f ps" \

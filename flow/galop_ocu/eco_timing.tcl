@@ -4,6 +4,10 @@
 # worse than this session did on T14's route.
 set setup_window 10
 set hold_window 5
+# Paths from input ports take a wider hold window, because their budgets count from a reference register that this
+# session, with both corners loaded, picks nearer the mean of both: at FF it stood 18.9 ps after sign-off's on T21's
+# route (walk_rsp_entry[7] at +5.3 ps here, -13.4 ps in sign-off).
+set input_hold_window 25
 
 # The cells of a path from its startpoint on that a swap may change: standard cells only, since the partitions and
 # SRAMs have no flavour to change to.
@@ -82,7 +86,10 @@ set blocked [dict create]
 for {set round 1} {$round <= 4} {incr round} {
     set changed 0
     set paths {}
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_window] {
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $input_hold_window] {
+        if {[get_property $path_end slack] >= $hold_window && ![get_property [get_property $path_end startpoint] is_port]} {
+            continue
+        }
         lappend paths [list [get_full_name [get_property $path_end endpoint]] [lreverse [path_cells $path_end]]]
     }
     foreach entry $paths {
@@ -112,7 +119,7 @@ for {set round 1} {$round <= 4} {incr round} {
         break
     }
 }
-puts "eco: $hold_swaps cells on paths within $hold_window ps of a hold miss to RVT"
+puts "eco: $hold_swaps cells on paths within $hold_window ps of a hold miss, $input_hold_window ps from input ports, to RVT"
 
 # PARTITION PINS BACK
 # An input of a partition with no cell left to slow, such as a request valid behind its single port buffer, is

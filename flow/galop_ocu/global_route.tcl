@@ -16,6 +16,70 @@ if {$::env(GR_STEP) eq "repair"} {
     # platform's average clock wire the far partitions' pins read up to 180 ps late, and hold repair padded their inputs
     # with 7,143 buffers (T11).
     set_wire_rc -clock -layer M5
+
+    # SCAN ENABLE LEAVES
+    # The scan stage's repair left one scan_en leaf of 60 enables over 111 um, across u_part3. It read 170 ps on the
+    # placement estimate and 339.9 ps routed, against the library's 320 ps, where the other leaves came out of routing
+    # at 1.0 to 1.6 times their estimate (T21). A leaf whose enables span more than 40 um is cut by place, halving
+    # the longer side until a group holds at most 48 enables within 20 um, and each group gets a buffer at its centre.
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    proc split_by_place {loads limit span} {
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $loads] <= $limit && max($width, $height) <= $span} {
+            return [list $loads]
+        }
+        set loads [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+        set half [expr {[llength $loads] / 2}]
+        return [concat [split_by_place [lrange $loads 0 [expr {$half - 1}]] $limit $span] \
+                       [split_by_place [lrange $loads $half end] $limit $span]]
+    }
+    set leaves {}
+    set front [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                    continue
+                }
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+            }
+            if {[llength $loads] > 1} {
+                lappend leaves $loads
+            }
+        }
+        set front $next
+    }
+    set cut 0
+    set groups 0
+    foreach loads $leaves {
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= 40} {
+            continue
+        }
+        incr cut
+        foreach group [split_by_place $loads 48 20.0] {
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+            insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -load_pins [lmap load $group {lindex $load 0}] \
+                -location [list $x $y] -buffer_name scan_enable_group -net_name scan_enable_group
+            incr groups
+        }
+    }
+    puts "scan enable: [llength $leaves] leaves, $cut cut into $groups groups"
+
     estimate_parasitics -placement
     # Slew keeps 40% in hand. With 20%, six single loads behind BUFx2 repair buffers on long wires came out of routing
     # at up to 343 ps against 320 (T12).

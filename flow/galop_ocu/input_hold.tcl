@@ -4,9 +4,11 @@
 # inputs. An input's hold check takes the derate on its port register's whole clock path, since no clock
 # reconvergence credit applies to a port, so these paths need delay that the repair does not give. Each endpoint
 # within the margin of a hold miss gets a delay cell, first at the endpoint and otherwise further up its path,
-# wherever setup through that pin keeps its margin. The estimate read the walker inputs about 15 ps worse than
-# sign-off read them routed in T16, so the margin here is small.
-set hold_margin 5
+# wherever setup through that pin keeps its margin.
+# The margin covers the port budgets' reference register. A session with SS and FF loaded takes the register nearest
+# the mean at both corners, while sign-off takes the one nearest the mean at each corner alone. At FF the two stood
+# 18.9 ps apart on T21's route, so the ECO read walk_rsp_entry[7] at +5.3 ps of hold where sign-off read -13.4 ps.
+set hold_margin 25
 set setup_margin 10
 set block [ord::get_db_block]
 set delay_masters {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
