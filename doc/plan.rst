@@ -579,7 +579,19 @@ tree and spread them over 470 ps:
   arrival equals the latest partition pin plus the partition's mean tree
   delay. The other partition pins are then delayed to the latest one, so
   that all eight partitions' registers and the top's see the core clock
-  together. The pins are measured with M7 wires, where the chains run.
+  together. The pins are measured with M7 wires, where the chains run, and
+  so is the registers' mean that sets their target. On T21's routed
+  placement the M7 estimate read that mean at 863.4 ps, the M5 estimate at
+  899.0 ps and the extracted layout at 856.6 ps. The pins aim 10 ps early,
+  because the ECO can delay a pin but cannot speed one up.
+- Nets that ``insert_buffer`` adds to the clock network are signal nets to
+  the database, and the placement estimate gives them the signal wire in
+  place of the clock layer. Every net from a clock port through buffers,
+  clock gates and the clock muxes is therefore marked as a clock net before
+  it is measured. Unmarked, the repeater chains to the far partitions read
+  up to 105 ps slow at the clock tree stage of T21, and after routing those
+  pins came 25 to 81 ps before their due arrival, more than the ECO could
+  delay (``u_part7`` stayed 31.7 ps early).
 - The four group gates and the five muxes are placed together in the middle
   of the spine before the tree is built, and held there. Gate 0 drives mux 0
   and mux 4, and where the placer left them 115 um apart, its ICGx1 drove
@@ -646,10 +658,15 @@ so the 5% derate takes some 45 ps at FF on a tree of 500 ps. The repair
 declines these endpoints (``u_fill.port_entry[16]_reg/D`` kept -22.3 ps on
 its own, with 98.8 ps of setup), so the global route stage adds delay cells
 itself on every path from an input port to a top register that is within
-5 ps of a miss on the estimate, growing each cell from BUFx2 to HB4xp67
-while setup through it keeps 10 ps (T18 and T19: 63 cells, and every walker
-input passed at sign-off; T21: 67 cells, and the walker inputs missed by up
-to 13.4 ps at FF, for a reason not yet traced). Partition inputs are left to the ECO, since the
+25 ps of a miss on the estimate, growing each cell from BUFx2 to HB4xp67
+while setup through it keeps 10 ps. The margin is for the port budgets'
+reference register. The flow's sessions load SS and FF together and take
+the register nearest the mean at both corners, while sign-off takes the one
+nearest the mean at each corner alone. On T21's route the two stood 18.9 ps
+apart at FF, so the ECO read ``walk_rsp_entry[7]`` at +5.3 ps of hold where
+sign-off read -13.4 ps. With a margin of 5 ps the walker inputs passed in
+T18 and T19 and missed by up to 13.4 ps in T21. The ECO's hold swaps take
+the same 25 ps window on paths from input ports. Partition inputs are left to the ECO, since the
 estimate reads the far partitions' pins late until it aligns them. The
 request valid ports cannot be slowed at the top, because their setup into
 the partitions at SS leaves no room. Inside the partition ``req_valid`` has
@@ -675,6 +692,15 @@ On the platform's average clock wire the far partition pins read up to
 The clock generator's scan_en inputs have a buffer of their own on the
 port's net. At the end of the scan_en tree the compare that closes the group
 gates saw a change 316.9 ps after one test cycle (T11e).
+
+The scan stage's repair builds the rest of the scan_en tree. In T21 it left
+one leaf of 60 enables over 111 um, across ``u_part3``, which read 170 ps on
+the placement estimate and 339.9 ps routed, against the library's 320 ps;
+the other leaves came out of routing at 1.0 to 1.6 times their estimate.
+Before the global route stage's repair, every leaf whose enables span more
+than 40 um is therefore cut by place, halving the longer side until a group
+holds at most 48 enables within 20 um, and each group gets a BUFx12 at its
+centre (T24: 13 of 98 leaves, 76 groups).
 
 The placement estimate still reads the long repeater chains slow. After
 routing, the ECO stage extracts the layout, measures each partition pin and
