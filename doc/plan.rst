@@ -702,14 +702,16 @@ than 40 um is therefore cut by place, halving the longer side until a group
 holds at most 48 enables within 20 um, and each group gets a BUFx12 at its
 centre (T24: 13 of 98 leaves, 76 groups).
 
-The placement estimate still reads the long repeater chains slow. After
-routing, the ECO stage extracts the layout, measures each partition pin and
-moves the early ones toward the top's mean arrival less the partition's mean
-tree delay. It swaps the LVT buffers of a pin's own chain to RVT, nearest the
+After routing, the ECO stage extracts the layout, measures each partition
+pin and moves the early ones toward the top's mean arrival less the
+partition's mean tree delay. It swaps the LVT buffers of a pin's own chain to RVT, nearest the
 pin first. The two flavours differ only in the VT layer, so no wire changes.
 In run T11e this took the pins from 372 to 492 ps down to 419 to 492 ps.
 The chain of ``u_part7`` has only five buffers, and in T13 all five in RVT
-left its pin at 440.0 ps against 490.8 ps due.
+left its pin at 440.0 ps against 490.8 ps due. In T24, with the chains
+measured as clock nets and aimed 10 ps early, the eight pins came out of
+routing 13.7 to 49.3 ps before their due 473.3 ps, and the swaps moved all
+of them to 470.2 to 476.7 ps.
 
 After the alignment the top's ECO swaps flavours for timing, with both
 corners loaded. RVT cells on paths within 10 ps of a setup miss go to LVT

@@ -531,6 +531,26 @@ preceded it where the run came before the commit.
      - 0 (CUGR)
      - not run
      - 14,781 own
+   * - T24
+     - galop_ocu
+     - 8b59cee, make signoff from a clean checkout, P19's stages reused
+     - signed off whole
+     - +10.4
+     - 0
+     - -1.5 (func SS, 1), -2.4 (func FF, 4), -2.4 (capture FF, 2), -641.5 (shift ports)
+     - 0 (CUGR)
+     - 0, drc passes on its sampled windows
+     - 14,781 own
+   * - P21
+     - ocu_part
+     - 8b59cee and the request valid branch (2acfeca), trial from P19's clock tree database
+     - routed, ECO and views; sign-off slack, clocks and electrical alone
+     - +5.5
+     - 0
+     - +9.2
+     - 0
+     - 0 (route)
+     - 24,935
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -545,6 +565,7 @@ choice of 40 entries, P5 and P6), ``top_walker_port.rst`` (T1 to T4),
 (T13t, P13, T13), ``closure_p14_t14.rst`` (P14t, P14, T14) and
 ``closure_t15.rst`` (T14e, T15, T16), ``closure_p15_t17.rst`` (P15, T17,
 T16h, T18), ``closure_p16_t19.rst`` (P16, T19, P17, P18, T20) and
-``closure_p19_t21.rst`` (P19, T21, P20, T22, T23).
+``closure_p19_t21.rst`` (P19, T21, P20, T22, T23) and ``closure_t24.rst``
+(T24, P21).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.

@@ -4,20 +4,20 @@ galop_ocu-func,bench_peak_from_ns,3027.6
 galop_ocu-func,bench_peak_to_ns,3358.7
 galop_ocu-func,bench_shift_from_ns,2374.4
 galop_ocu-func,bench_shift_to_ns,6374.4
-galop_ocu-func,cell_area_um2,4168.77
+galop_ocu-func,cell_area_um2,4177.29
 galop_ocu-func,core_area_um2,156015
 galop_ocu-func,die_area_um2,158242
 galop_ocu-func,excepted_endpoints,256
 galop_ocu-func,exceptions,17
 galop_ocu-func,gchecks_per_s,9.60038
-galop_ocu-func,hold_slack_ns,-0.629401
+galop_ocu-func,hold_slack_ns,-0.641468
 galop_ocu-func,max_delays_ns,5.8333
 galop_ocu-func,period_ns,0.8333
-galop_ocu-func,power_mw,238.385
-galop_ocu-func,setup_slack_ns,-0.004169
+galop_ocu-func,power_mw,238.39
+galop_ocu-func,setup_slack_ns,0.01037
 galop_ocu-func,synth_cells,14773
 galop_ocu-func,timed_endpoints,42871
-galop_ocu-func,wire_length_um,436491
+galop_ocu-func,wire_length_um,436638
 ocu_part-func,bench_checks_per_cycle,1
 ocu_part-func,bench_shift_from_ns,38.8
 ocu_part-func,bench_shift_to_ns,30038.8

@@ -15,84 +15,93 @@ staggered shift groups.
 
 ![ocu_part layout](runs/pictures/ocu_part.png)
 
-The design is **not signed off**. Runs P19 (partition) and T21 (top) are
-one `make signoff` from a clean checkout of 0f53ccd, with two pending-row
-commits made during the run (`runs/closure_p19_t21.rst` says where it
-stopped and how it went on). The partition passes sign-off: SIGNOFF PASS in
-the functional and the shift variant and in `signoff run --release`. The
-top fails: its whole run read FAIL on one slew miss that no row listed yet,
-with slack and clocks open, and every miss that remains now stands in
-`signoff/pending`. The table gives each target against the figure of that
-run unless it names another; the runs are listed in `runs/runs.rst`, and
-P19 and T21, with the trials P20, T22 and T23, are recorded in
-`runs/closure_p19_t21.rst` (earlier runs in `runs/closure_p16_t19.rst`,
-`runs/closure_p15_t17.rst`, `runs/closure_t15.rst`,
-`runs/closure_p14_t14.rst` and `runs/closure_p13_t13.rst`).
+The design is **not signed off**. The partition passes sign-off (P19:
+SIGNOFF PASS in the functional and the shift variant and in `signoff run
+--release`). The top reads SIGNOFF OPEN in run T24, one `make signoff`
+from a clean checkout of 8b59cee that reused P19's stages: 28 checks pass,
+and slack is open on hold misses of at most 2.4 ps and on the shift ports
+of groups 1 to 3, which sign-off times from an ideal clock edge (see
+Status). Every miss stands in `signoff/pending`. The table gives each
+target against the figure of that run unless it names another; the runs
+are listed in `runs/runs.rst`, and T24 and trial P21 are recorded in
+`runs/closure_t24.rst` (P19 and earlier in `runs/closure_p19_t21.rst`,
+`runs/closure_p16_t19.rst`, `runs/closure_p15_t17.rst`,
+`runs/closure_t15.rst`, `runs/closure_p14_t14.rst` and
+`runs/closure_p13_t13.rst`). The partition's flow changed after T24
+(2acfeca, the request valid branch); that change has had trial P21 and no
+`make signoff` yet.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s; the top's goal passes | T21 sign-off, top bench `+test=workload` |
+| throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s; the top's goal passes | T24 sign-off, top bench `+test=workload` |
 | hit latency | at most 7 cycles west to east | exactly 7 (RTL) | both benches' workload runs |
-| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +10.4 ps; top -4.2 ps at one request valid port into `u_part7` (T19: +5.5 ps) | P19, T21 sign-off |
-| hold at SS and FF | no negative slack in any mode | partition +8.7 ps in every mode; top func -12.9 ps at SS (5 endpoints), -13.0 ps at TT (4), -13.4 ps at FF (24), all inputs into top registers (walker ports, and at SS scan inputs into chain heads); capture -2.0 ps at TT (1), -5.8 ps at FF (5); in shift the ports of groups 1 to 3 miss (-629.4 ps at SS against the ideal clock edge, see Status), and at TT and FF also the walker inputs | P19, T21 sign-off |
-| port skew | port registers within 41.7 ps of the mean | partition 20.8 ps, passes; top 74.6 ps in func at SS (4 of 123 registers over), 57.1 ps at TT, 46.6 ps at FF, shift and capture pass; 32.4 ps in trial T23 with the flow of aaee058 | P19, T21 sign-off |
+| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +10.4 ps; top +10.4 ps (T21: -4.2 ps at `req_valid[7]`) | P19, T24 sign-off |
+| hold at SS and FF | no negative slack in any mode | partition +8.7 ps in every mode; top func -1.5 ps at SS (1 endpoint, `scan_in[4]` into a chain head), +10.2 ps at TT, -2.4 ps at FF (4, two walker port registers into the fill arbiter's response copy and two request flits into partitions); capture -2.4 ps at FF (2), SS and TT pass; in shift the ports of groups 1 to 3 miss (-641.5 ps at SS against the ideal clock edge, see Status), and at FF also the two register paths of capture | P19, T24 sign-off |
+| port skew | port registers within 41.7 ps of the mean | partition 20.8 ps, passes; top 29.4 ps in func at SS, 21.0 ps at TT, 16.1 ps at FF, passes in every mode | P19, T24 sign-off |
 | partition utilization and shape | 54%, about 2:1 | 57.0% routed, 171.83 x 86.94 um core (1.98); outline 15,502 um2 against 15,550 | P19, own check and sign-off goal |
-| top outline | at most 158,300 um2 | 158,242 um2, the spine held to the bound | T21 sign-off goal |
-| top channels | at most 12 um | 10.84 um | T21, own check |
-| cells | about 217,000 | 214,253 synthesized (8 x 24,935 + 14,773); 286,658 after the back end | P19 and T21, own check |
+| top outline | at most 158,300 um2 | 158,242 um2, the spine held to the bound | T24 sign-off goal |
+| top channels | at most 12 um | 10.84 um | T24, own check |
+| cells | about 217,000 | 214,253 synthesized (8 x 24,935 + 14,773); 286,505 after the back end | P19 and T24, own check |
 | tracker entries | 16 to 48 | 40 | `runs/tracker_size.rst` |
-| SLVT share | at most 28% of cells | 0% at both levels | P19 and T21, own checks |
-| hold buffers | under 8% of cell area | partition 4.92% (3,800 buffers); top 11.28% (4,640 cells, 470.23 um2, mostly HB4xp67 delay cells), down from 24.61% in T14 | P19 and T21, own checks |
-| clock skew | 60 ps (plan) | partition 54.8 ps, passes, insertion 404.9 to 459.8 ps against 450 ps; top 134.3 ps, insertion 831.6 to 965.9 ps | P19 and T21, own checks |
-| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.319%, VSS 0.443%, 28.38 mW; top VDD 0.759%, VSS 0.726%, 238.4 mW; both pass | P19, T21 sign-off |
-| static IR, shift | as above | partition VDD 0.073%, VSS 0.098%, 10.25 mW; top VDD 0.311%, VSS 0.327%, 88.5 mW; both pass | P19 and T21 sign-off, shift variant |
-| slew | 320 ps (Liberty) | partition 314.3 ps at FF, passes; top 339.9 ps at SS and FF at one clock gate's test enable at the end of a long scan_en leaf | P19, T21 sign-off |
-| scan chains | balanced within each group, no chain crosses a group | partition chains of 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,653 and 2,654 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | P19 and T21, own checks |
-| DRC and LVS | clean | partition drc passes on its sampled windows (36 of 162), lvs passes; top drc passes on its sampled windows (323 of 1,615), lvs passes | P19, T21 sign-off |
-| RTL comparison | every register proved | partition passes; top passes | P19, T21 sign-off |
-| flat timing | no negative slack in any mode at SS and FF | setup -33.2 ps in func at SS (`req_valid[7]` into `u_part7`'s port clock gate, through the partition's request valid hold buffers), passes elsewhere; hold -3.7 ps (func SS), -7.3 ps (func FF), -6.0 ps (capture FF); shift passes at SS (+7.5 ps) and FF (+3.9 ps) | P19 and T21, own check |
-| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks, shift variant 28, `--release` 29); top FAIL, 26 checks pass, electrical failed (now listed), slack and clocks open | P19, T21 |
+| SLVT share | at most 28% of cells | 0% at both levels | P19 and T24, own checks |
+| hold buffers | under 8% of cell area | partition 4.92% (3,800 buffers); top 10.65% (4,397 cells, 444.81 um2, mostly HB4xp67 delay cells), down from 24.61% in T14 | P19 and T24, own checks |
+| clock skew | 60 ps (plan) | partition 54.8 ps, passes, insertion 404.9 to 459.8 ps against 450 ps; top 112.6 ps (T21 134.3 ps), insertion 831.2 to 943.8 ps; every partition's registers within 30 ps of the top's mean | P19 and T24, own checks |
+| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.319%, VSS 0.443%, 28.38 mW; top VDD 0.760%, VSS 0.726%, 238.4 mW; both pass | P19, T24 sign-off |
+| static IR, shift | as above | partition VDD 0.073%, VSS 0.098%, 10.25 mW; top VDD 0.325%, VSS 0.352%, 88.5 mW; both pass | P19 and T24 sign-off, shift variant |
+| slew | 320 ps (Liberty) | partition 314.3 ps at FF, passes; top 280.5 ps at SS, passes (T21: 339.9 ps at the end of a scan_en leaf that crossed `u_part3`) | P19, T24 sign-off |
+| scan chains | balanced within each group, no chain crosses a group | partition chains of 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,653 and 2,654 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | P19 and T24, own checks |
+| DRC and LVS | clean | partition drc passes on its sampled windows (36 of 162), lvs passes; top drc passes on its sampled windows (323 of 1,615), lvs passes | P19, T24 sign-off |
+| RTL comparison | every register proved | partition passes; top passes | P19, T24 sign-off |
+| flat timing | no negative slack in any mode at SS and FF | setup -16.0 ps in func at SS (`req_valid[1]` into `u_part1`'s port clock gate, through the partition's request valid hold buffers), passes elsewhere; hold +8.9 ps (func SS), -7.5 ps (func FF and capture FF, `req_flit[984]` into `u_part7`); shift passes at SS (+33.5 ps) and FF (+3.6 ps) | P19 and T24, own check |
+| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks, shift variant 28, `--release` 29); top OPEN, 28 checks pass, slack open on the rows of `signoff/pending` | P19, T24 |
 
 ## Release 1.0
 
 Release 1.0 is commit 5c41d1f, with its figures from runs P11 and T12
 (`runs/closure_p11_t12.rst`). It is **not signed off**. The hand-off
-(`make handoff`) is now built from P19 and T21, the build of the clean
-`make signoff` of 0f53ccd, and `doc/integration.rst` says what integration
-receives and what is open. On that build `signoff run --release` passed at
-the partition (29 checks) and failed at the top on slack, clocks and
-electrical (27 checks pass), the items of `signoff/pending`. Excerpts of the hand-off's
-summaries are in `runs/excerpts/handoff_*_t21.txt`.
+(`make handoff`) is now built from P19 and T24, the build of the clean
+`make signoff` of 8b59cee, and `doc/integration.rst` says what integration
+receives and what is open. On the partition `signoff run --release` passed
+(29 checks, P19). Excerpts of the hand-off's summaries are in
+`runs/excerpts/handoff_*_t24.txt`.
 
 ## Status
 
-- The partition signs off (P19). The request valid hold margin and the tree
-  legalized before its balancing (79ffc70) had their first clean run there:
-  setup +10.4 ps, hold +8.7 ps, and the slew that missed in P13 to P16 now
-  passes at 314.3 ps at FF. No change was aimed at that leaf, so that pass
-  has 5.7 ps in hand. Its own clock skew passes (54.8 ps); its insertion
-  (up to 459.8 ps against 450 ps) is open.
-- Open at the top, largest first, in T21: the port skew at the heads of
-  scan chains 0 to 3 (74.6 ps), for which trial T23 showed a fix that is in
-  the flow since aaee058 (32.4 ps); hold at input ports into top registers,
-  mostly the walker's (up to -13.4 ps at FF), which the delay cells of the
-  global route stage had closed in T19; setup at one request valid port
-  (-4.2 ps), the price of the partition's request valid margin; one slew
-  miss at a scan_en leaf that crosses `u_part3` (339.9 ps); the top's
-  clock skew and insertion; the hold cells still over 8%; one partition
-  clock 31.6 ps from the top's mean. Each stands in `signoff/pending` with
-  its figure.
-- The request valid ports, which missed hold at FF in T19, pass in T21.
+- The partition signs off (P19): setup +10.4 ps, hold +8.7 ps, slew
+  314.3 ps at FF with 5.7 ps in hand. Its own clock skew passes (54.8 ps);
+  its insertion (up to 459.8 ps against 450 ps) is open.
+- The top reads OPEN in T24. Setup (+10.4 ps), port skew (29.4 ps at SS),
+  slew and every check but slack pass. Three changes did it (8b59cee): the
+  clock tree stage now marks the nets that it adds as clock nets and aims
+  the partition pins at the registers' mean measured on M7 wires, so every
+  partition's registers came within 27.1 ps of the top's mean; input paths
+  keep 25 ps of hold at the global route stage and in the ECO, because a
+  session with SS and FF loaded takes a reference register 18.9 ps from
+  sign-off's at FF; and scan_en leaves that spread over more than 40 um are
+  cut by place.
+- Open at the top: hold by 1.5 ps at SS (one scan input into a chain head)
+  and 2.4 ps at FF (two register paths into the fill arbiter's response
+  copy and two request flits), whose paths have no cell left that the ECO
+  could slow; the top's clock skew (112.6 ps) and insertion; the hold cells
+  at 10.65%; flat setup at the request valid fork (-16.0 ps) and flat hold
+  at FF (-7.5 ps). Each stands in `signoff/pending` with its figure.
+- The partition's flow moves its request valid hold buffers onto the branch
+  of the west port register since 2acfeca. Trial P21 built it from P19's
+  clock tree database: the partition's slack, clocks and electrical checks
+  pass, and on T24's layout its views take the request valid ports' setup
+  at SS from +7.8 to +60.5 ps with hold unchanged at FF. It has had no
+  `make signoff` yet.
 - In shift mode the ports of groups 1 to 3 count from the ideal edge of their
   group clock, because sign-off's `at_mean_arrival` measures the mean
   arrival over the top's own registers, and these groups clock only
-  partition registers. That is a limit of the command. At SS these ports
-  are the only shift misses in T21, so that item stands in
-  `signoff/pending` as a row whose reason starts with 'tool:'; at TT and FF
-  the same items also hold design misses (the walker inputs), so their rows
-  are not 'tool:' rows. The flat timing check, which sees the partitions'
-  registers, stands in for these ports. Signoff 1.6d, unchanged since T14,
-  read them so again in T21.
+  partition registers. That is a limit of the command. At SS and TT these
+  ports are the only shift misses in T24, so those items stand in
+  `signoff/pending` as rows whose reason starts with 'tool:'; at FF the same
+  row also holds the two register paths of the hold item above, so it is
+  not a 'tool:' row. The flat timing check, which sees the partitions'
+  registers, stands in for these ports and passes in shift (+33.5 ps at SS,
+  +3.6 ps at FF). Signoff 1.6d, unchanged since T14, read them so again in
+  T24.
 - Mutants: the mutants check passes at both levels. The one survivor of the
   top's run, the decision stage's slot claim taken for every operation kind
   (`ocu_decision.sv`), is equivalent. The claim changes only the lowest free
@@ -146,7 +155,7 @@ never copied), `jq`, and for `make model` the Debian package `rumur`.
 | `make own-checks` | the project's own checks (scan shift, four-state, chains, targets, clock trees, flat timing, feed points); a miss passes only where `signoff/pending` lists it |
 | `make signoff` | every level from a clean checkout to GDS, sign-off of both levels with their figures recorded, the own checks, the IR maps and the pictures (four to five hours at eight threads) |
 | `make handoff` | the hand-off from the signed-off build into `build/handoff`: ODB, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, timing and IR summaries, and a manifest |
-| `make integration-tables PART_RUN=P19 TOP_RUN=T21` | the outline, placement, pin and clock-insertion tables of `doc/integration_tables.rst`, from the build's final views |
+| `make integration-tables PART_RUN=P19 TOP_RUN=T24` | the outline, placement, pin and clock-insertion tables of `doc/integration_tables.rst`, from the build's final views |
 | `make scan-map` | the map of chains and groups, `doc/scan_map.rst`, from the chain tables of both scan stages |
 | `make pictures` | layout and clock-tree pictures of both final databases |
 
