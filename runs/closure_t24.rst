@@ -22,8 +22,7 @@ database and the seeding of the cache folder had not copied it. The file
 was copied from the same build as the floorplan database, that one check
 was run again (``make own-checks OWN_CHECKS=own-power-sources``, passes),
 and ``make ir-maps`` and ``make pictures`` finished the run as make would
-have.
-Trial P21 routed beside it, so the machine was shared throughout.
+have. Trial P21 routed beside it, so the machine was shared throughout.
 
 .. list-table:: Stage times of the top (eight threads)
    :header-rows: 1
@@ -47,8 +46,8 @@ Trial P21 routed beside it, so the machine was shared throughout.
 Causes found on T21's database
 ------------------------------
 
-Three misses of T21 had their cause read from its routed database before
-this run, each in a timing session of one corner.
+Three misses of T21 had their cause read from its databases before this
+run.
 
 Partition pins. The clock tree stage measures the repeater chains to the
 partition pins with an M7 estimate, but the nets that ``insert_buffer``
@@ -81,11 +80,12 @@ pins' target was estimated on M5. On T21's routed placement:
      - 515.9 ps
      - 475.1 ps
 
-So T21's pins came out of routing 25 to 81 ps before their due arrival,
-where the ECO could not delay them all (``u_part7`` stayed 31.7 ps early
-with its whole chain in RVT), and ``u_part4``, whose chain is mostly
-buffers, came out 7.5 ps late. That early ``u_part7`` is also what left
-``req_valid[7]`` 4.2 ps short of setup. The flow now marks every net of the
+So six of T21's pins came out of routing 25 to 81 ps before their due
+arrival, more than the ECO could delay (``u_part7`` stayed 31.7 ps early
+with its whole chain in RVT), and ``u_part0`` and ``u_part4``, whose chains
+are mostly buffers, came out 0.9 and 7.5 ps late. The early ``u_part7``
+also took setup from ``req_valid[7]``, which missed by 4.2 ps; with the pin
+at its due arrival in T24 the request valid ports pass. The flow now marks every net of the
 clock network as a clock net before it is measured, measures the mean on
 M7 as well, and aims the pins 10 ps early, since the ECO can slow a pin but
 not speed one up (8b59cee).
@@ -119,7 +119,9 @@ into a window of 6.5 ps around their due arrival::
     eco: u_part7/clk from 442.8 to 472.0 ps, 7 buffers in its chain
 
 The whole run reads OPEN with slack the only open check. Setup, clocks
-(port skew) and electrical pass::
+and electrical pass. The port skew passes with the port registers' step of
+aaee058, which trial T23 had shown and which has its first ``make signoff``
+here::
 
     SIGNOFF OPEN galop_ocu-func (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
     fail hold/func/SS: -0.001468 ns (at least 0), scan_in[4] to u_fill.back_ppn[100]_reg/SI; 1 of 12702 endpoints miss
@@ -246,7 +248,11 @@ arcs as intended:
 
 A timing session on T24's routed top, one corner at a time with
 sign-off's parasitics and the functional constraints, read the request
-valid ports with each partition's views:
+valid ports with each partition's views. It read the constraints before the
+parasitics, so its port budgets' reference register is not quite
+sign-off's, and its absolute figures are a few ps off (with P19's views it
+read +7.8 ps, where sign-off's worst setup anywhere is +10.4 ps); the two
+columns compare the views in the same session:
 
 .. list-table:: Worst request valid port at the top, T24's layout
    :header-rows: 1
@@ -266,6 +272,11 @@ valid ports with each partition's views:
 
 The change landed after T24 and has had no ``make signoff``; the next
 clean run rebuilds the partition with it and the top on its views.
+
+``signoff run --release`` on the same build, where nothing may be open,
+fails on slack alone::
+
+    SIGNOFF FAIL galop_ocu-func (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults
 
 What was not done or not checked
 --------------------------------

@@ -61,8 +61,9 @@ Release 1.0 is commit 5c41d1f, with its figures from runs P11 and T12
 (`runs/closure_p11_t12.rst`). It is **not signed off**. The hand-off
 (`make handoff`) is now built from P19 and T24, the build of the clean
 `make signoff` of 8b59cee, and `doc/integration.rst` says what integration
-receives and what is open. On the partition `signoff run --release` passed
-(29 checks, P19). Excerpts of the hand-off's summaries are in
+receives and what is open. On that build `signoff run --release` passed at
+the partition (29 checks, P19) and failed at the top on slack alone (29
+checks pass, T24), the items of `signoff/pending`. Excerpts of the hand-off's summaries are in
 `runs/excerpts/handoff_*_t24.txt`.
 
 ## Status
@@ -71,9 +72,11 @@ receives and what is open. On the partition `signoff run --release` passed
   314.3 ps at FF with 5.7 ps in hand. Its own clock skew passes (54.8 ps);
   its insertion (up to 459.8 ps against 450 ps) is open.
 - The top reads OPEN in T24. Setup (+10.4 ps), port skew (29.4 ps at SS),
-  slew and every check but slack pass. Three changes did it (8b59cee): the
-  clock tree stage now marks the nets that it adds as clock nets and aims
-  the partition pins at the registers' mean measured on M7 wires, so every
+  slew and every check but slack pass. The port registers' step of aaee058
+  had its first `make signoff` here, and three changes of 8b59cee did the
+  rest: the clock tree stage now marks the nets that it adds as clock nets
+  and aims the partition pins at the registers' mean measured on M7 wires,
+  so every
   partition's registers came within 27.1 ps of the top's mean; input paths
   keep 25 ps of hold at the global route stage and in the ECO, because a
   session with SS and FF loaded takes a reference register 18.9 ps from
@@ -88,9 +91,9 @@ receives and what is open. On the partition `signoff run --release` passed
 - The partition's flow moves its request valid hold buffers onto the branch
   of the west port register since 2acfeca. Trial P21 built it from P19's
   clock tree database: the partition's slack, clocks and electrical checks
-  pass, and on T24's layout its views take the request valid ports' setup
-  at SS from +7.8 to +60.5 ps with hold unchanged at FF. It has had no
-  `make signoff` yet.
+  pass, and in a timing session on T24's layout its views take the request
+  valid ports' setup at SS from +7.8 to +60.5 ps with hold unchanged at
+  FF. It has had no `make signoff` yet.
 - In shift mode the ports of groups 1 to 3 count from the ideal edge of their
   group clock, because sign-off's `at_mean_arrival` measures the mean
   arrival over the top's own registers, and these groups clock only
