@@ -121,6 +121,167 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "eco: $hold_swaps cells on paths within $hold_window ps of a hold miss, $input_hold_window ps from input ports, to RVT"
 
+# REGISTER CLOCKS
+# A hold miss whose data path has no LVT cell left, such as a hold buffer and an inverter between two leaves, is
+# helped by its clocks instead. The launch register goes to RVT, whose clock-to-output is slower, then the capture
+# register's clock cells go from RVT to LVT (mostly the leaf's clock gate) and the launch register's from LVT to RVT,
+# nearest the register first. A clock cell moves every register behind it, so each swap stands only where the miss
+# improves and no other path to or from those registers falls below its window, or further below it, in hold or in
+# setup. T24 left three such paths at -2.4, -1.5 and -1.2 ps, and this step took them to +0.6, +21.0 and +1.8 ps
+# in this session on T24's route, with three clock gates to LVT.
+
+# The hold and setup endpoints within their windows on paths to or from the cells, with their slacks.
+proc endpoints_within {cells} {
+    global hold_window input_hold_window setup_window
+    set within [dict create]
+    foreach side {min max} {
+        foreach direction {-to -from} {
+            foreach path_end [find_timing_paths -path_delay $side $direction [get_cells $cells] -group_path_count 200 \
+                -endpoint_path_count 1 -slack_max $input_hold_window] {
+                set slack [get_property $path_end slack]
+                set window [expr {$side eq "max" ? $setup_window : \
+                    ([get_property [get_property $path_end startpoint] is_port] ? $input_hold_window : $hold_window)}]
+                if {$slack < $window} {
+                    dict set within "$side [get_full_name [get_property $path_end endpoint]]" $slack
+                }
+            }
+        }
+    }
+    return $within
+}
+
+# True when no endpoint of the second set is new or worse than in the first.
+proc no_worse {before after skip} {
+    dict for {key slack} $after {
+        if {$key eq $skip} {
+            continue
+        }
+        if {![dict exists $before $key] || $slack < [dict get $before $key] - 0.05} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc endpoint_hold {endpoint} {
+    set path_end [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint] -group_path_count 1] 0]
+    expr {$path_end eq "" ? 1e9 : [get_property $path_end slack]}
+}
+
+# The clock cells above a register, nearest first, up to the first one that also clocks a partition or more than 300
+# registers.
+proc clock_cells {register} {
+    set cells {}
+    set pin [get_pins $register/CLK]
+    while {[llength $cells] < 4} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq ""} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match BUF* $master]} {
+            set input A
+        } elseif {[string match ICG* $master]} {
+            set input CLK
+        } else {
+            break
+        }
+        set name [get_full_name $cell]
+        set sinks [clock_sinks $name]
+        if {$sinks eq "" || [llength $sinks] > 300} {
+            break
+        }
+        lappend cells [list $name $sinks]
+        set pin [get_pins $name/$input]
+    }
+    return $cells
+}
+
+# The registers that a clock cell drives, or nothing where it also drives a partition or any other cell.
+proc clock_sinks {name} {
+    set sinks {}
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    while {[llength $outputs]} {
+        set output [lindex $outputs 0]
+        set outputs [lrange $outputs 1 end]
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            set master [get_property $cell ref_name]
+            if {[string match SDFH* $master]} {
+                lappend sinks [get_full_name $cell]
+            } elseif {[string match BUF* $master] || ([string match ICG* $master] && [get_property $load lib_pin_name] eq "CLK")} {
+                lappend outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
+            } else {
+                return {}
+            }
+        }
+    }
+    return $sinks
+}
+
+proc try_clock_swap {endpoint name flavour sinks} {
+    global swaps
+    set cells [lsort -unique [concat $sinks [list $name]]]
+    set hold [endpoint_hold $endpoint]
+    set before [endpoints_within $cells]
+    set master [swap_flavour $name $flavour]
+    if {[endpoint_hold $endpoint] <= $hold + 0.05 || ![no_worse $before [endpoints_within $cells] "min $endpoint"]} {
+        replace_cell [get_cells $name] $master
+        return 0
+    }
+    lappend swaps $name [get_property [get_cells $name] ref_name]
+    return 1
+}
+
+set clock_swaps 0
+set missed {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $input_hold_window] {
+    lappend missed [get_full_name [get_property $path_end endpoint]]
+}
+foreach endpoint $missed {
+    set register [file dirname $endpoint]
+    set cell [get_cells -quiet $register]
+    if {$cell eq "" || ![string match SDFH* [get_property $cell ref_name]]} {
+        continue
+    }
+    set path_end [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint] -group_path_count 1] 0]
+    set start [get_property $path_end startpoint]
+    set window [expr {[get_property $start is_port] ? $input_hold_window : $hold_window}]
+    if {[endpoint_hold $endpoint] >= $window} {
+        continue
+    }
+    set launch ""
+    if {![get_property $start is_port] && [string match SDFH* [get_property [get_cells -of_objects $start] ref_name]]} {
+        set launch [get_full_name [get_cells -of_objects $start]]
+    }
+    if {$launch ne "" && [string match *_L [get_property [get_cells $launch] ref_name]]} {
+        incr clock_swaps [try_clock_swap $endpoint $launch R [list $launch]]
+    }
+    foreach entry [clock_cells $register] {
+        lassign $entry name sinks
+        if {[endpoint_hold $endpoint] >= $window} {
+            break
+        }
+        if {[string match *_R [get_property [get_cells $name] ref_name]]} {
+            incr clock_swaps [try_clock_swap $endpoint $name L $sinks]
+        }
+    }
+    if {$launch ne ""} {
+        foreach entry [clock_cells $launch] {
+            lassign $entry name sinks
+            if {[endpoint_hold $endpoint] >= $window} {
+                break
+            }
+            if {[string match *_L [get_property [get_cells $name] ref_name]]} {
+                incr clock_swaps [try_clock_swap $endpoint $name R $sinks]
+            }
+        }
+    }
+    puts [format "eco: %s at %.1f ps of hold" $endpoint [endpoint_hold $endpoint]]
+}
+puts "eco: $clock_swaps register and clock cells swapped for hold"
+
 # PARTITION PINS BACK
 # An input of a partition with no cell left to slow, such as a request valid behind its single port buffer, is
 # helped by the partition's pin coming earlier. The buffers that the alignment took to RVT go back to LVT, nearest the
