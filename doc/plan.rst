@@ -722,6 +722,15 @@ gets buffers of its chain back to LVT while setup into it keeps 5 ps. The
 windows are wider than a miss, because sign-off read the port paths about
 4 ps worse than the ECO's session did (T14e).
 
+A register endpoint whose hold path has no LVT cell left is helped through
+its clocks. Its launch register goes to RVT, then the capture register's
+clock cells (mostly the leaf's clock gate) go from RVT to LVT, and the launch
+register's from LVT to RVT, nearest the register first. A clock cell moves
+every register behind it, so each swap is kept only where the endpoint
+improves and no path to or from those registers enters its window or gets
+worse inside it, in hold or in setup. Swaps keep the routing, as the
+flavours share their layout.
+
 The partition has an ECO stage of the same kind. It swaps every RVT cell on
 a path within 5 ps of a setup miss, and the driver of every pin within 5% of
 the slew limit, to LVT (P13: 45 cells, setup from -1.9 to +5.7 ps). The swap

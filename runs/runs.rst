@@ -544,13 +544,23 @@ preceded it where the run came before the commit.
    * - P21
      - ocu_part
      - 8b59cee and the request valid branch (2acfeca), trial from P19's clock tree database
-     - routed, ECO and views; sign-off slack, clocks and electrical alone
+     - routed, ECO and views; signed off whole in T25's build (func, shift, release)
      - +5.5
      - 0
      - +9.2
      - 0
-     - 0 (route)
+     - 0, drc passes on its sampled windows
      - 24,935
+   * - T25
+     - galop_ocu
+     - 36d2e63 on P21's stages, ECO of c063009 (hold by clock cells)
+     - routed, ECO and views; sign-off slack, clocks and electrical alone
+     - -15.3
+     - -74.2
+     - -18.0 (func SS, 2), -28.2 (func FF, 21), -20.4 (capture FF, 1), -676.2 (shift ports)
+     - 0 (CUGR)
+     - 0 (route)
+     - 14,781 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -565,7 +575,7 @@ choice of 40 entries, P5 and P6), ``top_walker_port.rst`` (T1 to T4),
 (T13t, P13, T13), ``closure_p14_t14.rst`` (P14t, P14, T14) and
 ``closure_t15.rst`` (T14e, T15, T16), ``closure_p15_t17.rst`` (P15, T17,
 T16h, T18), ``closure_p16_t19.rst`` (P16, T19, P17, P18, T20) and
-``closure_p19_t21.rst`` (P19, T21, P20, T22, T23) and ``closure_t24.rst``
-(T24, P21).
+``closure_p19_t21.rst`` (P19, T21, P20, T22, T23), ``closure_t24.rst``
+(T24, P21) and ``closure_t25.rst`` (T25, P21's sign-off).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.

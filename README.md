@@ -28,8 +28,12 @@ are listed in `runs/runs.rst`, and T24 and trial P21 are recorded in
 `runs/closure_p16_t19.rst`, `runs/closure_p15_t17.rst`,
 `runs/closure_t15.rst`, `runs/closure_p14_t14.rst` and
 `runs/closure_p13_t13.rst`). The partition's flow changed after T24
-(2acfeca, the request valid branch); that change has had trial P21 and no
-`make signoff` yet.
+(2acfeca, the request valid branch) and the top's ECO gained a hold step on
+clock cells (c063009). Their build T25 (`runs/closure_t25.rst`) signs off
+the partition (P21: SIGNOFF PASS in both variants and in `--release`), but
+its top reads worse than T24 (setup -15.3 ps, hold -28.2 ps at FF at the
+walker response ready register), so the figures below, the hand-off and
+`signoff/pending` stay on P19 and T24.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -93,7 +97,18 @@ checks pass, T24), the items of `signoff/pending`. Excerpts of the hand-off's su
   clock tree database: the partition's slack, clocks and electrical checks
   pass, and in a timing session on T24's layout its views take the request
   valid ports' setup at SS from +7.8 to +60.5 ps with hold unchanged at
-  FF. It has had no `make signoff` yet.
+  FF. In T25 it had its whole sign-off (P21: SIGNOFF PASS, func and shift
+  28 checks, `--release` 29, setup +5.5 ps, hold +9.2 ps).
+- Since c063009 the top's ECO also slows a hold path through its clocks
+  when the path has no data cell left to slow: launch register to RVT,
+  capture clock gate or buffers to LVT, launch clock cells to RVT, each
+  swap kept only where no path to or from the registers behind it gets
+  worse. On T24's route its own session read the three last misses at
+  +0.6, +1.8 and +21.0 ps (sign-off was not run on that). T25, the first
+  build with it, was a new top on P21's views, and its tree left the walker
+  response ready register late at FF (global route -60.9 ps, sign-off
+  -28.2 ps) with a setup miss of -15.3 ps, so T25 is recorded and not used.
+  Its whole sign-off was not run.
 - In shift mode the ports of groups 1 to 3 count from the ideal edge of their
   group clock, because sign-off's `at_mean_arrival` measures the mean
   arrival over the top's own registers, and these groups clock only
@@ -104,7 +119,7 @@ checks pass, T24), the items of `signoff/pending`. Excerpts of the hand-off's su
   not a 'tool:' row. The flat timing check, which sees the partitions'
   registers, stands in for these ports and passes in shift (+33.5 ps at SS,
   +3.6 ps at FF). Signoff 1.6d, unchanged since T14, read them so again in
-  T24.
+  T24 and T25 (-676.2 ps at SS on 854 endpoints in T25).
 - Mutants: the mutants check passes at both levels. The one survivor of the
   top's run, the decision stage's slot claim taken for every operation kind
   (`ocu_decision.sv`), is equivalent. The claim changes only the lowest free
