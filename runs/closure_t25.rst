@@ -86,6 +86,9 @@ electrical checks (``--only``, on T25's hand-off views) gave:
    * - hold, shift SS
      - -641.5 ps (852 ports)
      - -676.2 ps (854)
+   * - clocks (port skew and the rest)
+     - passes
+     - passes
    * - electrical
      - passes
      - passes
