@@ -3,7 +3,15 @@ source flow/lib/stage.tcl
 # constraints have no generated clock, whose latency would mix the corners.
 set corners [expr {$::env(ECO_STEP) eq "timing" ? {SS FF} : {SS}}]
 set ::clock_tree_built 1
-open_stage route flow
+if {$::env(ECO_STEP) eq "timing"} {
+    read_db $build/route.odb
+    read_timing_views
+    set_kit_dont_use
+    source $kit/setRC.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+} else {
+    open_stage route flow
+}
 set block [ord::get_db_block]
 file mkdir $build/eco
 
@@ -42,6 +50,10 @@ if {$::env(ECO_STEP) eq "timing"} {
     foreach corner $corners {
         read_spef -corner $corner $build/eco/route.spef
     }
+    # The port budgets count from the register nearest the clock's mean arrival, which is picked as the constraints
+    # are read. Read before the parasitics, the pick rested on unloaded nets, and this step read the request inputs
+    # at FF 6 ps better than sign-off did (T26). With the parasitics first it read them 1.3 ps worse.
+    read_sdc constraints/$design/flow.sdc
     set swaps [read_swaps]
     foreach {inst master} $swaps {
         replace_cell [get_cells $inst] $master

@@ -5,8 +5,9 @@
 set setup_window 10
 set hold_window 5
 # Paths from input ports take a wider hold window, because their budgets count from a reference register that this
-# session, with both corners loaded, picks nearer the mean of both: at FF it stood 18.9 ps after sign-off's on T21's
-# route (walk_rsp_entry[7] at +5.3 ps here, -13.4 ps in sign-off).
+# session, with both corners loaded, picks nearest the mean of both, and sign-off at each corner alone. With the
+# constraints read before the parasitics the two stood 18.9 ps apart at FF on T21's route (walk_rsp_entry[7] at
+# +5.3 ps here, -13.4 ps in sign-off).
 set input_hold_window 25
 
 # The cells of a path from its startpoint on that a swap may change: standard cells only, since the partitions and
@@ -344,6 +345,169 @@ foreach name [dict keys $partitions] {
     puts [format "eco: %s inputs at %.1f ps of hold" $name [worst_slack min -to $inputs]]
 }
 puts "eco: $early partition chain buffers back to LVT"
+
+# SAME-WIDTH HOLD CELLS
+# A hold miss that no swap above could mend, such as a request input whose only cell is its RVT port buffer, takes
+# HB2xp67 in place of a BUFx2 on its path. The two have the same width and the same input pin, and the hold cell's
+# output pin is the right end of the buffer's, so the routed wires stay wherever every via of the cell lands on the
+# new pin and keeps the M1 spacing from the cell's other shapes. At FF the hold cell adds about 12 ps, at SS it costs
+# about 30 ps of setup. Partition inputs keep 6 ps more, because flat timing read hold inside a partition up to 6 ps
+# worse than its timing view (T24, T26).
+set partition_margin 6
+set same_width {BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+set m1_spacing 18
+
+# The M1 boxes of a master in database units, by pin name, with the obstructions under the name "".
+proc m1_boxes {master} {
+    set boxes [dict create]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M1"} {
+                    dict lappend boxes [$mterm getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M1"} {
+            dict lappend boxes "" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+proc box_gap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set dx [expr {max(0, max($bx0 - $ax1, $ax0 - $bx1))}]
+    set dy [expr {max(0, max($by0 - $ay1, $ay0 - $by1))}]
+    expr {max($dx, $dy)}
+}
+
+# A point of the die in the master's own coordinates, for the orientations that rows use.
+proc master_point {inst x y} {
+    lassign [$inst getOrigin] origin_x origin_y
+    set dx [expr {$x - $origin_x}]
+    set dy [expr {$y - $origin_y}]
+    switch [$inst getOrient] {
+        R0 {return [list $dx $dy]}
+        MX {return [list $dx [expr {-$dy}]]}
+        MY {return [list [expr {-$dx}] $dy]}
+        R180 {return [list [expr {-$dx}] [expr {-$dy}]]}
+    }
+    error "eco: [$inst getName] has orientation [$inst getOrient]"
+}
+
+# True when the routed wires of the instance's pins fit the other master: every VIA12 inside the instance touches
+# the same pin of that master and keeps the M1 spacing from its other shapes, and no M1 wire runs inside it.
+proc wires_fit {inst master} {
+    global m1_spacing
+    set boxes [m1_boxes $master]
+    set via_box [[[ord::get_db] getTech] findVia VIA12]
+    foreach box [$via_box getBoxes] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M1"} {
+            set enclosure [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set bbox [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set wire [[$iterm getNet] getWire]
+        if {$wire eq "NULL"} {
+            return 0
+        }
+        set paths [odb::dbWirePathItr]
+        $paths begin $wire
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia]} {
+                    if {[$shape getTechVia] eq "NULL" || [[$shape getTechVia] getName] ne "VIA12"} {
+                        continue
+                    }
+                    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                    if {$x < [$bbox xMin] || $x > [$bbox xMax] || $y < [$bbox yMin] || $y > [$bbox yMax]} {
+                        continue
+                    }
+                    lassign [master_point $inst $x $y] local_x local_y
+                    lassign $enclosure ex0 ey0 ex1 ey1
+                    set via [list [expr {$local_x + $ex0}] [expr {$local_y + $ey0}] [expr {$local_x + $ex1}] [expr {$local_y + $ey1}]]
+                    set touches 0
+                    dict for {name shapes} $boxes {
+                        foreach other $shapes {
+                            set gap [box_gap $via $other]
+                            if {$name eq $pin && $gap == 0} {
+                                set touches 1
+                            } elseif {$name ne $pin && $gap < $m1_spacing} {
+                                return 0
+                            }
+                        }
+                    }
+                    if {!$touches} {
+                        return 0
+                    }
+                } elseif {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "M1"} {
+                    if {[$shape xMax] > [$bbox xMin] && [$shape xMin] < [$bbox xMax] && [$shape yMax] > [$bbox yMin] \
+                        && [$shape yMin] < [$bbox yMax]} {
+                        return 0
+                    }
+                }
+            }
+        }
+    }
+    return 1
+}
+
+set hold_cells 0
+set unfit 0
+set targets {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max [expr {$hold_window + $partition_margin}]] {
+    set endpoint [get_property $path_end endpoint]
+    set window $hold_window
+    if {![get_property $endpoint is_port] && [get_property [get_cells -of_objects $endpoint] ref_name] in $hardened} {
+        set window [expr {$hold_window + $partition_margin}]
+    }
+    if {[get_property $path_end slack] < $window} {
+        lappend targets [list [get_full_name $endpoint] $window]
+    }
+}
+foreach target $targets {
+    lassign $target endpoint window
+    set path_end [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint] -group_path_count 1] 0]
+    foreach name [lreverse [path_cells $path_end]] {
+        if {[endpoint_hold $endpoint] >= $window} {
+            break
+        }
+        set master [get_property [get_cells $name] ref_name]
+        if {![dict exists $same_width $master]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        set other [dict get $same_width $master]
+        if {![wires_fit $inst [[ord::get_db] findMaster $other]]} {
+            incr unfit
+            continue
+        }
+        set hold [endpoint_hold $endpoint]
+        replace_cell [get_cells $name] $other
+        if {[endpoint_hold $endpoint] <= $hold || [cell_slack $name max] < $setup_window} {
+            replace_cell [get_cells $name] $master
+            continue
+        }
+        lappend swaps $name $other
+        incr hold_cells
+    }
+    puts [format "eco: %s at %.1f ps of hold, %.1f ps wanted" $endpoint [endpoint_hold $endpoint] $window]
+}
+puts "eco: $hold_cells buffers to same-width hold cells, $unfit left where their wires would not fit"
 puts "eco: [repair_setup] cells on paths within $setup_window ps of a setup miss to LVT after the hold swaps"
 
 report_worst_slack -max -digits 1
