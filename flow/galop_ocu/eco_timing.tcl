@@ -399,11 +399,47 @@ proc master_point {inst x y} {
     error "eco: [$inst getName] has orientation [$inst getOrient]"
 }
 
-# True when the routed wires of the instance's pins fit the other master: every VIA12 inside the instance touches
-# the same pin of that master and keeps the M1 spacing from its other shapes, and no M1 wire runs inside it.
+# True where every point of the box that the first set of boxes covers is covered by the second set too, on the
+# database grid.
+proc covers {box old new} {
+    lassign $box x0 y0 x1 y1
+    for {set x $x0} {$x < $x1} {incr x} {
+        for {set y $y0} {$y < $y1} {incr y} {
+            set inside_old 0
+            foreach shape $old {
+                lassign $shape sx0 sy0 sx1 sy1
+                if {$x >= $sx0 && $x < $sx1 && $y >= $sy0 && $y < $sy1} {
+                    set inside_old 1
+                    break
+                }
+            }
+            if {!$inside_old} {
+                continue
+            }
+            set inside_new 0
+            foreach shape $new {
+                lassign $shape sx0 sy0 sx1 sy1
+                if {$x >= $sx0 && $x < $sx1 && $y >= $sy0 && $y < $sy1} {
+                    set inside_new 1
+                    break
+                }
+            }
+            if {!$inside_new} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# True when the routed wires of the instance's pins fit the other master: the new pin covers every part of each VIA12
+# inside the instance that the old pin covered, the via keeps the M1 spacing from the new master's other shapes, and
+# no M1 wire runs inside the instance. A via that stood 4 nm past the left end of the hold cell's output pin broke
+# sign-off's M1 spacing rule six times in T27.
 proc wires_fit {inst master} {
     global m1_spacing
     set boxes [m1_boxes $master]
+    set old_boxes [m1_boxes [$inst getMaster]]
     set via_box [[[ord::get_db] getTech] findVia VIA12]
     foreach box [$via_box getBoxes] {
         if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M1"} {
@@ -417,7 +453,7 @@ proc wires_fit {inst master} {
         }
         set pin [[$iterm getMTerm] getName]
         set wire [[$iterm getNet] getWire]
-        if {$wire eq "NULL"} {
+        if {$wire eq "NULL" || ![dict exists $boxes $pin] || ![dict exists $old_boxes $pin]} {
             return 0
         }
         set paths [odb::dbWirePathItr]
@@ -439,19 +475,18 @@ proc wires_fit {inst master} {
                     lassign [master_point $inst $x $y] local_x local_y
                     lassign $enclosure ex0 ey0 ex1 ey1
                     set via [list [expr {$local_x + $ex0}] [expr {$local_y + $ey0}] [expr {$local_x + $ex1}] [expr {$local_y + $ey1}]]
-                    set touches 0
+                    if {![covers $via [dict get $old_boxes $pin] [dict get $boxes $pin]]} {
+                        return 0
+                    }
                     dict for {name shapes} $boxes {
+                        if {$name eq $pin} {
+                            continue
+                        }
                         foreach other $shapes {
-                            set gap [box_gap $via $other]
-                            if {$name eq $pin && $gap == 0} {
-                                set touches 1
-                            } elseif {$name ne $pin && $gap < $m1_spacing} {
+                            if {[box_gap $via $other] < $m1_spacing} {
                                 return 0
                             }
                         }
-                    }
-                    if {!$touches} {
-                        return 0
                     }
                 } elseif {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "M1"} {
                     if {[$shape xMax] > [$bbox xMin] && [$shape xMin] < [$bbox xMax] && [$shape yMax] > [$bbox yMin] \
