@@ -722,6 +722,13 @@ gets buffers of its chain back to LVT while setup into it keeps 5 ps. The
 windows are wider than a miss, because sign-off read the port paths about
 4 ps worse than the ECO's session did (T14e).
 
+The port budgets count from the register that ``at_mean_arrival`` picks as
+the constraints are read. The ECO's timing step reads them after the
+parasitics: read first, as the other stages still do, the pick rested on
+unloaded nets, and the step read the request inputs at FF 6 ps better than
+sign-off (T26). Read after them, it reads these ports within 1.3 ps of
+sign-off, on the safe side in both checks.
+
 A register endpoint whose hold path has no LVT cell left is helped through
 its clocks. Its launch register goes to RVT, then the capture register's
 clock cells (mostly the leaf's clock gate) go from RVT to LVT, and the launch
@@ -730,6 +737,18 @@ every register behind it, so each swap is kept only where the endpoint
 improves and no path to or from those registers enters its window or gets
 worse inside it, in hold or in setup. Swaps keep the routing, as the
 flavours share their layout.
+
+A hold miss that is still left, typically a request input whose only cell is
+its RVT port buffer, takes HB2xp67 in place of a BUFx2 on its path. The two
+cells have the same width and input pin, and the hold cell's output pin is
+the right end of the buffer's. The step reads the routed wires of the cell
+and swaps it only where every VIA12 lands on the new cell's pin and keeps
+18 nm from its other M1 shapes, so the routing stays as it is. The swap adds
+about 12 ps at FF and takes about 30 ps of setup at SS. Partition inputs
+are taken to 11 ps, 6 ps above the other endpoints, because flat timing
+reads hold inside a partition up to 6 ps worse than its view. In T27 the
+step swapped 239 buffers and left 43 whose output via sits on the part of
+the buffer's pin that the hold cell lacks.
 
 The partition has an ECO stage of the same kind. It swaps every RVT cell on
 a path within 5 ps of a setup miss, and the driver of every pin within 5% of

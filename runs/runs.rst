@@ -561,6 +561,36 @@ preceded it where the run came before the commit.
      - 0 (CUGR)
      - 0 (route)
      - 14,781 own
+   * - T26
+     - galop_ocu
+     - 080a82e (2acfeca taken back), T24's stages to the route, ECO of c063009
+     - routed, ECO and views; sign-off slack, clocks and electrical alone
+     - +10.4
+     - 0
+     - +2.2 (func SS), -1.4 (func FF, 2), +0.6 (capture FF), -641.5 (shift ports)
+     - 0 (CUGR)
+     - 0 (route)
+     - 14,781 own
+   * - T27
+     - galop_ocu
+     - f39ac39, T24's stages to the route, ECO with the constraints after the parasitics and same-width hold cells
+     - routed, ECO and views; whole sign-off stopped after its routing check failed
+     - +8.5
+     - 0
+     - +9.4 (func SS), +0.6 (func FF), +1.8 (capture FF), -641.5 (shift ports)
+     - 0 (CUGR)
+     - 6 M1 spacing faults at swapped cells (sign-off routing)
+     - 14,781 own
+   * - T28
+     - galop_ocu
+     - 89ef1b3, T24's stages to the route, same-width hold cells only where the new pin covers each via
+     - signed off whole
+     - +8.5
+     - 0
+     - +9.4 (func SS), +0.6 (func FF), +1.8 (capture FF), -641.5 (shift ports)
+     - 0 (CUGR)
+     - 0, drc passes on its sampled windows
+     - 14,781 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -576,6 +606,7 @@ choice of 40 entries, P5 and P6), ``top_walker_port.rst`` (T1 to T4),
 ``closure_t15.rst`` (T14e, T15, T16), ``closure_p15_t17.rst`` (P15, T17,
 T16h, T18), ``closure_p16_t19.rst`` (P16, T19, P17, P18, T20) and
 ``closure_p19_t21.rst`` (P19, T21, P20, T22, T23), ``closure_t24.rst``
-(T24, P21) and ``closure_t25.rst`` (T25, P21's sign-off).
+(T24, P21), ``closure_t25.rst`` (T25, P21's sign-off) and
+``closure_t27.rst`` (T26, T27, T28).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.

@@ -13,8 +13,8 @@ galop_ocu-func,gchecks_per_s,9.60038
 galop_ocu-func,hold_slack_ns,-0.641468
 galop_ocu-func,max_delays_ns,5.8333
 galop_ocu-func,period_ns,0.8333
-galop_ocu-func,power_mw,238.39
-galop_ocu-func,setup_slack_ns,0.01037
+galop_ocu-func,power_mw,238.378
+galop_ocu-func,setup_slack_ns,0.008502
 galop_ocu-func,synth_cells,14773
 galop_ocu-func,timed_endpoints,42871
 galop_ocu-func,wire_length_um,436638
