@@ -224,6 +224,9 @@ could not be swapped, because their vias would not fit, and whose pin
 could not come earlier, because ``u_part1``'s clock chain is LVT
 throughout.
 
+``signoff run --release`` on T28 failed on slack alone, the three shift
+items, with 29 checks passing (drc on its sampled windows included).
+
 T28 is taken as the build of record. The README, ``signoff/pending``, the
 integration notes and the hand-off follow it.
 

@@ -17,109 +17,98 @@ staggered shift groups.
 
 The design is **not signed off**. The partition passes sign-off (P19:
 SIGNOFF PASS in the functional and the shift variant and in `signoff run
---release`). The top reads SIGNOFF OPEN in run T24, one `make signoff`
-from a clean checkout of 8b59cee that reused P19's stages: 28 checks pass,
-and slack is open on hold misses of at most 2.4 ps and on the shift ports
-of groups 1 to 3, which sign-off times from an ideal clock edge (see
-Status). Every miss stands in `signoff/pending`. The table gives each
-target against the figure of that run unless it names another; the runs
-are listed in `runs/runs.rst`, and T24 and trial P21 are recorded in
-`runs/closure_t24.rst` (P19 and earlier in `runs/closure_p19_t21.rst`,
-`runs/closure_p16_t19.rst`, `runs/closure_p15_t17.rst`,
-`runs/closure_t15.rst`, `runs/closure_p14_t14.rst` and
-`runs/closure_p13_t13.rst`). The partition's flow changed after T24
-(2acfeca, the request valid branch) and the top's ECO gained a hold step on
-clock cells (c063009). Their build T25 (`runs/closure_t25.rst`) signs off
-the partition (P21: SIGNOFF PASS in both variants and in `--release`), but
-its top reads worse than T24 (setup -15.3 ps, hold -28.2 ps at FF at the
-walker response ready register), so the figures below, the hand-off and
-`signoff/pending` stay on P19 and T24.
+--release`). The top reads SIGNOFF OPEN in run T28 with 28 checks passing
+and slack open only on the shift ports of groups 1 to 3, which sign-off
+times from an ideal clock edge, a limit of the command (see Status). Setup
+and hold pass at every corner in `func` and `capture`. Four own checks
+stay open: the top's clock skew and insertion, the partition's insertion,
+the top's hold cells and flat timing. Every miss stands in
+`signoff/pending`. T28 keeps T24's placement, tree and routing (the `make
+signoff` of 8b59cee on P19's stages) and reruns the ECO of 89ef1b3 on it,
+through `make`, in a clone whose build folder was a copy of T24's. The
+table gives each target against the figure of that run unless it names
+another; the runs are listed in `runs/runs.rst`, T26 to T28 are recorded in
+`runs/closure_t27.rst`, and earlier runs in the records that
+`runs/runs.rst` names.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s; the top's goal passes | T24 sign-off, top bench `+test=workload` |
+| throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s; the top's goal passes | T28 sign-off, top bench `+test=workload` |
 | hit latency | at most 7 cycles west to east | exactly 7 (RTL) | both benches' workload runs |
-| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +10.4 ps; top +10.4 ps (T21: -4.2 ps at `req_valid[7]`) | P19, T24 sign-off |
-| hold at SS and FF | no negative slack in any mode | partition +8.7 ps in every mode; top func -1.5 ps at SS (1 endpoint, `scan_in[4]` into a chain head), +10.2 ps at TT, -2.4 ps at FF (4, two walker port registers into the fill arbiter's response copy and two request flits into partitions); capture -2.4 ps at FF (2), SS and TT pass; in shift the ports of groups 1 to 3 miss (-641.5 ps at SS against the ideal clock edge, see Status), and at FF also the two register paths of capture | P19, T24 sign-off |
-| port skew | port registers within 41.7 ps of the mean | partition 20.8 ps, passes; top 29.4 ps in func at SS, 21.0 ps at TT, 16.1 ps at FF, passes in every mode | P19, T24 sign-off |
+| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +10.4 ps; top +8.5 ps at `req_valid[7]` into `u_part7` | P19, T28 sign-off |
+| hold at SS and FF | no negative slack in any mode | partition +8.7 ps in every mode; top func +9.4 ps at SS, +12.6 ps at TT, +0.6 ps at FF; capture +20.7, +12.6 and +1.8 ps; in shift only the 852 ports of groups 1 to 3 miss (-641.5 ps at SS against the ideal clock edge, see Status) | P19, T28 sign-off |
+| port skew | port registers within 41.7 ps of the mean | partition 20.8 ps, passes; top 29.1 ps in func at SS, 20.8 ps at TT, 16.0 ps at FF, passes in every mode | P19, T28 sign-off |
 | partition utilization and shape | 54%, about 2:1 | 57.0% routed, 171.83 x 86.94 um core (1.98); outline 15,502 um2 against 15,550 | P19, own check and sign-off goal |
-| top outline | at most 158,300 um2 | 158,242 um2, the spine held to the bound | T24 sign-off goal |
-| top channels | at most 12 um | 10.84 um | T24, own check |
-| cells | about 217,000 | 214,253 synthesized (8 x 24,935 + 14,773); 286,505 after the back end | P19 and T24, own check |
+| top outline | at most 158,300 um2 | 158,242 um2, the spine held to the bound | T28 sign-off goal |
+| top channels | at most 12 um | 10.84 um | T28, own check |
+| cells | about 217,000 | 214,253 synthesized (8 x 24,935 + 14,773); 286,505 after the back end | P19 and T28, own check |
 | tracker entries | 16 to 48 | 40 | `runs/tracker_size.rst` |
-| SLVT share | at most 28% of cells | 0% at both levels | P19 and T24, own checks |
-| hold buffers | under 8% of cell area | partition 4.92% (3,800 buffers); top 10.65% (4,397 cells, 444.81 um2, mostly HB4xp67 delay cells), down from 24.61% in T14 | P19 and T24, own checks |
-| clock skew | 60 ps (plan) | partition 54.8 ps, passes, insertion 404.9 to 459.8 ps against 450 ps; top 112.6 ps (T21 134.3 ps), insertion 831.2 to 943.8 ps; every partition's registers within 30 ps of the top's mean | P19 and T24, own checks |
-| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.319%, VSS 0.443%, 28.38 mW; top VDD 0.760%, VSS 0.726%, 238.4 mW; both pass | P19, T24 sign-off |
-| static IR, shift | as above | partition VDD 0.073%, VSS 0.098%, 10.25 mW; top VDD 0.325%, VSS 0.352%, 88.5 mW; both pass | P19 and T24 sign-off, shift variant |
-| slew | 320 ps (Liberty) | partition 314.3 ps at FF, passes; top 280.5 ps at SS, passes (T21: 339.9 ps at the end of a scan_en leaf that crossed `u_part3`) | P19, T24 sign-off |
-| scan chains | balanced within each group, no chain crosses a group | partition chains of 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,653 and 2,654 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | P19 and T24, own checks |
-| DRC and LVS | clean | partition drc passes on its sampled windows (36 of 162), lvs passes; top drc passes on its sampled windows (323 of 1,615), lvs passes | P19, T24 sign-off |
-| RTL comparison | every register proved | partition passes; top passes | P19, T24 sign-off |
-| flat timing | no negative slack in any mode at SS and FF | setup -16.0 ps in func at SS (`req_valid[1]` into `u_part1`'s port clock gate, through the partition's request valid hold buffers), passes elsewhere; hold +8.9 ps (func SS), -7.5 ps (func FF and capture FF, `req_flit[984]` into `u_part7`); shift passes at SS (+33.5 ps) and FF (+3.6 ps) | P19 and T24, own check |
-| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks, shift variant 28, `--release` 29); top OPEN, 28 checks pass, slack open on the rows of `signoff/pending` | P19, T24 |
+| SLVT share | at most 28% of cells | 0% at both levels | P19 and T28, own checks |
+| hold buffers | under 8% of cell area | partition 4.92% (3,800 buffers); top 10.65% (4,397 cells, 444.81 um2, mostly HB4xp67 delay cells), down from 24.61% in T14; the 233 port buffers that the ECO made HB2xp67 are counted as port buffers (as hold cells, 11.06%) | P19 and T28, own checks |
+| clock skew | 60 ps (plan) | partition 54.8 ps, passes, insertion 404.9 to 459.8 ps against 450 ps; top 112.6 ps (T21 134.3 ps), insertion 831.2 to 943.8 ps; every partition's registers within 30 ps of the top's mean | P19 and T28 (T24's tree), own checks |
+| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.319%, VSS 0.443%, 28.38 mW; top VDD 0.760%, VSS 0.726%, 238.4 mW; both pass | P19, T28 sign-off |
+| static IR, shift | as above | partition VDD 0.073%, VSS 0.098%, 10.25 mW; top VDD 0.325%, VSS 0.352%, 88.5 mW; both pass | P19 and T28 sign-off, shift variant |
+| slew | 320 ps (Liberty) | partition 314.3 ps at FF, passes; top 280.5 ps at SS, passes (T21: 339.9 ps at the end of a scan_en leaf that crossed `u_part3`) | P19, T28 sign-off |
+| scan chains | balanced within each group, no chain crosses a group | partition chains of 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,653 and 2,654 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | P19 and T28, own checks |
+| DRC and LVS | clean | partition drc passes on its sampled windows (36 of 162), lvs passes; top drc passes on its sampled windows (323 of 1,615), lvs passes | P19, T28 sign-off |
+| RTL comparison | every register proved | partition passes; top passes | P19, T28 sign-off |
+| flat timing | no negative slack in any mode at SS and FF | setup -18.2 ps in func at SS (`req_valid[7]` into `u_part7`'s port clock gate, through the partition's request valid hold buffers), passes elsewhere; hold +3.3 ps (func SS), -5.6 ps (func FF) and -4.7 ps (capture FF), request flits into `u_part1`; shift passes at SS (+32.7 ps) and FF (+4.5 ps) | P19 and T28, own check |
+| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks, shift variant 28, `--release` 29); top OPEN, 28 checks pass, slack open on the shift ports of groups 1 to 3 alone (the 'tool:' rows of `signoff/pending`) | P19, T28 |
 
 ## Release 1.0
 
 Release 1.0 is commit 5c41d1f, with its figures from runs P11 and T12
 (`runs/closure_p11_t12.rst`). It is **not signed off**. The hand-off
-(`make handoff`) is now built from P19 and T24, the build of the clean
-`make signoff` of 8b59cee, and `doc/integration.rst` says what integration
-receives and what is open. On that build `signoff run --release` passed at
-the partition (29 checks, P19) and failed at the top on slack alone (29
-checks pass, T24), the items of `signoff/pending`. Excerpts of the hand-off's summaries are in
-`runs/excerpts/handoff_*_t24.txt`.
+(`make handoff`) is now built from P19 and T28, and `doc/integration.rst`
+says what integration receives and what is open. On that build `signoff
+run --release` passed at the partition (29 checks, P19) and failed at the top on slack
+alone (29 checks pass, T28): the three shift rows of `signoff/pending`,
+which are the command's limit, not the design's. The release bars pass for
+every other check.
+Excerpts of the hand-off's summaries are in `runs/excerpts/handoff_*_t28.txt`.
 
 ## Status
 
 - The partition signs off (P19): setup +10.4 ps, hold +8.7 ps, slew
   314.3 ps at FF with 5.7 ps in hand. Its own clock skew passes (54.8 ps);
   its insertion (up to 459.8 ps against 450 ps) is open.
-- The top reads OPEN in T24. Setup (+10.4 ps), port skew (29.4 ps at SS),
-  slew and every check but slack pass. The port registers' step of aaee058
-  had its first `make signoff` here, and three changes of 8b59cee did the
-  rest: the clock tree stage now marks the nets that it adds as clock nets
-  and aims the partition pins at the registers' mean measured on M7 wires,
-  so every
-  partition's registers came within 27.1 ps of the top's mean; input paths
-  keep 25 ps of hold at the global route stage and in the ECO, because a
-  session with SS and FF loaded takes a reference register 18.9 ps from
-  sign-off's at FF; and scan_en leaves that spread over more than 40 um are
-  cut by place.
-- Open at the top: hold by 1.5 ps at SS (one scan input into a chain head)
-  and 2.4 ps at FF (two register paths into the fill arbiter's response
-  copy and two request flits), whose paths have no cell left that the ECO
-  could slow; the top's clock skew (112.6 ps) and insertion; the hold cells
-  at 10.65%; flat setup at the request valid fork (-16.0 ps) and flat hold
-  at FF (-7.5 ps). Each stands in `signoff/pending` with its figure.
-- The partition's flow moves its request valid hold buffers onto the branch
-  of the west port register since 2acfeca. Trial P21 built it from P19's
-  clock tree database: the partition's slack, clocks and electrical checks
-  pass, and in a timing session on T24's layout its views take the request
-  valid ports' setup at SS from +7.8 to +60.5 ps with hold unchanged at
-  FF. In T25 it had its whole sign-off (P21: SIGNOFF PASS, func and shift
-  28 checks, `--release` 29, setup +5.5 ps, hold +9.2 ps).
-- Since c063009 the top's ECO also slows a hold path through its clocks
-  when the path has no data cell left to slow: launch register to RVT,
-  capture clock gate or buffers to LVT, launch clock cells to RVT, each
-  swap kept only where no path to or from the registers behind it gets
-  worse. On T24's route its own session read the three last misses at
-  +0.6, +1.8 and +21.0 ps (sign-off was not run on that). T25, the first
-  build with it, was a new top on P21's views, and its tree left the walker
-  response ready register late at FF (global route -60.9 ps, sign-off
-  -28.2 ps) with a setup miss of -15.3 ps, so T25 is recorded and not used.
-  Its whole sign-off was not run.
+- The top reads OPEN in T28, with every check but slack passing, and slack
+  open only on the shift ports below. T28 is T24's layout with the ECO of
+  89ef1b3, which adds two things to the clock cell step of c063009. Its
+  timing step reads the constraints after the parasitics, so that the port
+  budgets' reference register is picked on extracted arrivals (read first,
+  it was picked on unloaded nets, and the step read the request inputs 6 ps
+  better than sign-off). And a hold miss that no swap could mend, such as a
+  request input whose only cell is its RVT port buffer, takes HB2xp67 in
+  place of a BUFx2 wherever the routed vias fit the hold cell's pins, so no
+  wire changes (233 port buffers). The first try, T27, let a via stand 4 nm
+  past the new pin on six cells, and sign-off's routing check read six M1
+  spacing faults; the test now compares the via's cover on both cells.
+- T26, the same layout with the ECO of c063009 alone, read hold at FF
+  -1.4 ps on two request inputs. 2acfeca (the partition's request valid
+  branch, P21) was taken back in 080a82e: its top build T25 read setup
+  -15.3 ps and hold -28.2 ps, while T24's layout on P19's views came within
+  2.4 ps. Whether P21's views or the top's own balancing caused T25's late
+  walker register was not separated.
+- Open at the top: the clock skew (112.6 ps) and insertion (up to
+  943.8 ps), the hold cells at 10.65%, flat setup at the request valid fork
+  (-18.2 ps, which 2acfeca had mended inside the partition) and flat hold at
+  FF (-5.6 ps, request inputs of `u_part1` whose port buffers could not be
+  swapped and whose clock chain is LVT throughout). Each stands in
+  `signoff/pending` with its figure.
+- The top's clock tree and global route stages still read the constraints
+  before the parasitics; that was left as it is, because it would move the
+  routing of the build of record.
 - In shift mode the ports of groups 1 to 3 count from the ideal edge of their
   group clock, because sign-off's `at_mean_arrival` measures the mean
   arrival over the top's own registers, and these groups clock only
-  partition registers. That is a limit of the command. At SS and TT these
-  ports are the only shift misses in T24, so those items stand in
-  `signoff/pending` as rows whose reason starts with 'tool:'; at FF the same
-  row also holds the two register paths of the hold item above, so it is
-  not a 'tool:' row. The flat timing check, which sees the partitions'
-  registers, stands in for these ports and passes in shift (+33.5 ps at SS,
-  +3.6 ps at FF). Signoff 1.6d, unchanged since T14, read them so again in
-  T24 and T25 (-676.2 ps at SS on 854 endpoints in T25).
+  partition registers. That is a limit of the command. These ports are the
+  only shift misses in T28 at SS, TT and FF, so those items stand in
+  `signoff/pending` as rows whose reason starts with 'tool:'. The flat
+  timing check, which sees the partitions' registers, stands in for these
+  ports and passes in shift (+32.7 ps at SS, +4.5 ps at FF). Signoff 1.6d,
+  unchanged since T14, read them so again in T24 to T28 (-641.5 ps at SS on
+  852 endpoints in T28).
 - Mutants: the mutants check passes at both levels. The one survivor of the
   top's run, the decision stage's slot claim taken for every operation kind
   (`ocu_decision.sv`), is equivalent. The claim changes only the lowest free
@@ -173,7 +162,7 @@ never copied), `jq`, and for `make model` the Debian package `rumur`.
 | `make own-checks` | the project's own checks (scan shift, four-state, chains, targets, clock trees, flat timing, feed points); a miss passes only where `signoff/pending` lists it |
 | `make signoff` | every level from a clean checkout to GDS, sign-off of both levels with their figures recorded, the own checks, the IR maps and the pictures (four to five hours at eight threads) |
 | `make handoff` | the hand-off from the signed-off build into `build/handoff`: ODB, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, timing and IR summaries, and a manifest |
-| `make integration-tables PART_RUN=P19 TOP_RUN=T24` | the outline, placement, pin and clock-insertion tables of `doc/integration_tables.rst`, from the build's final views |
+| `make integration-tables PART_RUN=P19 TOP_RUN=T28` | the outline, placement, pin and clock-insertion tables of `doc/integration_tables.rst`, from the build's final views |
 | `make scan-map` | the map of chains and groups, `doc/scan_map.rst`, from the chain tables of both scan stages |
 | `make pictures` | layout and clock-tree pictures of both final databases |
 
