@@ -13,8 +13,6 @@ staggered shift groups.
 
 ![galop_ocu layout](runs/pictures/galop_ocu.png)
 
-![ocu_part layout](runs/pictures/ocu_part.png)
-
 The design is **not signed off**. The partition passes sign-off (P19:
 SIGNOFF PASS in the functional and the shift variant and in `signoff run
 --release`). The top reads SIGNOFF OPEN in run T28 with 28 checks passing
