@@ -225,7 +225,10 @@ could not come earlier, because ``u_part1``'s clock chain is LVT
 throughout.
 
 ``signoff run --release`` on T28 failed on slack alone, the three shift
-items, with 29 checks passing (drc on its sampled windows included).
+items, with 29 checks passing (drc on its sampled windows included). Since
+the swaps change cells under routed vias, drc was also run on another draw
+of windows (``signoff run --only drc --seed 7``), and passed. Which of the
+233 swapped cells the sampled windows held was not read.
 
 T28 is taken as the build of record. The README, ``signoff/pending``, the
 integration notes and the hand-off follow it.
