@@ -230,8 +230,42 @@ the swaps change cells under routed vias, drc was also run on another draw
 of windows (``signoff run --only drc --seed 7``), and passed. Which of the
 233 swapped cells the sampled windows held was not read.
 
-T28 is taken as the build of record. The README, ``signoff/pending``, the
-integration notes and the hand-off follow it.
+T28 is taken as the build of record.
+
+P22 and T29: make signoff from a clean checkout
+-----------------------------------------------
+
+Beside T26 to T28, ``make -j2 signoff FLOW_THREADS=8 SIGNOFF_JOBS=6`` ran in
+a fresh clone of 70c724a with ``build/`` linked to an empty cache folder,
+from 16:40. The clone was pulled to 89ef1b3 before the top's first stage
+and to e084da4 during the top's route (documents only), so every stage ran
+with the flow of 89ef1b3. Nothing was built by hand and no stage was
+restarted. The partition's stage databases matched P19's byte for byte at
+every stage compared (synthesis to global route), and the top's clock
+tree, global route, route and ECO databases matched T24's and T28's.
+Sign-off recorded the same figures as P19 and T28 (``runs/signoff.csv`` did
+not change): the partition SIGNOFF PASS in both variants, the top OPEN with
+28 checks passing and slack open on the three shift rows alone. The own
+checks read so far (targets, clock trees, x-checks, flat timing, scan_en
+settle, chain map and the partition's scan shift) gave the same passes,
+misses and figures as T28; the top's scan shift simulation, the IR maps
+and the pictures of this run had not ended when this record was written.
+
+.. list-table:: Stage times of the clean run (eight threads, machine shared)
+   :header-rows: 1
+
+   * - stage
+     - ``ocu_part`` (P22)
+     - ``galop_ocu`` (T29)
+   * - detailed route
+     - 5,302 s
+     - 4,848 s
+   * - clock tree
+     - 165 s
+     - 465 s
+   * - global route
+     - 158 s
+     - 230 s
 
 Not done
 --------

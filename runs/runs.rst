@@ -591,6 +591,26 @@ preceded it where the run came before the commit.
      - 0 (CUGR)
      - 0, drc passes on its sampled windows
      - 14,781 own
+   * - P22
+     - ocu_part
+     - 89ef1b3, make signoff from a clean checkout
+     - signed off whole; repeats P19
+     - +10.4
+     - 0
+     - +8.7
+     - 0
+     - 0, drc passes on its sampled windows
+     - 24,935
+   * - T29
+     - galop_ocu
+     - 89ef1b3, make signoff from a clean checkout
+     - signed off whole; repeats T28
+     - +8.5
+     - 0
+     - +9.4 (func SS), +0.6 (func FF), +1.8 (capture FF), -641.5 (shift ports)
+     - 0 (CUGR)
+     - 0, drc passes on its sampled windows
+     - 14,781 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -607,6 +627,6 @@ choice of 40 entries, P5 and P6), ``top_walker_port.rst`` (T1 to T4),
 T16h, T18), ``closure_p16_t19.rst`` (P16, T19, P17, P18, T20) and
 ``closure_p19_t21.rst`` (P19, T21, P20, T22, T23), ``closure_t24.rst``
 (T24, P21), ``closure_t25.rst`` (T25, P21's sign-off) and
-``closure_t27.rst`` (T26, T27, T28).
+``closure_t27.rst`` (T26, T27, T28, P22, T29).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.

@@ -23,9 +23,13 @@ stay open: the top's clock skew and insertion, the partition's insertion,
 the top's hold cells and flat timing. Every miss stands in
 `signoff/pending`. T28 keeps T24's placement, tree and routing (the `make
 signoff` of 8b59cee on P19's stages) and reruns the ECO of 89ef1b3 on it,
-through `make`, in a clone whose build folder was a copy of T24's. The
-table gives each target against the figure of that run unless it names
-another; the runs are listed in `runs/runs.rst`, T26 to T28 are recorded in
+through `make`, in a clone whose build folder was a copy of T24's. A
+`make -j2 signoff` from a clean checkout (runs P22 and T29: a fresh clone
+of 70c724a with an empty build folder, pulled to 89ef1b3 before the top's
+first stage and to e084da4 during its route, documents only) repeated P19
+and T28 figure for figure, with the top's routed and ECO databases
+identical byte for byte. The table gives each target against the figure of
+T28 unless it names another; the runs are listed in `runs/runs.rst`, T26 to T28 are recorded in
 `runs/closure_t27.rst`, and earlier runs in the records that
 `runs/runs.rst` names.
 
