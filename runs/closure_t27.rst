@@ -246,10 +246,9 @@ tree, global route, route and ECO databases matched T24's and T28's.
 Sign-off recorded the same figures as P19 and T28 (``runs/signoff.csv`` did
 not change): the partition SIGNOFF PASS in both variants, the top OPEN with
 28 checks passing and slack open on the three shift rows alone. The own
-checks read so far (targets, clock trees, x-checks, flat timing, scan_en
-settle, chain map and the partition's scan shift) gave the same passes,
-misses and figures as T28; the top's scan shift simulation, the IR maps
-and the pictures of this run had not ended when this record was written.
+checks gave the same passes, misses and figures as T28, every miss listed
+in ``signoff/pending``, and the run's IR maps and top pictures are the
+committed ones, byte for byte. The run ended at 21:56.
 
 .. list-table:: Stage times of the clean run (eight threads, machine shared)
    :header-rows: 1
