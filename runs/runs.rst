@@ -631,6 +631,36 @@ preceded it where the run came before the commit.
      - 0 (CUGR)
      - 0 (route)
      - 14,781 own
+   * - T28s
+     - galop_ocu
+     - e2982d3 with the ECO's skew step, on T28's route; not kept
+     - ECO and views; sign-off slack, clocks and electrical alone
+     - +7.0
+     - 0
+     - +0.7 (func FF), -641.5 (shift ports)
+     - 0 (CUGR)
+     - 0 (route)
+     - 14,781 own
+   * - T31
+     - galop_ocu
+     - T28s's flow with the top's tree legalized before and after its balancing, from the clock tree stage; not kept
+     - routed, ECO and views; sign-off slack, clocks and electrical alone
+     - +5.5
+     - 0
+     - -6.8 (func FF, 12), -1.9 (capture FF, 1), -658.6 (shift ports)
+     - 0 (CUGR)
+     - 0 (route)
+     - 14,781 own
+   * - T32
+     - galop_ocu
+     - T31's flow with the top's tree balanced on M7 clock wires and the partition pins aimed 25 ps early; not kept
+     - routed, ECO and views; sign-off slack, clocks and electrical, then the whole sign-off
+     - +9.3
+     - 0
+     - +0.3 (func FF), -632.8 (shift ports)
+     - 0 (CUGR)
+     - 0 (route)
+     - 14,781 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -647,7 +677,7 @@ choice of 40 entries, P5 and P6), ``top_walker_port.rst`` (T1 to T4),
 T16h, T18), ``closure_p16_t19.rst`` (P16, T19, P17, P18, T20) and
 ``closure_p19_t21.rst`` (P19, T21, P20, T22, T23), ``closure_t24.rst``
 (T24, P21), ``closure_t25.rst`` (T25, P21's sign-off) and
-``closure_t27.rst`` (T26, T27, T28, P22, T29) and ``closure_p23.rst``
-(P23, T30).
+``closure_t27.rst`` (T26, T27, T28, P22, T29), ``closure_p23.rst``
+(P23, T30) and ``closure_t32.rst`` (T28s, T31, T32).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.

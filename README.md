@@ -30,7 +30,7 @@ first stage and to e084da4 during its route, documents only) repeated P19
 and T28 figure for figure, with the top's routed and ECO databases
 identical byte for byte. The table gives each target against the figure of
 T28 unless it names another; the runs are listed in `runs/runs.rst`, T26 to T28 are recorded in
-`runs/closure_t27.rst`, the trials P23 and T30 in `runs/closure_p23.rst`, and earlier runs in the records that
+`runs/closure_t27.rst`, the trials P23 and T30 in `runs/closure_p23.rst`, the trials T28s, T31 and T32 in `runs/closure_t32.rst`, and earlier runs in the records that
 `runs/runs.rst` names.
 
 | target | required | measured | run |
@@ -104,6 +104,17 @@ The earlier mark, commit 5c41d1f with runs P11 and T12, is withdrawn.
   rebuilt on those views (T30) read setup -19.2 ps and hold -17.4 ps at FF
   on its own paths, because its tree's target moved 49 ps later with the
   new placement. Neither is kept; the flow is that of release 1.0.
+- Trials T28s, T31 and T32 (`runs/closure_t32.rst`) worked on the top's
+  register tree on P19's views. A skew step in the ECO (T28s) gained 3.9 ps.
+  Legalizing the tree before its balancing (T31) held the clock tree
+  stage's estimate within 33 ps, but routing spread the registers over
+  139 ps again, because the routed clock wires are 42 ps faster than their
+  M5 estimate on average and up to 122 ps on the long branches to the
+  spine copies, which set the balancing's target. Balanced on M7 wires
+  (T32), the top read setup +9.3 ps and hold +0.3 ps at FF at sign-off,
+  skew 90.6 ps and hold cells 10.25%, but flat hold -12.2 ps at FF, since
+  the ECO aligns the partition pins at SS only. None is kept; the flow is
+  that of release 1.0.
 - Open at the top: the clock skew (112.6 ps) and insertion (up to
   943.8 ps), the hold cells at 10.65%, flat setup at the request valid fork
   (-18.2 ps, which 2acfeca had mended inside the partition) and flat hold at
