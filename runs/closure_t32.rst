@@ -256,5 +256,5 @@ rows alone:
 
 IR drop was 0.759% at 238.4 mW in func and 0.323% at 88.5 mW in shift.
 Not run on T32: the own scan shift simulation, the scan_en settle check,
-the chain map, the RTL comparison of the own checks, the pictures and the
+the chain map, the four-state reset simulation, the pictures and the
 hand-off.
