@@ -202,6 +202,9 @@ module ocu_miss_buffer
   end
 
   // FILL REQUESTS
+  // The oldest pending slot goes first. New misses take the lowest free slot,
+  // so a lowest-slot pick would pass over a high slot for as long as misses
+  // keep arriving.
   logic                  credit_in;
   logic [1:0]            fill_credits;
   logic                  send;
@@ -213,7 +216,7 @@ module ocu_miss_buffer
     send_slot = '0;
     send_ppn  = '0;
     for (int i = 0; i < MISS_SLOTS; i++) begin
-      send_onehot[i] = fill_pending[i] && ((~fill_pending | ({MISS_SLOTS{1'b1}} << i)) == '1);
+      send_onehot[i] = fill_pending[i] && ((fill_pending & older[i]) == '0);
       send_slot      = send_slot | ({SLOT_WIDTH{send_onehot[i]}} & SLOT_WIDTH'(i));
       send_ppn       = send_ppn | ({PPN_WIDTH{send_onehot[i]}} & flit_ppn(flit[i]));
     end

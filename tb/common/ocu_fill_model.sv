@@ -36,9 +36,14 @@ module ocu_fill_model #(
   bit hold_stale = 0;            // keep a stale answer at the head
   int credit_delay = 2;
   bit credit_hold = 0;
+  int take_per_mille = 0;        // chance per cycle that the top takes a request, 0 for credit_delay
   logic [63:0] flips[logic [39:0]][$];
   bit unmarked[logic [39:0]];    // pages whose walks are never marked stale
   int forced_stale[logic [39:0]];  // walks to answer stale without a change
+
+  // With take_per_mille set, the answer latency counts from the take, and the walks that
+  // wait to be taken have no due cycle. Switch the mode only while idle.
+  localparam longint NOT_TAKEN = 64'h7FFF_FFFF_FFFF_FFFF;
 
   walk_t walks[$];
   longint credit_due[$];
@@ -119,7 +124,9 @@ module ocu_fill_model #(
           walk.stale = 1;
           forced_stale[fill_req_ppn]--;
         end
-        walk.due = cycle + random.range(latency_min, latency_max);
+        walk.due = NOT_TAKEN;
+        if (take_per_mille == 0)
+          walk.due = cycle + random.range(latency_min, latency_max);
         walks.push_back(walk);
         requests++;
       end
@@ -131,7 +138,10 @@ module ocu_fill_model #(
 
       // CREDIT RETURN
       fill_req_credit <= 1'b0;
-      if (!credit_hold && credit_due.size() > 0 && credit_due[0] <= cycle) begin
+      if (!credit_hold && credit_due.size() > 0 && credit_due[0] <= cycle
+          && (take_per_mille == 0 || random.range(0, 999) < take_per_mille)) begin
+        if (take_per_mille > 0)
+          walks[walks.size() - credit_due.size()].due = cycle + random.range(latency_min, latency_max);
         void'(credit_due.pop_front());
         fill_req_credit <= 1'b1;
         request_credits++;

@@ -41,6 +41,7 @@ module ocu_part_ref #(
   typedef struct {
     logic [127:0] flit;
     longint arrival;
+    int unsigned fills_before;   // fills_total at acceptance
   } flit_record_t;
 
   typedef struct packed {
@@ -74,6 +75,8 @@ module ocu_part_ref #(
   int unsigned denied_count = 0;
   bit exact_latency = 0;
   longint latency_max = 0;
+  int fill_wait_limit = 0;       // fill requests a flit may see between acceptance and exit, 0 for none
+  int fill_wait_worst = 0;
 
   // THROUGHPUT WINDOW
   bit measuring = 0;
@@ -252,6 +255,24 @@ module ocu_part_ref #(
     end
   endtask
 
+  // Fill requests that went north while one flit waited, counted from its acceptance.
+  task automatic check_fill_wait(int unsigned number, flit_record_t record, string when);
+    int seen;
+    if (fill_wait_limit == 0)
+      return;
+    seen = fills_total - record.fills_before;
+    if (seen > fill_wait_worst)
+      fill_wait_worst = seen;
+    if (seen > fill_wait_limit)
+      fail($sformatf("flit %0d of page %h %s after %0d cycles and %0d fill requests, limit %0d",
+                     number, flit_ppn(record.flit), when, cycle - record.arrival, seen, fill_wait_limit));
+  endtask
+
+  task automatic check_fill_waiting();
+    foreach (pending[number])
+      check_fill_wait(number, pending[number], "still waits");
+  endtask
+
   task automatic idle_outputs(string when);
     if (req_credit || chk_valid || flush_valid || fill_req_valid || fill_rsp_credit || chg_ack
         || vio_valid || vio_drop || bist_done || bist_fail)
@@ -295,6 +316,7 @@ module ocu_part_ref #(
       fail($sformatf("hit %0d took %0d cycles, not %0d", number, latency, HIT_LATENCY));
     if (latency > latency_max)
       latency_max = latency;
+    check_fill_wait(number, record, "left east");
 
     // Change window
     if (ppn == change_ppn && block_edge != NEVER && cycle > block_edge + 3
@@ -422,7 +444,7 @@ module ocu_part_ref #(
         if (req_valid) begin
           logic [39:0] ppn;
           ppn = flit_ppn(req_flit);
-          pending[flit_sequence(req_flit)] = '{flit: req_flit, arrival: cycle};
+          pending[flit_sequence(req_flit)] = '{flit: req_flit, arrival: cycle, fills_before: fills_total};
           page_order[ppn].push_back(flit_sequence(req_flit));
           accepted++;
           if (verbose)

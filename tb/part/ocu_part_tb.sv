@@ -934,7 +934,44 @@ module ocu_part_tb;
     fill_beside_block();
   endtask
 
-  // R1, S5: misses, fills and replays, then the replacement order and random traffic.
+  // Misses arrive every cycle and the top takes few fill requests, so the miss buffer stays full
+  // and new misses keep taking the low slots. With the oldest pending slot sending first, a flit
+  // sees at most the fill requests of the 14 slots and 7 ingress entries ahead of it, its own, and
+  // the few that go out while its own fill is answered. It must leave before 2 x 14 have gone out.
+  task automatic fill_order_under_load();
+    logic [39:0] pages[$];
+
+    for (int i = 0; i < 300; i++) begin
+      pages.push_back(fresh_page(fresh_set()));
+      own(pages[i], 6'(i % 48), STATE_RW);
+    end
+    u_fill.take_per_mille = 20;
+    set_latency(5, 5);
+    u_slice.credit_delay = 2;
+    u_slice.completion_delay = 2;
+    u_ref.fill_wait_limit = 2 * MISS_SLOTS;
+    u_ref.fill_wait_worst = 0;
+
+    repeat (1200) begin
+      if (u_mesh.waiting.size() < 2)
+        void'(send_owner(pages[random.range(0, pages.size() - 1)], random.range(0, 3) == 0));
+      tick();
+    end
+    u_ref.check_fill_waiting();
+    $display("fill requests seen by one flit under load: worst %0d, limit %0d",
+             u_ref.fill_wait_worst, u_ref.fill_wait_limit);
+
+    // Drain
+    u_ref.fill_wait_limit = 0;
+    u_fill.take_per_mille = 1000;
+    set_latency(10, 40);
+    u_slice.credit_delay = 4;
+    u_slice.completion_delay = 8;
+    wait_quiet();
+    u_fill.take_per_mille = 0;
+  endtask
+
+  // R1, S5: misses, fills and replays, the replacement order, random traffic, and fill order under load.
   task automatic test_fills();
     start_up();
     for (int offset = 0; offset < 12; offset++)
@@ -945,6 +982,7 @@ module ocu_part_tb;
     fill_pair_sweep();
     replacement_probe();
     random_traffic(1200, 6, 8, 0);
+    fill_order_under_load();
   endtask
 
   // Each tracker entry must hold its page until its completion, whatever is allocated after it.
