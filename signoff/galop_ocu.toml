@@ -74,8 +74,8 @@ reason = "NONSEQ and SEQ, which start a transfer, differ from IDLE and BUSY in b
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["request_toggle_reg", "ack_toggle_reg", "irq_core_reg"]
-reason = "the register bridge's request and acknowledge toggles and the interrupt, each into a two-flop synchroniser"
+from = ["bridge_request_reg", "bridge_ack_reg", "irq_core_reg"]
+reason = "the register bridge's request and acknowledge and the interrupt, each into a two-flop synchroniser"
 
 [[crossing]]
 scheme = "reset"
@@ -84,18 +84,18 @@ reason = "each domain's reset is asserted asynchronously and released through it
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n_reg", "fab_rst_n_reg"]
-reason = "each half of the register bridge takes the other domain's reset through a synchroniser"
+from = ["core_rst_n_reg"]
+reason = "the fabric half of the register bridge takes the core domain's reset through a synchroniser"
 
 [[crossing]]
 scheme = "qualified"
 from = ["bridge_write_reg", "bridge_wdata[*]_reg", "bridge_addr[*]_reg"]
-reason = "the fabric half's held request, sampled by the core half once the request toggle has passed its synchroniser"
+reason = "the fabric half's held request, sampled by the core half once the request's rise has passed its synchroniser"
 
 [[crossing]]
 scheme = "qualified"
 from = ["response_data[*]_reg"]
-reason = "the core half's held response, sampled by the fabric half once the acknowledge toggle has passed its synchroniser"
+reason = "the core half's held response, sampled by the fabric half once the acknowledge's rise has passed its synchroniser"
 
 [[crossing]]
 scheme = "static"

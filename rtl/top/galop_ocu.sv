@@ -132,11 +132,11 @@ module galop_ocu
   logic                                        irq_core;
 
   // REGISTER BRIDGE
-  logic                                        request_toggle;
+  logic                                        bridge_request;
   logic [9:0]                                  bridge_addr;
   logic                                        bridge_write;
   logic [31:0]                                 bridge_wdata;
-  logic                                        ack_toggle;
+  logic                                        bridge_ack;
   logic [31:0]                                 response_data;
 
   // CLOCK GENERATOR
@@ -177,12 +177,12 @@ module galop_ocu
     .ahb_hreadyout  (ahb_hreadyout),
     .ahb_hresp      (ahb_hresp),
     .ahb_hrdata     (ahb_hrdata),
-    .request_toggle (request_toggle),
+    .bridge_request (bridge_request),
     .bridge_addr    (bridge_addr),
     .bridge_write   (bridge_write),
     .bridge_wdata   (bridge_wdata),
     .core_rst_n     (core_rst_n),
-    .ack_toggle     (ack_toggle),
+    .bridge_ack     (bridge_ack),
     .response_data  (response_data)
   );
 
@@ -197,12 +197,11 @@ module galop_ocu
   ocu_reg_file u_regs (
     .clk                (clk_group[0]),
     .rst_n              (core_rst_n),
-    .fab_rst_n          (fab_rst_n),
-    .request_toggle     (request_toggle),
+    .bridge_request     (bridge_request),
     .bridge_addr        (bridge_addr),
     .bridge_write       (bridge_write),
     .bridge_wdata       (bridge_wdata),
-    .ack_toggle         (ack_toggle),
+    .bridge_ack         (bridge_ack),
     .response_data      (response_data),
     .ctrl_start         (ctrl_start),
     .ctrl_release       (ctrl_release),

@@ -18,14 +18,14 @@ module ocu_ahb_slave
   output logic [31:0] ahb_hrdata,
 
   // BRIDGE, HELD TOWARD THE CORE
-  output logic        request_toggle,
+  output logic        bridge_request,
   output logic [9:0]  bridge_addr,
   output logic        bridge_write,
   output logic [31:0] bridge_wdata,
 
   // BRIDGE, FROM THE CORE DOMAIN
   input  logic        core_rst_n,      // core domain's synchronized reset
-  input  logic        ack_toggle,
+  input  logic        bridge_ack,
   input  logic [31:0] response_data    // held until the next request
 );
 
@@ -48,10 +48,15 @@ module ocu_ahb_slave
   logic   core_ready;
   logic   ack_sync;
   logic   handshake_idle;
+  logic   launch;
+  logic   done;
   logic   address_valid;
   logic   address_error;
   logic   reset_address;
   logic   reset_error;
+
+  logic [9:0] address;  // address phase, held for the launch
+  logic       write;
 
   // CROSSINGS FROM THE CORE DOMAIN
   // These synchronizers are never cleared, so that their outputs are already
@@ -66,11 +71,18 @@ module ocu_ahb_slave
   ocu_sync u_ack_sync (
     .clk      (clk),
     .rst_n    (1'b1),
-    .data_in  (ack_toggle),
+    .data_in  (bridge_ack),
     .data_out (ack_sync)
   );
 
-  assign handshake_idle = (ack_sync == request_toggle);
+  // HANDSHAKE
+  // Four phases: the request rises at the launch and falls with the
+  // acknowledge's rise, and the acknowledge falls after it. Only a rise
+  // starts or ends a transfer, and a reset only ever lowers its own half's
+  // line, so neither half can take a reset of the other for a transfer.
+  assign handshake_idle = !bridge_request && !ack_sync;
+  assign launch         = rst_n && (state == LAUNCH) && core_ready && handshake_idle;
+  assign done           = (state == WAIT) && core_ready && ack_sync;
 
   // ADDRESS PHASE
   assign address_valid = ahb_hsel && ahb_hready &&
@@ -83,8 +95,8 @@ module ocu_ahb_slave
 
   always_ff @(posedge clk) begin
     if (address_valid) begin
-      bridge_addr  <= ahb_haddr[11:2];
-      bridge_write <= ahb_hwrite;
+      address <= ahb_haddr[11:2];
+      write   <= ahb_hwrite;
     end
   end
 
@@ -112,7 +124,7 @@ module ocu_ahb_slave
       WAIT: begin
         if (!core_ready) begin
           state_next = ERROR_FIRST;
-        end else if (handshake_idle) begin
+        end else if (ack_sync) begin
           state_next = IDLE;
         end
       end
@@ -158,28 +170,33 @@ module ocu_ahb_slave
     end
   end
 
-  // RESPONSE DATA AND REQUEST TOGGLE
+  // RESPONSE DATA AND REQUEST
+  // A core reset withdraws the request, so the core half never takes a
+  // transfer that this half has ended with ERROR.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ahb_hrdata     <= '0;
-      request_toggle <= 1'b0;
-    end else begin
-      if ((state == WAIT) && core_ready && handshake_idle) begin
-        ahb_hrdata <= response_data;
-      end
-
-      // A core reset abandons the handshake. The core half comes out of
-      // reset with its own toggle clear, so both sides restart from zero.
-      if (!core_ready) begin
-        request_toggle <= 1'b0;
-      end else if ((state == LAUNCH) && handshake_idle) begin
-        request_toggle <= !request_toggle;
-      end
+      ahb_hrdata <= '0;
+    end else if (done) begin
+      ahb_hrdata <= response_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((state == LAUNCH) && core_ready && handshake_idle) begin
+    if (!rst_n || !core_ready) begin
+      bridge_request <= 1'b0;
+    end else if (launch) begin
+      bridge_request <= 1'b1;
+    end else if (done) begin
+      bridge_request <= 1'b0;
+    end
+  end
+
+  // The held request changes only at a launch, never at an address phase
+  // or in reset, so the core half reads what was launched.
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      bridge_addr  <= address;
+      bridge_write <= write;
       bridge_wdata <= ahb_hwdata;
     end
   end

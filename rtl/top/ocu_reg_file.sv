@@ -7,14 +7,13 @@ module ocu_reg_file
   input  logic                       rst_n,
 
   // BRIDGE, FROM THE FABRIC DOMAIN
-  input  logic                       fab_rst_n,       // fabric domain's synchronized reset
-  input  logic                       request_toggle,
+  input  logic                       bridge_request,
   input  logic [9:0]                 bridge_addr,     // held until acknowledged
   input  logic                       bridge_write,
   input  logic [31:0]                bridge_wdata,
 
   // BRIDGE, HELD TOWARD THE FABRIC
-  output logic                       ack_toggle,
+  output logic                       bridge_ack,
   output logic [31:0]                response_data,
 
   // CHANGE SEQUENCER
@@ -47,9 +46,8 @@ module ocu_reg_file
   output logic                       irq_core
 );
 
-  logic                  fab_ready;
   logic                  request_sync;
-  logic                  request_seen;
+  logic                  request_taken;
   logic                  new_request;
 
   logic                  access_valid;
@@ -69,33 +67,30 @@ module ocu_reg_file
   logic [PARTITIONS-1:0] bist_done_last;
   logic                  core_ready;
 
-  // CROSSINGS FROM THE FABRIC DOMAIN
-  // Never cleared, so that both are true in the first cycle after a core reset.
-  ocu_sync u_fab_ready_sync (
-    .clk      (clk),
-    .rst_n    (1'b1),
-    .data_in  (fab_rst_n),
-    .data_out (fab_ready)
-  );
-
+  // CROSSING FROM THE FABRIC DOMAIN
+  // Never cleared, so that it is true in the first cycle after a core reset.
   ocu_sync u_request_sync (
     .clk      (clk),
     .rst_n    (1'b1),
-    .data_in  (request_toggle),
+    .data_in  (bridge_request),
     .data_out (request_sync)
   );
 
   // REQUEST TAKE
-  // While the fabric half is in reset the toggles are held at zero, so that
-  // both halves start again from the same state.
-  assign new_request = fab_ready && (request_sync != request_seen);
+  // Only a rise of the request starts an access. A fabric reset lowers the
+  // request, so it can cut a handshake short but never start one. The taken
+  // flag also follows the request in reset, so that a request still high
+  // when the core domain leaves reset is not taken.
+  assign new_request = request_sync && !request_taken;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !fab_ready) begin
-      request_seen <= 1'b0;
+    request_taken <= request_sync;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       access_valid <= 1'b0;
     end else begin
-      request_seen <= request_sync;
       access_valid <= new_request;
     end
   end
@@ -127,7 +122,7 @@ module ocu_reg_file
       log_pop            <= access_valid && access_write && (access_addr == REG_LOG_POP);
       log_clear_overflow <= access_valid && access_write && (access_addr == REG_LOG_STATUS);
       if (access_valid && access_write && (access_addr == REG_BIST_CTRL)) begin
-        bist_start <= access_wdata[PARTITIONS-1:0];
+        bist_start <= access_wdata[PARTITIONS-1:0] & sweep_done;
       end else begin
         bist_start <= '0;
       end
@@ -177,7 +172,7 @@ module ocu_reg_file
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !fab_ready) begin
+    if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
       read_valid <= access_valid;
@@ -190,21 +185,31 @@ module ocu_reg_file
   end
 
   // RESPONSE
-  // The response word is written in the same edge as the acknowledge and
-  // holds until the next request, so the fabric half reads it unsynchronized.
+  // The response word is written in the same edge as the acknowledge's rise
+  // and holds until the next request, so the fabric half reads it
+  // unsynchronized. It has no reset, because a core reset can fall while the
+  // fabric half still completes on an acknowledge that it has already seen.
+  // An access whose request has already fallen, by a fabric reset, gets no
+  // acknowledge.
   always_ff @(posedge clk) begin
-    if (!rst_n || !fab_ready) begin
-      ack_toggle    <= 1'b0;
-      response_data <= '0;
-    end else if (read_valid) begin
-      ack_toggle    <= request_seen;
+    if (!rst_n) begin
+      bridge_ack <= 1'b0;
+    end else begin
+      bridge_ack <= request_sync && (bridge_ack || read_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid && request_sync) begin
       response_data <= read_key ? 32'(key_read_data) : read_data;
     end
   end
 
   // SWEEP AND MBIST STATUS
   // A partition returns its first ingress credit when the SRAM sweep after
-  // reset ends. An MBIST run counts from its start until bist_done rises.
+  // reset ends, and its engine ignores a start until then. Starts are passed
+  // on only after that credit, so that every start passed on runs or finds a
+  // run already pending. A run counts from its start until bist_done rises.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_done     <= '0;

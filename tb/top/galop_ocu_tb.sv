@@ -1774,6 +1774,36 @@ module galop_ocu_tb;
     if (last - first > PARTS - 1)
       bench_fail($sformatf("walks after a common MBIST run spread over %0d cycles, expected at most %0d",
                            last - first, PARTS - 1));
+
+    // a start during the sweep after a core reset is ignored and leaves no run pending
+    assert_core_reset();
+    core_wait(48);
+    release_core_reset();
+    core_wait(100);
+    reg_write(REG_BIST_CTRL, 32'h0000_00FF);
+    for (int p = 0; p < PARTS; p++)
+      if (first_credit_cycle[p] >= 0)
+        bench_fail($sformatf("partition %0d ended its sweep before the BIST_CTRL write completed", p));
+    for (int waited = 0; ; waited++) begin
+      bit granted;
+      granted = 1'b1;
+      for (int p = 0; p < PARTS; p++)
+        if (credits_since_reset[p] != REQ_CREDITS)
+          granted = 1'b0;
+      if (granted)
+        break;
+      if (waited > 2 * SWEEP_CYCLES)
+        bench_fail("ingress credits not granted after a start written during the sweep");
+      core_wait(1);
+    end
+    reg_expect(REG_BIST_STATUS, 32'd0);
+    reg_expect(REG_STATUS, 32'd1);
+
+    // a start once ready runs as usual
+    reg_write(REG_BIST_CTRL, 32'h0000_00FF);
+    reg_expect(REG_STATUS, 32'd0);
+    wait_bist(8'hFF);
+    reg_expect(REG_STATUS, 32'd1);
     finish_run();
   endtask
 
