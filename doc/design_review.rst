@@ -87,11 +87,11 @@ First review
        half's acknowledge pending, and the next transfer completes against it
        with the wrong data or loses a write. A core reset does the same from
        the other side.
-     - Each bridge half takes the other's reset through a synchronizer and
-       clears, a transfer in flight ends with ERROR, neither half starts
-       until the other is idle, and each reset's minimum length covers one
-       round trip.
-     - ``top/reset_xfer``, ``top/reset_min``
+     - A four-phase bridge in which each half acts only on a rise of the
+       other's line and a reset only lowers its own, a transfer in flight
+       ends with ERROR, neither half starts until the other is idle, and
+       each reset's minimum length covers one round trip.
+     - ``top/reset_xfer``, ``top/reset_min``, the bridge bench
    * - R8
      - medium
      - Partitions leave reset some cycles after ``rst_core_n`` rises.

@@ -566,7 +566,8 @@ read-only registers are ignored with an OKAY response.
      - ``STATUS``
      - R
      - [0] core domain ready, which is out of reset, each partition has
-       returned a ``req_credit`` since, and no MBIST run is pending
+       returned a ``req_credit`` since, and no MBIST run is pending (started
+       and not yet done)
    * - 0x010
      - ``CHG_PAGE_LO``
      - RW
@@ -641,16 +642,17 @@ At a partition's ports the change shows as follows:
   ``flush_ppn`` in that cycle, and only after the completions of all allowed
   flits to the page have been registered.
 - ``chg_ack`` comes at least 5 cycles after ``flush_ack``.
-- The top sends no block while a change is active. A partition that receives
-  one anyway restarts its sequence with the new page.
+- The top sends no block while a change is active, and a partition's
+  response to one is not specified.
 
 
 MBIST
 ~~~~~
 
-``BIST_CTRL`` bit p pulses ``bist_start`` of partition p. A start is taken
-only while the engine is idle, after the sweep that follows a reset, and
-software must keep traffic away from the partition until ``bist_done``. The
+``BIST_CTRL`` bit p pulses ``bist_start`` of partition p once partition p has
+returned a ``req_credit`` since the core reset, and is ignored before. A start
+is taken only while the engine is idle, after the sweep that follows a reset,
+and software must keep traffic away from the partition until ``bist_done``. The
 partition stops issuing, lets the pipeline drain for 8 cycles, runs March C-
 (2,560 cycles) and the sweep (256 cycles). ``bist_done`` rises 2,825 cycles
 after the edge that samples ``bist_start``, and ``bist_fail`` is valid with
@@ -731,8 +733,9 @@ correct and a testbench must accept both.
      - it ends with ERROR or completes correctly, and never returns wrong data
        or hangs
    * - a register access in its data phase when the fabric domain resets
-     - ERROR. A write that the core half took before it saw the reset still
-       takes effect, and whether the write lands is free
+     - ERROR, unless its OKAY response is already on the bus when
+       ``rst_fab_n`` falls. A write that the core half took before the
+       request fell still takes effect, and whether the write lands is free
    * - a register access in flight when the core domain resets
      - It may still complete OKAY up to 3 ``clk_fab`` edges after
        ``rst_core_n`` is asserted, before the fabric half has seen the reset.
@@ -759,10 +762,12 @@ writes ``KEY[i]``. Each partition then sweeps its SRAMs and grants its 8
 request credits. The fabric half answers accesses with ERROR while the core
 domain is in reset and ends a transfer in flight with ERROR.
 
-A fabric reset alone clears the AHB slave and the fabric half of the bridge.
-The core half sees it through a synchronizer and clears too. A transfer in
-its data phase ends with ERROR, and so does any transfer started while
-``rst_fab_n`` is low. Checking, changes in progress, the register values and
+A fabric reset alone clears the AHB slave and the fabric half of the bridge,
+which lowers its request. The core half takes an access only on a rise of the
+request, so the reset can cut a handshake short but never start one. A
+transfer in its data phase ends with ERROR, unless its OKAY response is
+already on the bus when ``rst_fab_n`` falls, and any transfer started while
+``rst_fab_n`` is low ends with ERROR. Checking, changes in progress, the register values and
 the log go on untouched, and ``irq`` is low while the fabric domain is in
 reset.
 
@@ -789,7 +794,9 @@ writes the SRAMs from E+2 to E+257.
 
 At the top, the core domain leaves reset at the second ``clk_core`` edge after
 ``rst_core_n`` rises, and each partition's ``rst_n`` one edge later, so E is
-the fourth ``clk_core`` edge after the rise. The fabric domain leaves reset at
+the fourth ``clk_core`` edge after the rise. A fall of ``rst_core_n`` reaches
+each partition's ``rst_n`` at the next ``clk_core`` edge, so L is the second
+``clk_core`` edge after it. The fabric domain leaves reset at
 the second ``clk_fab`` edge after ``rst_fab_n`` rises. Each count is one edge
 later when the release falls in the first synchronizer flop's sampling
 window.
@@ -806,8 +813,8 @@ window.
      - first pulse at the 264th ``clk_core`` edge after ``rst_core_n``
        rises, then 7 more in consecutive cycles
    * - ``walk_rsp_``
-     - ``walk_rsp_ready`` stays low until a walk is outstanding, which
-       follows the first miss
+     - ``walk_rsp_ready`` stays low until the first walk request is
+       presented
    * - ``ahb_`` after ``rst_core_n``
      - an access whose address phase is sampled at the third ``clk_fab``
        edge after the core domain leaves reset, or later, completes OKAY,
@@ -827,8 +834,8 @@ With both clocks running, ``rst_core_n`` must stay low for at least 16
 ``rst_core_n``.
 
 Each length covers what the reset must clear. The other half of the bridge
-sees the reset through a two-flop synchronizer within 3 of its cycles (7.5 ns
-on the fabric side), and a handshake that was in flight then needs one round
+sees the reset, through a two-flop synchronizer or through the request's
+fall, within 3 of its cycles (7.5 ns on the fabric side), and a handshake that was in flight then needs one round
 trip of about 5 core and 3 fabric cycles (12 ns) to settle. The partitions'
 reset reaches them through the spine register and their two entry registers
 in 3 core cycles. The sum is about 22 ns, and 40 ns leaves a margin for the

@@ -179,8 +179,8 @@ come from an operation that went through the pipeline and read its set
 first:
 
 - a fill writes the way that already holds the page, else the first invalid
-  way (state 00 or uncorrectable), else the way named by a 2-bit replacement
-  counter, which then advances,
+  way (state 00 or uncorrectable), else the way named by the partition's
+  2-bit replacement counter (0 after reset), which then advances,
 - an invalidate clears the way that holds the page,
 - a scrub writes back the lowest way with a correctable error, else clears
   the lowest way with an uncorrectable one.
@@ -200,11 +200,12 @@ from a stale read could restore an entry that an invalidate has just cleared.
 Miss buffer
 ~~~~~~~~~~~
 
-The miss buffer has 14 slots that hold full flits, with a page CAM. Eight
-slots can wait for fills while six stay free for the requests between issue
-and decision, which keeps hits at full rate with four walks pending. One fill
-request goes north per page. A slot's age is the order in which it first
-entered the buffer.
+The miss buffer has 14 slots that hold full flits, with a page CAM. All 14
+slots can hold waiting flits. With eight waiting, six stay free for the
+requests between issue and decision, which keeps hits at full rate with four
+walks pending. One fill request goes north per page. A slot's age is the
+order in which it first entered the buffer, and fill requests go north
+oldest slot first.
 
 .. list-table:: Miss buffer slot states
    :header-rows: 1
@@ -385,11 +386,16 @@ input registers by round-robin. When it is full the record is dropped and the
 overflow count rises, as it does for each ``vio_drop`` pulse. A partition
 does not stall for the log.
 
-Core-side state is reached from the AHB-Lite port through one
-request/acknowledge bridge with held address and data. The slave inserts wait
-states until the acknowledge returns. Each half takes the other domain's
-reset through a synchronizer and clears, and neither half starts a transfer
-until it sees the other half idle.
+Core-side state is reached from the AHB-Lite port through one four-phase
+request/acknowledge bridge with held address and data. The slave raises the
+request at a launch and inserts wait states until the acknowledge rises. The
+request then falls, and the acknowledge after it. Each half acts only on a
+rise of the other half's line, and a reset only lowers its own half's line,
+so a reset of either domain can end a transfer but never start or complete
+one, whatever order the crossings resolve in. The fabric half also takes the
+core domain's reset through a synchronizer, to answer ERROR while the core
+domain is in reset, and neither half starts a transfer until it sees the
+other half idle.
 
 Spine registers
 ~~~~~~~~~~~~~~~
@@ -1100,8 +1106,10 @@ registers, and only group 0 has any. In capture mode the four group clocks
 are in phase, so every port counts from group 0's registers. In shift mode a
 port of groups 1 to 3 has no register on the top to count from, and its
 budget starts at the ideal edge of its group clock, about 850 ps ahead of the
-partitions' registers. Flat timing, which sees those registers, gives these
-ports their real reference.
+partitions' registers. Flat timing gives these ports their real reference
+for the partitions' registers outside clock gates. Registers behind clock
+gates load their scan input in shift, and flat timing does not time them
+there.
 
 The north ports run between the partition's north port registers and the
 spine registers. We give the top 450 ps of the cycle toward the partition

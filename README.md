@@ -130,8 +130,12 @@ The earlier mark, commit 5c41d1f with runs P11 and T12, is withdrawn.
   partition registers. That is a limit of the command. These ports are the
   only shift misses in T28 at SS, TT and FF, so those items stand in
   `signoff/pending` as rows whose reason starts with 'tool:'. The flat
-  timing check, which sees the partitions' registers, stands in for these
-  ports and passes in shift (+32.7 ps at SS, +4.5 ps at FF). Signoff 1.6d,
+  timing check stands in for these ports into the partitions' registers
+  outside clock gates and passes in shift (+32.7 ps at SS, +4.5 ps at FF).
+  In shift it holds `scan_en` at 1, and OpenSTA then passes no clock edge
+  through a clock gate whose test enable is held at 1, so registers behind
+  clock gates, the west port registers among them, are not timed there; they
+  load their scan input in shift. Signoff 1.6d,
   unchanged since T14, read them so again in T24 to T28 (-641.5 ps at SS on
   852 endpoints in T28).
 - Mutants: the mutants check passes at both levels. The one survivor of the
@@ -164,6 +168,7 @@ The earlier mark, commit 5c41d1f with runs P11 and T12, is withdrawn.
 |---|---|
 | `rtl/common`, `rtl/part`, `rtl/top` | SystemVerilog RTL, one module per file, wrappers for SRAMs, clock gates, clock muxes and synchronizers |
 | `tb/part`, `tb/top`, `tb/common` | self-checking benches and the reference models |
+| `tb/bridge` | the register bridge alone, with skewed crossings and late synchronizers, swept over each reset's phase |
 | `model` | Murphi models of the change protocol and the partition pipeline |
 | `constraints` | SDC by level and mode (`func`, `shift`, `capture`) |
 | `flow` | the Tcl flow: synthesis, scan, floorplan, power grid, placement, clock tree, routing, finishing and views |
@@ -181,7 +186,7 @@ never copied), `jq`, and for `make model` the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make check` | the landing checks (CI's test command): sign-off of sources, benches and mutants at both levels, the partition flow through global placement with the flow's own checks, the floorplan check, and the early constraint checks of both levels |
+| `make check` | the landing checks (CI's test command): sign-off of sources, benches and mutants at both levels, the bench of the register bridge alone, the partition flow through global placement with the flow's own checks, the floorplan check, and the early constraint checks of both levels |
 | `make model` | runs both protocol models (outside CI, about a minute) |
 | `make place-part`, `make place-top` | synthesis, floorplan and placement of each level |
 | `make own-checks` | the project's own checks (scan shift, four-state, chains, targets, clock trees, flat timing, feed points); a miss passes only where `signoff/pending` lists it |
