@@ -26,11 +26,12 @@ set core [at_mean_arrival clk_core]
 set fabric [at_mean_arrival clk_fab]
 
 # AHB BRIDGE CROSSINGS
-# The bridge hands held data over with a toggle through two-flop synchronizers, so both directions are bounded to one
-# core period instead of being timed as synchronous paths.
+# The bridge hands held data over with a request and an acknowledge through two-flop synchronizers, so both directions
+# are bounded to one core period instead of being timed as synchronous paths.
 set_max_delay 833.3 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
 set_max_delay 833.3 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
-# Hold is not checked across the bridge, because the receiving side samples only after the synchronized toggle.
+# Hold is not checked across the bridge, because the receiving side samples only after the synchronized request or
+# acknowledge has risen.
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 
