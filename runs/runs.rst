@@ -661,6 +661,26 @@ preceded it where the run came before the commit.
      - 0 (CUGR)
      - 0 (route)
      - 14,781 own
+   * - P24
+     - ocu_part
+     - a81e4a2 (fill requests oldest slot first), make from an empty build folder
+     - signed off whole (func, shift); own clock skew and insertion miss
+     - +6.9
+     - 0
+     - +6.2
+     - 0
+     - 0, drc passes on its sampled windows
+     - 25,098
+   * - T33
+     - galop_ocu
+     - bea23de (four-phase bridge, MBIST start gate) on P24's views, make from an empty build folder
+     - global route; not routed
+     - -106.0
+     - -3,373
+     - -16.9 (estimate)
+     - 0 (CUGR)
+     - n/a
+     - 14,794 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -678,6 +698,7 @@ T16h, T18), ``closure_p16_t19.rst`` (P16, T19, P17, P18, T20) and
 ``closure_p19_t21.rst`` (P19, T21, P20, T22, T23), ``closure_t24.rst``
 (T24, P21), ``closure_t25.rst`` (T25, P21's sign-off) and
 ``closure_t27.rst`` (T26, T27, T28, P22, T29), ``closure_p23.rst``
-(P23, T30) and ``closure_t32.rst`` (T28s, T31, T32).
+(P23, T30), ``closure_t32.rst`` (T28s, T31, T32) and
+``rtl_mends_p24_t33.rst`` (P24, T33).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.

@@ -11,59 +11,59 @@ and an AHB-Lite register port. It is built in ASAP7 for a 1.2 GHz core
 clock, with about 214,000 synthesized cells and 32 SRAMs, and full scan in four
 staggered shift groups.
 
-![galop_ocu layout](runs/pictures/galop_ocu.png)
+![galop_ocu layout, T28 on release 1.0's RTL](runs/pictures/galop_ocu.png)
 
-The design is **not signed off**. The partition passes sign-off (P19:
-SIGNOFF PASS in the functional and the shift variant and in `signoff run
---release`). The top reads SIGNOFF OPEN in run T28 with 28 checks passing
-and slack open only on the shift ports of groups 1 to 3, which sign-off
-times from an ideal clock edge, a limit of the command (see Status). Setup
-and hold pass at every corner in `func` and `capture`. Four own checks
-stay open: the top's clock skew and insertion, the partition's insertion,
-the top's hold cells and flat timing. Every miss stands in
-`signoff/pending`. T28 keeps T24's placement, tree and routing (the `make
-signoff` of 8b59cee on P19's stages) and reruns the ECO of 89ef1b3 on it,
-through `make`, in a clone whose build folder was a copy of T24's. A
-`make -j2 signoff` from a clean checkout (runs P22 and T29: a fresh clone
-of 70c724a with an empty build folder, pulled to 89ef1b3 before the top's
-first stage and to e084da4 during its route, documents only) repeated P19
-and T28 figure for figure, with the top's routed and ECO databases
-identical byte for byte. The table gives each target against the figure of
-T28 unless it names another; the runs are listed in `runs/runs.rst`, T26 to T28 are recorded in
+The design is **not signed off**. The RTL of this commit mends three faults
+of release 1.0: fill requests of the miss buffer leave oldest slot first, the
+register bridge is a four-phase handshake that no reset can make repeat or
+complete a transfer, and an MBIST start written during the sweep after a
+core reset no longer leaves `STATUS[0]` at 0 (`runs/rtl_mends_p24_t33.rst`).
+This RTL has been laid out again from a clean build folder. The partition
+(P24) passes sign-off in the functional and the shift variant, but its own
+clock check misses (skew 100.5 ps against 60 ps, insertion up to 510.7 ps
+against 450 ps; P19 read 54.8 ps and 459.8 ps). The top (T33) reached global
+route only, with setup -106.0 ps at its stage estimate, the worst paths
+being the request valid inputs into the partitions, whose views carry the
+new partition tree. The top is not routed and not signed off on this RTL.
+Its figures in the table are those of T28, the layout of release 1.0's RTL,
+and are marked so; they are not figures of this RTL. Every miss stands in
+`signoff/pending`. The runs are listed in `runs/runs.rst`, T26 to T28 are recorded in
 `runs/closure_t27.rst`, the trials P23 and T30 in `runs/closure_p23.rst`, the trials T28s, T31 and T32 in `runs/closure_t32.rst`, and earlier runs in the records that
 `runs/runs.rst` names.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s; the top's goal passes | T28 sign-off, top bench `+test=workload` |
+| throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s; the top's goal passes | T28 sign-off (release 1.0's RTL), top bench `+test=workload`; the top bench passes on this RTL (make check) |
 | hit latency | at most 7 cycles west to east | exactly 7 (RTL) | both benches' workload runs |
-| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +10.4 ps; top +8.5 ps at `req_valid[7]` into `u_part7` | P19, T28 sign-off |
-| hold at SS and FF | no negative slack in any mode | partition +8.7 ps in every mode; top func +9.4 ps at SS, +12.6 ps at TT, +0.6 ps at FF; capture +20.7, +12.6 and +1.8 ps; in shift only the 852 ports of groups 1 to 3 miss (-641.5 ps at SS against the ideal clock edge, see Status) | P19, T28 sign-off |
-| port skew | port registers within 41.7 ps of the mean | partition 20.8 ps, passes; top 29.1 ps in func at SS, 20.8 ps at TT, 16.0 ps at FF, passes in every mode | P19, T28 sign-off |
-| partition utilization and shape | 54%, about 2:1 | 57.0% routed, 171.83 x 86.94 um core (1.98); outline 15,502 um2 against 15,550 | P19, own check and sign-off goal |
+| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +6.9 ps; top (release 1.0's RTL) +8.5 ps at `req_valid[7]` into `u_part7`; T33 -106.0 ps at its global route estimate, not routed | P24 sign-off; T28 sign-off; T33 |
+| hold at SS and FF | no negative slack in any mode | partition +6.2 ps (capture and shift at FF), +8.1 ps in func at FF; top (release 1.0's RTL) func +9.4 ps at SS, +12.6 ps at TT, +0.6 ps at FF; capture +20.7, +12.6 and +1.8 ps; in shift only the 852 ports of groups 1 to 3 miss (-641.5 ps at SS against the ideal clock edge, see Status) | P24 sign-off; T28 sign-off |
+| port skew | port registers within 41.7 ps of the mean | partition 31.2 ps at SS, passes; top (release 1.0's RTL) 29.1 ps in func at SS, 20.8 ps at TT, 16.0 ps at FF, passes in every mode | P24, T28 sign-off |
+| partition utilization and shape | 54%, about 2:1 | 56.8% routed, 172.21 x 86.94 um core (1.98); outline 15,536 um2 against 15,550 | P24, own check and sign-off goal |
 | top outline | at most 158,300 um2 | 158,242 um2, the spine held to the bound | T28 sign-off goal |
 | top channels | at most 12 um | 10.84 um | T28, own check |
-| cells | about 217,000 | 214,253 synthesized (8 x 24,935 + 14,773); 286,505 after the back end | P19 and T28, own check |
+| cells | about 217,000 | 215,578 synthesized (8 x 25,098 + 14,794); P24 32,201 cells after the back end | P24 own check, T33 synthesis |
 | tracker entries | 16 to 48 | 40 | `runs/tracker_size.rst` |
-| SLVT share | at most 28% of cells | 0% at both levels | P19 and T28, own checks |
-| hold buffers | under 8% of cell area | partition 4.92% (3,800 buffers); top 10.65% (4,397 cells, 444.81 um2, mostly HB4xp67 delay cells), down from 24.61% in T14; the 233 port buffers that the ECO made HB2xp67 are counted as port buffers (as hold cells, 11.06%) | P19 and T28, own checks |
-| clock skew | 60 ps (plan) | partition 54.8 ps, passes, insertion 404.9 to 459.8 ps against 450 ps; top 112.6 ps (T21 134.3 ps), insertion 831.2 to 943.8 ps; every partition's registers within 30 ps of the top's mean | P19 and T28 (T24's tree), own checks |
-| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.319%, VSS 0.443%, 28.38 mW; top VDD 0.760%, VSS 0.726%, 238.4 mW; both pass | P19, T28 sign-off |
-| static IR, shift | as above | partition VDD 0.073%, VSS 0.098%, 10.25 mW; top VDD 0.325%, VSS 0.352%, 88.5 mW; both pass | P19 and T28 sign-off, shift variant |
-| slew | 320 ps (Liberty) | partition 314.3 ps at FF, passes; top 280.5 ps at SS, passes (T21: 339.9 ps at the end of a scan_en leaf that crossed `u_part3`) | P19, T28 sign-off |
-| scan chains | balanced within each group, no chain crosses a group | partition chains of 1,995 and 1,996 flops, shift simulation passes on all four; top 32 chains of 2,653 and 2,654 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | P19 and T28, own checks |
-| DRC and LVS | clean | partition drc passes on its sampled windows (36 of 162), lvs passes; top drc passes on its sampled windows (323 of 1,615), lvs passes | P19, T28 sign-off |
-| RTL comparison | every register proved | partition passes; top passes | P19, T28 sign-off |
-| flat timing | no negative slack in any mode at SS and FF | setup -18.2 ps in func at SS (`req_valid[7]` into `u_part7`'s port clock gate, through the partition's request valid hold buffers), passes elsewhere; hold +3.3 ps (func SS), -5.6 ps (func FF) and -4.7 ps (capture FF), request flits into `u_part1`; shift passes at SS (+32.7 ps) and FF (+4.5 ps) | P19 and T28, own check |
-| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks, shift variant 28, `--release` 29); top OPEN, 28 checks pass, slack open on the shift ports of groups 1 to 3 alone (the 'tool:' rows of `signoff/pending`) | P19, T28 |
+| SLVT share | at most 28% of cells | 0% at both levels | P24 and T28, own checks |
+| hold buffers | under 8% of cell area | partition 4.62% (3,571 buffers); top (release 1.0's RTL) 10.65% (4,397 cells, 444.81 um2, mostly HB4xp67 delay cells); the 233 port buffers that the ECO made HB2xp67 are counted as port buffers (as hold cells, 11.06%) | P24 and T28, own checks |
+| clock skew | 60 ps (plan) | partition 100.5 ps, misses, insertion 410.2 to 510.7 ps against 450 ps, latest `raw_word[235]_reg` (P19: 54.8 ps, 404.9 to 459.8 ps); top (release 1.0's RTL) 112.6 ps, insertion 831.2 to 943.8 ps | P24 and T28, own checks |
+| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.326%, VSS 0.400%, 28.33 mW; top (release 1.0's RTL) VDD 0.760%, VSS 0.726%, 238.4 mW; both pass | P24, T28 sign-off |
+| static IR, shift | as above | partition VDD 0.078%, VSS 0.088%, 10.23 mW; top (release 1.0's RTL) VDD 0.325%, VSS 0.352%, 88.5 mW; both pass | P24 and T28 sign-off, shift variant |
+| slew | 320 ps (Liberty) | partition 295.9 ps at SS, passes; top (release 1.0's RTL) 280.5 ps at SS, passes | P24, T28 sign-off |
+| scan chains | balanced within each group, no chain crosses a group | not run on P24 and T33; release 1.0's RTL: partition chains of 1,995 and 1,996 flops, top 32 chains of 2,653 and 2,654 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | P19 and T28, own checks |
+| DRC and LVS | clean | partition drc passes on its sampled windows (36 of 162), lvs passes; top (release 1.0's RTL) drc passes on its sampled windows (323 of 1,615), lvs passes | P24, T28 sign-off |
+| RTL comparison | every register proved | partition passes; top (release 1.0's RTL) passes | P24, T28 sign-off |
+| flat timing | no negative slack in any mode at SS and FF | not run on this RTL (the top is not routed); release 1.0's RTL: setup -18.2 ps in func at SS (`req_valid[7]` into `u_part7`'s port clock gate), hold -5.6 ps (func FF) and -4.7 ps (capture FF), shift passes at SS (+32.7 ps) and FF (+4.5 ps) | T28 with P19, own check |
+| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks, shift variant 28); top not run on this RTL; release 1.0's RTL: top OPEN, 28 checks pass, slack open on the shift ports of groups 1 to 3 alone (the 'tool:' rows of `signoff/pending`) | P24, T28 |
 
 ## Release 1.0
 
 Release 1.0 is commit e2982d3. Its figures come from runs P22 and T29, the
 `make -j2 signoff` of a clean checkout, which built the flow that e2982d3
 carries (89ef1b3's; the later commits change only documents) and repeated
-P19 and T28 figure for figure, so the table's P19 and T28 figures are the
-release's. It is **not signed off**. `signoff run --release` passed at the
+P19 and T28 figure for figure, so P19's and T28's figures are the
+release's (the table keeps T28's for the top, and P19's partition figures are
+in `runs/closure_p19_t21.rst`). Its RTL carries the three faults that this
+commit mends. It is **not signed off**. `signoff run --release` passed at the
 partition (29 checks, P19) and failed at the top on slack alone (29 checks
 pass, T28, whose databases T29 repeated byte for byte): the three shift
 rows of `signoff/pending`, which are the command's limit, not the design's.
@@ -76,10 +76,20 @@ The earlier mark, commit 5c41d1f with runs P11 and T12, is withdrawn.
 
 ## Status
 
-- The partition signs off (P19): setup +10.4 ps, hold +8.7 ps, slew
-  314.3 ps at FF with 5.7 ps in hand. Its own clock skew passes (54.8 ps);
-  its insertion (up to 459.8 ps against 450 ps) is open.
-- The top reads OPEN in T28, with every check but slack passing, and slack
+- The partition of this RTL signs off (P24, SIGNOFF PASS in both variants):
+  setup +6.9 ps, hold +6.2 ps, slew 295.9 ps at SS. Its own clock check
+  misses: skew 100.5 ps and insertion 410.2 to 510.7 ps, latest at the raw
+  read registers (`raw_word[235]_reg`), where P19 read 54.8 ps and 459.8 ps
+  with the same flow. The cause has not been traced. The top's request
+  valid inputs read -100.4 ps at T33's clock tree stage on P24's views, so
+  the partition's tree comes first in the next run. The scan shift,
+  chain, four-state on the routed netlists, scan_en settling and flat
+  timing checks were not run on P24 or T33; the four-state check on both
+  synthesized netlists passes.
+- The top of this RTL (T33) stops at global route: no overflow, setup
+  -106.0 ps (TNS -3,372.7 ps) and hold -16.9 ps at the stage's estimate.
+  It has no routed database and no sign-off.
+- On release 1.0's RTL the top reads OPEN in T28, with every check but slack passing, and slack
   open only on the shift ports below. T28 is T24's layout with the ECO of
   89ef1b3, which adds two things to the clock cell step of c063009. Its
   timing step reads the constraints after the parasitics, so that the port
