@@ -98,9 +98,19 @@ The own clock check misses, where P19 passed with the same flow:
     FAIL own_clock_skew_ocu_part func clk_core, 7911 registers: skew 100.5 ps, at most 60, latest raw_word[235]_reg/CLK
     FAIL own_clock_insertion_ocu_part func clk_core, 7911 registers: insertion 410.2 to 510.7 ps, at most 450
 
-The fill request pick grew the netlist by about 160 cells. Why the tree's
-balancing left the raw read registers 50 ps later than in P19 has not been
-traced.
+The fill request pick grew the netlist by about 160 cells. The clock tree
+stage's log shows where the spread comes from. The built tree's leaves
+reach 499.8 ps before balancing, the balancing aims at the 90th percentile
+(469.6 ps) and only delays early leaves, and the latest leaves stay at
+496.0 ps:
+
+::
+
+    clock: leaves from 353.5 to 499.8 ps, 10th to 90th percentile 384.8 to 469.6 ps
+    clock: balance round 3, target 469.6 ps, 4 buffers, leaves from 415.6 to 496.0 ps, 10th to 90th percentile 444.7 to 466.3 ps
+
+Which branch carries the late raw read registers, and why the new
+placement gave it 30 to 40 ps more than P19's, has not been traced.
 
 .. list-table:: P19 (release 1.0) and P24 (this RTL)
    :header-rows: 1
