@@ -109,8 +109,8 @@ reach 499.8 ps before balancing, the balancing aims at the 90th percentile
     clock: leaves from 353.5 to 499.8 ps, 10th to 90th percentile 384.8 to 469.6 ps
     clock: balance round 3, target 469.6 ps, 4 buffers, leaves from 415.6 to 496.0 ps, 10th to 90th percentile 444.7 to 466.3 ps
 
-Which branch carries the late raw read registers, and why the new
-placement gave it 30 to 40 ps more than P19's, has not been traced.
+Which branch carries the late raw read registers, and why they end
+51 ps after P19's latest register (459.8 ps routed), has not been traced.
 
 .. list-table:: P19 (release 1.0) and P24 (this RTL)
    :header-rows: 1
