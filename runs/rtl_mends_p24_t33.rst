@@ -172,8 +172,10 @@ the next run starts at the partition's tree.
 Not run
 -------
 
-On P24 and T33: the scan shift simulation, the chain map, the scan_en
-settling check, the four-state simulation of the routed netlists, flat
-timing, the pictures and IR maps, and the hand-off. The four-state check
-passes on both synthesized netlists. The top has no detailed route, ECO,
+Run and passing: the chain map (group 0 chains of 2,655 and 2,656 flops,
+groups 1 to 3 of 1,995 and 1,996), the scan shift simulation of P24's four
+chains and of the top's 32 on T33's global route database, P24's scan_en
+settling check, and the four-state check on both synthesized netlists.
+Not run: flat timing, the top's own target, clock and scan_en checks, the
+pictures and IR maps, and the hand-off. The top has no detailed route, ECO,
 views or sign-off on this RTL.

@@ -49,7 +49,7 @@ and are marked so; they are not figures of this RTL. Every miss stands in
 | static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.326%, VSS 0.400%, 28.33 mW; top (release 1.0's RTL) VDD 0.760%, VSS 0.726%, 238.4 mW; both pass | P24, T28 sign-off |
 | static IR, shift | as above | partition VDD 0.078%, VSS 0.088%, 10.23 mW; top (release 1.0's RTL) VDD 0.325%, VSS 0.352%, 88.5 mW; both pass | P24 and T28 sign-off, shift variant |
 | slew | 320 ps (Liberty) | partition 295.9 ps at SS, passes; top (release 1.0's RTL) 280.5 ps at SS, passes | P24, T28 sign-off |
-| scan chains | balanced within each group, no chain crosses a group | not run on P24 and T33; release 1.0's RTL: partition chains of 1,995 and 1,996 flops, top 32 chains of 2,653 and 2,654 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 | P19 and T28, own checks |
+| scan chains | balanced within each group, no chain crosses a group | partition chains of 1,995 and 1,996 flops, shift simulation passes on all four (P24's final database); top 32 chains of 2,655 and 2,656 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 (T33's global route database, scan stitched, not routed) | P24 and T33, own checks |
 | DRC and LVS | clean | partition drc passes on its sampled windows (36 of 162), lvs passes; top (release 1.0's RTL) drc passes on its sampled windows (323 of 1,615), lvs passes | P24, T28 sign-off |
 | RTL comparison | every register proved | partition passes; top (release 1.0's RTL) passes | P24, T28 sign-off |
 | flat timing | no negative slack in any mode at SS and FF | not run on this RTL (the top is not routed); release 1.0's RTL: setup -18.2 ps in func at SS (`req_valid[7]` into `u_part7`'s port clock gate), hold -5.6 ps (func FF) and -4.7 ps (capture FF), shift passes at SS (+32.7 ps) and FF (+4.5 ps) | T28 with P19, own check |
@@ -82,10 +82,11 @@ The earlier mark, commit 5c41d1f with runs P11 and T12, is withdrawn.
   read registers (`raw_word[235]_reg`), where P19 read 54.8 ps and 459.8 ps
   with the same flow. The cause has not been traced. The top's request
   valid inputs read -100.4 ps at T33's clock tree stage on P24's views, so
-  the partition's tree comes first in the next run. The scan shift,
-  chain, four-state on the routed netlists, scan_en settling and flat
-  timing checks were not run on P24 or T33; the four-state check on both
-  synthesized netlists passes.
+  the partition's tree comes first in the next run. The chain map, the
+  scan shift simulation of both levels (the top on T33's global route
+  database), the partition's scan_en settling and the four-state check on
+  both synthesized netlists pass; flat timing and the top's own timing,
+  clock and target checks were not run on this RTL.
 - The top of this RTL (T33) stops at global route: no overflow, setup
   -106.0 ps (TNS -3,372.7 ps) and hold -16.9 ps at the stage's estimate.
   It has no routed database and no sign-off.
