@@ -109,8 +109,25 @@ reach 499.8 ps before balancing, the balancing aims at the 90th percentile
     clock: leaves from 353.5 to 499.8 ps, 10th to 90th percentile 384.8 to 469.6 ps
     clock: balance round 3, target 469.6 ps, 4 buffers, leaves from 415.6 to 496.0 ps, 10th to 90th percentile 444.7 to 466.3 ps
 
-Which branch carries the late raw read registers, and why they end
-51 ps after P19's latest register (459.8 ps routed), has not been traced.
+On P24's final database (its flow extraction, SS, propagated clocks) the
+latest register's clock passes a leaf driver, then two wire repair buffers
+to the raw read registers' clock gate, then two more under the gate:
+
+::
+
+    30.7 1025.4 ^ clkbuf_leaf_26_clk/Y (BUFx8_ASAP7_75t_L)
+    32.1 1057.5 ^ max_length12466/Y (BUFx3_ASAP7_75t_L)
+    36.7 1094.2 ^ wire12465/Y (BUFx3_ASAP7_75t_L)
+    33.1 1127.3 ^ _40011_/GCLK (ICGx1_ASAP7_75t_R)
+    ...
+    35.7 1213.8 ^ wire12485/Y (BUFx6f_ASAP7_75t_L)
+    25.3 1239.1 ^ max_length12484/Y (BUFx6f_ASAP7_75t_L)
+    34.8 1273.9 ^ clkbuf_leaf_12__22902_/Y (BUFx8_ASAP7_75t_L)
+     2.4 1276.3 ^ raw_word[235]_reg/CLK (SDFHx4_ASAP7_75t_L)
+
+The four repair buffers take about 130 ps, so the gate stands far from its
+leaf driver and its registers spread along the SRAM row. Why P24's
+placement put them so, and P19's did not, has not been traced.
 
 .. list-table:: P19 (release 1.0) and P24 (this RTL)
    :header-rows: 1
