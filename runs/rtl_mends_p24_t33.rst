@@ -125,8 +125,8 @@ to the raw read registers' clock gate, then two more under the gate:
     34.8 1273.9 ^ clkbuf_leaf_12__22902_/Y (BUFx8_ASAP7_75t_L)
      2.4 1276.3 ^ raw_word[235]_reg/CLK (SDFHx4_ASAP7_75t_L)
 
-The four repair buffers take about 130 ps, so the gate stands far from its
-leaf driver and its registers spread along the SRAM row. Why P24's
+The four repair buffers take about 130 ps, which points to a gate far from its
+leaf driver and registers spread along the SRAM row; neither was measured. Why P24's
 placement put them so, and P19's did not, has not been traced.
 
 .. list-table:: P19 (release 1.0) and P24 (this RTL)
