@@ -650,7 +650,8 @@ MBIST
 ~~~~~
 
 ``BIST_CTRL`` bit p pulses ``bist_start`` of partition p once partition p has
-returned a ``req_credit`` since the core reset, and is ignored before. A start
+returned a ``req_credit`` since the core reset and while no run of partition p
+is pending, and is ignored otherwise. A start
 is taken only while the engine is idle, after the sweep that follows a reset,
 and software must keep traffic away from the partition until ``bist_done``. The
 partition stops issuing, lets the pipeline drain for 8 cycles, runs March C-

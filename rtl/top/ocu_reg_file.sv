@@ -122,7 +122,7 @@ module ocu_reg_file
       log_pop            <= access_valid && access_write && (access_addr == REG_LOG_POP);
       log_clear_overflow <= access_valid && access_write && (access_addr == REG_LOG_STATUS);
       if (access_valid && access_write && (access_addr == REG_BIST_CTRL)) begin
-        bist_start <= access_wdata[PARTITIONS-1:0] & sweep_done;
+        bist_start <= access_wdata[PARTITIONS-1:0] & sweep_done & ~bist_running;
       end else begin
         bist_start <= '0;
       end
@@ -208,8 +208,11 @@ module ocu_reg_file
   // SWEEP AND MBIST STATUS
   // A partition returns its first ingress credit when the SRAM sweep after
   // reset ends, and its engine ignores a start until then. Starts are passed
-  // on only after that credit, so that every start passed on runs or finds a
-  // run already pending. A run counts from its start until bist_done rises.
+  // on only after that credit and while no run of that partition is pending.
+  // The rise of bist_done reaches this file two edges after the engine is
+  // idle, and a start needs three edges to reach it, so a start sent before
+  // the rise is seen could run uncounted. A run counts from its start until
+  // bist_done rises.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_done     <= '0;

@@ -1807,6 +1807,53 @@ module galop_ocu_tb;
     finish_run();
   endtask
 
+  // MBIST START AT THE END OF A RUN
+  // A second start of partition 0 lands, one core cycle a step, across the end of the run that the first started.
+  // Whether the engine takes it is free, but STATUS[0] must read 1 only while no run is pending: a 1 read before
+  // BIST_STATUS.done[0] reads 0 is a run that STATUS missed, and a done read before STATUS reads 0 is a finished
+  // run that STATUS still counts.
+  localparam int MBIST_END_FROM = 2805;     // second write's end after the first's, core cycles
+  localparam int MBIST_END_TO = 2845;
+
+  task automatic run_mbist_end();
+    logic [31:0] status_value;
+    logic [31:0] bist_value;
+    longint write_start;
+    longint write_cycles;
+    longint first_end;
+    longint second_end;
+    int taken;
+    power_on();
+    taken = 0;
+    for (int offset = MBIST_END_FROM; offset <= MBIST_END_TO; offset++) begin
+      write_start = cyc;
+      reg_write(REG_BIST_CTRL, 32'h0000_0001);
+      first_end = cyc;
+      write_cycles = first_end - write_start;
+      core_wait(int'(offset - write_cycles));
+      reg_write(REG_BIST_CTRL, 32'h0000_0001);
+      second_end = cyc;
+      while (cyc < second_end + MBIST_CYCLES + 50) begin
+        reg_read(REG_STATUS, status_value);
+        reg_read(REG_BIST_STATUS, bist_value);
+        if (status_value[0] && !bist_value[0])
+          bench_fail($sformatf("STATUS reads 1 while partition 0 runs MBIST, second start %0d cycles after the first",
+                               second_end - first_end));
+        reg_read(REG_STATUS, status_value);
+        if (bist_value[0] && !status_value[0])
+          bench_fail($sformatf("STATUS reads 0 after partition 0 finished MBIST, second start %0d cycles after the first",
+                               second_end - first_end));
+        if (!bist_value[0] && cyc > second_end + MBIST_CYCLES / 2)
+          taken++;
+      end
+      wait_bist(8'h01);
+      reg_expect(REG_STATUS, 32'd1);
+    end
+    $display("mbist_end: second starts from %0d to %0d cycles after the first, %0d polls saw a second run", MBIST_END_FROM,
+             MBIST_END_TO, taken);
+    finish_run();
+  endtask
+
   // SCAN SHIFT
   // S4: clk_test runs four cycles with test_mode low before it rises. Functional clocks stay quiet.
   // Waits for a falling test clock edge inside the given counter phase.
@@ -2396,6 +2443,7 @@ module galop_ocu_tb;
       "reset_xfer":  run_reset_xfer();
       "reset_min":   run_reset_min();
       "mbist":       run_mbist();
+      "mbist_end":   run_mbist_end();
       "shift":       run_shift();
       "races":       run_races();
       "findings":    run_findings();

@@ -17,6 +17,7 @@ runs=(
   "+test=reset_xfer"
   "+test=reset_min +seed=7"
   "+test=mbist"
+  "+test=mbist_end"
   "+test=shift"
   "+test=races"
   "+test=findings"

@@ -7,6 +7,7 @@ package top_ref_pkg;
   localparam int WALK_LIMIT = 16;
   localparam int LOG_DEPTH = 8;
   localparam int SWEEP_CYCLES = 256;
+  localparam int MBIST_CYCLES = 2825;          // start sampled to bist_done
   localparam int HIT_LATENCY = 7;
   localparam int CREDIT_DELAY = 4;
   localparam int COMPLETION_DELAY = 8;
