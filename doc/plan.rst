@@ -551,14 +551,24 @@ Clock trees
 
 The partition has one tree on ``clk``, built by the tree builder with the
 SRAM clock pins taken off and hung two levels above the leaves, each through
-a buffer of its own. The builder leaves the registers behind clock gates 60
-to 120 ps after the free ones (331.7 to 462.8 ps at SS on the placement
+a buffer of its own. Before the tree is built, a clock gate whose registers
+spread over more than 40 um in x is copied once for every 40 um, and each
+copy drives an equal share of the registers, taken in order of x, from the
+register nearest the middle of its share. Left whole, such a gate starts its
+tree at one end of its registers. The gate of the raw read registers drove
+256 registers over 130 um and put them at 456.0 to 510.7 ps, where the 90th
+percentile of all registers was 465.7 ps (P24). The partition has 74 copies.
+The builder leaves the registers behind clock gates 60 to 120 ps after the
+free ones (331.7 to 462.8 ps at SS on the placement
 estimate), which puts port registers outside the port window of 41.7 ps (5%
 of the period). Each leaf is therefore given the delay it lacks against the
 90th percentile of the leaves, taken as high in the tree as all the leaves
 below a buffer allow, so that one buffer moves many registers. The first
-round counts in steps of 30 ps and the later rounds with the delay that the
-buffers placed so far show (29 ps). On the same tree this took the leaves to
+round counts in whole steps of 30 ps. The later rounds count with the delay
+that the buffers placed so far show (29 to 31 ps), and a cell owed two thirds
+of a step takes one more, so no leaf stays a whole step early and none passes
+the target by more than a third of a step. Counted in whole steps only, two
+branches of P25 stayed 30 ps early. On the same tree this took the leaves to
 422.9 to 458.1 ps with 373 buffers. The tree is legalized before the
 balancing. The builder leaves buffers on their Steiner points, some over the
 SRAMs, and the stage's closing legalization moved cells by up to 18.6 um

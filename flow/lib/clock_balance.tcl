@@ -56,8 +56,9 @@ proc clock_delay_cell {inst count buffer} {
 }
 
 # One round: every leaf below the target is owed the difference, and each tree cell takes, in whole steps, what all the
-# leaves below it are still owed, from the root down. Returns the number of buffers added.
-proc clock_balance_round {means target step buffer} {
+# leaves below it are still owed, from the root down. A cell takes a further step once it is owed the given share of
+# one. Returns the number of buffers added.
+proc clock_balance_round {means target step buffer share} {
     set block [ord::get_db_block]
     set owed [dict create]
     set depth [dict create]
@@ -94,7 +95,7 @@ proc clock_balance_round {means target step buffer} {
         if {$parent ne "" && [dict exists $given [$parent getName]]} {
             set above [dict get $given [$parent getName]]
         }
-        set count [expr {int(([dict get $owed $name] - $above) / $step)}]
+        set count [expr {int(([dict get $owed $name] - $above) / $step + 1.0 - $share)}]
         if {$count >= 1} {
             clock_delay_cell $inst $count $buffer
             incr added $count
@@ -119,8 +120,11 @@ proc clock_balance_step {} {
 }
 
 # Balances the leaves of a clock toward a percentile of their means, in a few rounds, since a buffer's delay depends
-# on where it stands. The first round counts with a long step, so that no leaf passes the target, and later rounds
-# with the delay that the buffers placed so far show. Returns the target.
+# on where it stands. The first round counts whole steps of a long step, so that no leaf passes the target. Later
+# rounds count with the delay that the buffers placed so far show, and a cell owed two thirds of a step takes one more.
+# Counted in whole steps alone, a leaf could stay a full step (31 ps) early, which left two leaves of P25 30 ps
+# below the rest. With the two-thirds rule a leaf passes the target by at most a third of a step, about the spread of
+# the leaves already above it. Returns the target.
 proc balance_clock_tree {clock percentile step buffer} {
     set means [clock_leaf_means $clock]
     set sorted [lsort -real [dict values $means]]
@@ -129,7 +133,7 @@ proc balance_clock_tree {clock percentile step buffer} {
     puts [format "clock: leaves from %.1f to %.1f ps, 10th to 90th percentile %.1f to %.1f ps" [lindex $sorted 0] \
         [lindex $sorted end] [lindex $sorted [expr {int(0.1 * $count)}]] [lindex $sorted [expr {int(0.9 * $count)}]]]
     for {set round 0} {$round < 4} {incr round} {
-        set added [clock_balance_round $means $target $step $buffer]
+        set added [clock_balance_round $means $target $step $buffer [expr {$round ? 2.0 / 3.0 : 1.0}]]
         estimate_parasitics -placement
         set means [clock_leaf_means $clock]
         set sorted [lsort -real [dict values $means]]

@@ -15,6 +15,66 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CLOCK GATE SLICES
+# A gate whose registers spread across the block drives a tree that starts at one corner of them and runs the whole
+# width of the block, so those registers came up to 100 ps after the rest (P24: the raw read gate, 256 registers over
+# 130 um, 456 to 511 ps). Such a gate is copied once for every 40 um of its registers' spread in x, the registers are
+# shared out by x in equal counts, and each copy stands at the register nearest the middle of its share.
+set dbu [$block getDbUnitsPerMicron]
+set slice_width [expr {40 * $dbu}]
+set slices 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    set registers {}
+    foreach iterm [$gated getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend registers [list $iterm $x $y]
+        }
+    }
+    if {![llength $registers]} {
+        continue
+    }
+    set registers [lsort -integer -index 1 $registers]
+    set spread [expr {[lindex $registers end 1] - [lindex $registers 0 1]}]
+    set count [expr {int(ceil(double($spread) / $slice_width))}]
+    if {$count < 2} {
+        continue
+    }
+    set total [llength $registers]
+    for {set slice 0} {$slice < $count} {incr slice} {
+        set share [lrange $registers [expr {$slice * $total / $count}] [expr {($slice + 1) * $total / $count - 1}]]
+        set middle [lindex $share [expr {[llength $share] / 2}]]
+        if {$slice == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_slice$slice]
+            set net [odb::dbNet_create $block [$gated getName]_slice$slice]
+            $net setSigType CLOCK
+            foreach iterm [$gate getITerms] {
+                set name [[$iterm getMTerm] getName]
+                if {$name eq "GCLK"} {
+                    [$copy findITerm $name] connect $net
+                } elseif {[$iterm getNet] ne "NULL"} {
+                    [$copy findITerm $name] connect [$iterm getNet]
+                }
+            }
+            foreach register $share {
+                set pin [lindex $register 0]
+                $pin disconnect
+                $pin connect $net
+            }
+            incr slices
+        }
+        $copy setLocation [lindex $middle 1] [lindex $middle 2]
+        $copy setPlacementStatus PLACED
+    }
+}
+puts "clock: $slices clock gate copies"
+
 # CLOCK TREE
 # Clock wires are estimated on M5, where the tree is routed, in place of the platform's average clock wire. Dummy
 # loads are left out, because the builder picks inverters for them that have no layout in the kit's LEF.
