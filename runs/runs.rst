@@ -681,6 +681,36 @@ preceded it where the run came before the commit.
      - 0 (CUGR)
      - n/a
      - 14,794 own
+   * - P25
+     - ocu_part
+     - bea23de; trial, P24's scan database with clock gate copies, six threads
+     - global route; detailed route stopped
+     - +16.6
+     - 0
+     - +15.0 (estimate)
+     - 0
+     - n/a
+     - n/a
+   * - P26
+     - ocu_part
+     - 30617eb with the flow of 1129db5 (clock gate copies, two-thirds rule), from P24's scan database
+     - views written; not signed off
+     - +5.5 (ECO estimate)
+     - 0
+     - +4.0 (ECO estimate)
+     - 0
+     - 0
+     - n/a
+   * - T35
+     - galop_ocu
+     - 30617eb on P24's views; trial, four threads
+     - global route; not routed
+     - -82.5
+     - -2,886
+     - -13.0 (estimate)
+     - 0 (CUGR)
+     - n/a
+     - 14,808 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -699,6 +729,7 @@ T16h, T18), ``closure_p16_t19.rst`` (P16, T19, P17, P18, T20) and
 (T24, P21), ``closure_t25.rst`` (T25, P21's sign-off) and
 ``closure_t27.rst`` (T26, T27, T28, P22, T29), ``closure_p23.rst``
 (P23, T30), ``closure_t32.rst`` (T28s, T31, T32) and
-``rtl_mends_p24_t33.rst`` (P24, T33).
+``rtl_mends_p24_t33.rst`` (P24, T33) and ``clock_slices_p26.rst`` (P25,
+P26, T35).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.

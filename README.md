@@ -13,11 +13,17 @@ staggered shift groups.
 
 ![galop_ocu layout, T28 on release 1.0's RTL](runs/pictures/galop_ocu.png)
 
-The design is **not signed off**. The RTL of this commit mends three faults
+The design is **not signed off**. The RTL of this commit mends four faults
 of release 1.0: fill requests of the miss buffer leave oldest slot first, the
 register bridge is a four-phase handshake that no reset can make repeat or
-complete a transfer, and an MBIST start written during the sweep after a
-core reset no longer leaves `STATUS[0]` at 0 (`runs/rtl_mends_p24_t33.rst`).
+complete a transfer, an MBIST start written during the sweep after a
+core reset no longer leaves `STATUS[0]` at 0 (`runs/rtl_mends_p24_t33.rst`),
+and a start is passed on only while no run of that partition is pending, so
+`STATUS[0]` reads 0 through every run (`runs/clock_slices_p26.rst`). The
+partition's clock tree stage now copies clock gates whose registers spread
+across the block. P26, the partition built with it, is routed with no
+violation and its views are written, but it has not been signed off yet;
+the table keeps P24's partition figures until it is.
 This RTL has been laid out again from a clean build folder. The partition
 (P24) passes sign-off in the functional and the shift variant, but its own
 clock check misses (skew 100.5 ps against 60 ps, insertion up to 510.7 ps
@@ -87,6 +93,14 @@ The earlier mark, commit 5c41d1f with runs P11 and T12, is withdrawn.
   database), the partition's scan_en settling and the four-state check on
   both synthesized netlists pass; flat timing and the top's own timing,
   clock and target checks were not run on this RTL.
+- P26 (`runs/clock_slices_p26.rst`): the partition with clock gate copies
+  and the balancing's two-thirds rule, routed with no violation, ECO
+  estimate setup +5.5 ps and hold +4.0 ps. Its global route database read
+  skew 43.4 ps and insertion 416.7 to 460.1 ps on the own check's estimate
+  (P24's: 88.2 ps, 424.3 to 512.5 ps). On its final database with the
+  flow's extraction the own clock check passes: skew 52.9 ps, insertion
+  379.2 to 432.1 ps. Its sign-off and other own checks have not been run. The trial T35 took this RTL's top on P24's views to
+  global route: no overflow, setup -82.5 ps, hold -13.0 ps.
 - The top of this RTL (T33) stops at global route: no overflow, setup
   -106.0 ps (TNS -3,372.7 ps) and hold -16.9 ps at the stage's estimate.
   It has no routed database and no sign-off.
