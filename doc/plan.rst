@@ -262,10 +262,13 @@ then
 #. pulses ``chg_ack``.
 
 A fill for P that arrives while P is blocked is dropped, and its waiting
-requests become BLOCKED. When the block is sampled, all fill responses for P
-that the partition already holds (queued, or waiting to issue again after a
-hazard) are marked stale and dropped at the decision stage. Such a fill carries
-the old entry and, after repeated hazards, could otherwise be written after
+requests become BLOCKED. A fill response for P is marked stale as it arrives,
+at the edge that samples the block or at any later edge before the release is
+sampled, and so is every response for P that the partition already holds when
+the block is sampled (queued, or waiting to issue again after a hazard). Stale
+fills are dropped at the decision stage. Such a fill carries the old entry and
+reaches the decision stage some edges after it arrives, later still after
+hazards, so a compare made only there could miss the change and write it after
 the release. A release clears the register. The blocked requests then replay,
 miss and fetch the new entry.
 

@@ -16,7 +16,9 @@ module ocu_fill_response
   output logic [SLOT_WIDTH-1:0] lookup_slot,
   input  logic [PPN_WIDTH-1:0]  lookup_page,
 
-  // Block of a page, as sampled at the north port
+  // Change register after this edge, and a block as sampled at the north port
+  input  logic                  change_next_active,
+  input  logic [PPN_WIDTH-1:0]  change_next_page,
   input  logic                  block_valid,
   input  logic [PPN_WIDTH-1:0]  block_page,
 
@@ -100,12 +102,12 @@ module ocu_fill_response
   end
 
   // A response answered before the block still carries the old owner. Every
-  // response held here for the blocked page is marked stale, so it is never
-  // written after the release.
+  // response for the blocked page, held here at the block or arriving until the
+  // release, is marked stale, so it is never written after the release.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
       if (response_valid && (free_index == 1'(i))) begin
-        stale[i] <= response_stale || (block_valid && (lookup_page == block_page));
+        stale[i] <= response_stale || (change_next_active && (lookup_page == change_next_page));
       end else if (block_valid && valid[i] && (page[i] == block_page)) begin
         stale[i] <= 1'b1;
       end

@@ -434,23 +434,25 @@ module ocu_part
 
   // FILL RESPONSES
   ocu_fill_response u_fill_response (
-    .clk             (clk),
-    .reset           (reset),
-    .fill_rsp_valid  (fill_rsp_valid),
-    .fill_rsp_slot   (fill_rsp_slot),
-    .fill_rsp_entry  (fill_rsp_entry),
-    .fill_rsp_stale  (fill_rsp_stale),
-    .fill_rsp_credit (fill_rsp_credit),
-    .lookup_slot     (lookup_slot),
-    .lookup_page     (lookup_page),
-    .block_valid     (block_event),
-    .block_page      (block_page),
-    .fill_ready      (fill_ready),
-    .fill_op         (fill_op),
-    .fill_take       (fill_take),
-    .fill_done       (fill_done),
-    .fill_retry      (fill_retry),
-    .done_index      (queue_index)
+    .clk                (clk),
+    .reset              (reset),
+    .fill_rsp_valid     (fill_rsp_valid),
+    .fill_rsp_slot      (fill_rsp_slot),
+    .fill_rsp_entry     (fill_rsp_entry),
+    .fill_rsp_stale     (fill_rsp_stale),
+    .fill_rsp_credit    (fill_rsp_credit),
+    .lookup_slot        (lookup_slot),
+    .lookup_page        (lookup_page),
+    .change_next_active (change_next_active),
+    .change_next_page   (change_next_page),
+    .block_valid        (block_event),
+    .block_page         (block_page),
+    .fill_ready         (fill_ready),
+    .fill_op            (fill_op),
+    .fill_take          (fill_take),
+    .fill_done          (fill_done),
+    .fill_retry         (fill_retry),
+    .done_index         (queue_index)
   );
 
   // SCRUBS

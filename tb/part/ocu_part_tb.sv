@@ -134,6 +134,17 @@ module ocu_part_tb;
     .bist_fail       (bist_fail)
   );
 
+  // Edges at which the partition samples a fill response and a release
+  longint fill_sample_edge = 0;
+  longint release_sample_edge = 0;
+
+  always @(posedge clk) begin
+    if (fill_rsp_valid)
+      fill_sample_edge <= cycle;
+    if (chg_valid && chg_release)
+      release_sample_edge <= cycle;
+  end
+
   // MODELS
   ocu_mesh_model #(.PART(0)) u_mesh (
     .clk        (clk),
@@ -927,11 +938,48 @@ module ocu_part_tb;
     set_latency(10, 40);
   endtask
 
+  // A fill that the top failed to mark stale, answered with the old entry while its page is blocked,
+  // is sampled at each of the last 12 edges before the release. It must be dropped, and the two
+  // requests that wait for it must miss after the release and leave with the new entry's verdict.
+  task automatic unmarked_fill_before_release();
+    for (int offset = 1; offset <= 12; offset++) begin
+      logic [39:0] page;
+      page = fresh_page(fresh_set());
+      own(page, 6'd6, STATE_RW);
+      u_fill.unmarked[page] = 1;
+      set_latency(2, 2);
+      u_fill.hold = 1;
+      void'(send_owner(page));
+      void'(send_owner(page, 1));
+      while (u_ref.fills_for(page) == 0)
+        tick();
+      tick(4);
+      block(page);
+      wait_change_ack();
+      own(page, 6'd7, STATE_RO);
+
+      // The model answers at the edge after allow is set, and the partition samples the answer at
+      // the next one. The release set after tick(offset + 1) is sampled offset edges after it.
+      u_fill.allow = 1;
+      tick(offset + 1);
+      release_page(page);
+      if (release_sample_edge - fill_sample_edge != offset)
+        fail($sformatf("fill sampled %0d edges before the release, not %0d",
+                       release_sample_edge - fill_sample_edge, offset));
+      u_fill.hold = 0;
+      wait_quiet();
+      expect_count($sformatf("fill requests for a page whose unmarked fill came %0d edges before the release", offset),
+                   u_ref.fills_for(page), 2);
+    end
+    set_latency(10, 40);
+  endtask
+
   task automatic test_change_races();
     start_up();
     dropped_at_release();
     fill_across_change();
     fill_beside_block();
+    unmarked_fill_before_release();
   endtask
 
   // Misses arrive every cycle and the top takes few fill requests, so the miss buffer stays full
