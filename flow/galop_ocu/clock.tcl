@@ -399,52 +399,9 @@ set leaf_target [balance_clock_tree clk_core 1.0 30.0 BUFx4_ASAP7_75t_L]
 
 # EARLY REGISTERS ON SHARED LEAVES
 # A repeater that the tree's wire repair put on a long leaf net drives the registers near it and, through the next
-# repeater, the rest of the net. The balancing delays whole branches, so it cannot delay the near registers without
-# the far ones, and they stay early: the walker port registers sat 127 ps before the target and set the port skew
-# (T13). Registers still a balancing step or more before the target get a delay chain of their own, one for each
-# driver.
-set step [clock_balance_step]
-for {set round 0} {$round < 2} {incr round} {
-    set early [dict create]
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
-        if {[get_full_name [get_property $pin clocks]] ne "clk_core"} {
-            continue
-        }
-        set arrival [get_property $pin arrival_max_rise]
-        if {$leaf_target - $arrival >= $step} {
-            set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-            dict lappend early [get_full_name $driver] [list $pin $arrival]
-        }
-    }
-    set added 0
-    set registers 0
-    dict for {driver entries} $early {
-        incr registers [llength $entries]
-        set arrivals [lmap entry $entries {lindex $entry 1}]
-        set count [expr {int(($leaf_target - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]) / $step)}]
-        if {$count < 1} {
-            continue
-        }
-        # The pins are kept as timer objects, since a register's name holds brackets that a pattern would read.
-        set pins [lmap entry $entries {lindex $entry 0}]
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation] x y
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name clock_delay -net_name clock_delay
-            set driver_pin [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
-            set pins [get_pins -of_objects [get_cells -of_objects $driver_pin] -filter "direction == input"]
-        }
-        incr added $count
-    }
-    estimate_parasitics -placement
-    set means [clock_leaf_means clk_core]
-    set sorted [lsort -real [dict values $means]]
-    puts [format "clock: %d registers on %d drivers early, %d buffers, leaves now from %.1f to %.1f ps" \
-        $registers [dict size $early] $added [lindex $sorted 0] [lindex $sorted end]]
-    if {!$added} {
-        break
-    }
-}
+# repeater, the rest of the net, so the near registers stay early: the walker port registers sat 127 ps before the
+# target and set the port skew (T13). Registers still a balancing step or more before the target get a delay chain.
+clock_delay_early_registers clk_core $leaf_target [clock_balance_step] BUFx4_ASAP7_75t_L 1.0
 
 puts "clock: [mark_clock_nets] balancing nets marked as clock nets"
 estimate_parasitics -placement

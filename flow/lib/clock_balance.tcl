@@ -152,3 +152,52 @@ proc balance_clock_tree {clock percentile step buffer} {
     }
     return $target
 }
+
+# EARLY REGISTERS ON SHARED LEAVES
+# A tree cell that drives registers and, through further cells, other registers is owed only what its latest leaf is
+# owed, so the balancing cannot delay the registers that it drives itself. Such registers still owed the given share
+# of a step or more after the balancing get a chain of buffers of their own, one for each driver, in two rounds.
+proc clock_delay_early_registers {clock target step buffer share} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    for {set round 0} {$round < 2} {incr round} {
+        set early [dict create]
+        foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+            if {$clock ne "" && [get_full_name [get_property $pin clocks]] ne $clock} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {$target - $arrival >= $share * $step} {
+                set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+                dict lappend early [get_full_name $driver] [list $pin $arrival]
+            }
+        }
+        set added 0
+        set registers 0
+        dict for {driver entries} $early {
+            incr registers [llength $entries]
+            set arrivals [lmap entry $entries {lindex $entry 1}]
+            set count [expr {int(($target - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]) / $step + 1.0 - $share)}]
+            if {$count < 1} {
+                continue
+            }
+            # The pins are kept as timer objects, since a register's name holds brackets that a pattern would read.
+            set pins [lmap entry $entries {lindex $entry 0}]
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation] x y
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -buffer_cell $buffer -load_pins $pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                    -buffer_name clock_delay -net_name clock_delay
+                set driver_pin [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+                set pins [get_pins -of_objects [get_cells -of_objects $driver_pin] -filter "direction == input"]
+            }
+            incr added $count
+        }
+        estimate_parasitics -placement
+        set means [clock_leaf_means $clock]
+        set sorted [lsort -real [dict values $means]]
+        puts [format "clock: %d registers on %d drivers early, %d buffers, leaves now from %.1f to %.1f ps" \
+            $registers [dict size $early] $added [lindex $sorted 0] [lindex $sorted end]]
+        if {!$added} {
+            break
+        }
+    }
+}

@@ -177,7 +177,13 @@ detailed_placement
 source flow/lib/clock_balance.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-balance_clock_tree "" 0.9 30.0 BUFx4_ASAP7_75t_L
+set leaf_target [balance_clock_tree "" 0.9 30.0 BUFx4_ASAP7_75t_L]
+
+# EARLY REGISTERS ON SHARED LEAVES
+# A buffer of the chk_flit gate drove two port registers and, through a further buffer, the other 32 of its copy, so
+# the balancing left the two 74 ps before the target, which set the skew at global route (P27: 82.5 ps, 46.3 ps
+# without them). Registers owed two thirds of a step get a chain of their own, as a leaf does in the later rounds.
+clock_delay_early_registers "" $leaf_target [clock_balance_step] BUFx4_ASAP7_75t_L [expr {2.0 / 3.0}]
 
 # TIMING REPAIR
 # The constraints are read again with the tree built, so that port budgets count from the mean clock arrival. Hold
