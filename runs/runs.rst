@@ -711,6 +711,26 @@ preceded it where the run came before the commit.
      - 0 (CUGR)
      - n/a
      - 14,808 own
+   * - P27
+     - ocu_part
+     - 4c2a07e with the flow of 96689de, from synthesis
+     - global route; detailed route stopped (clock skew 82.5 ps at the own check)
+     - +11.8
+     - 0
+     - +14.9 (estimate)
+     - 0
+     - n/a
+     - 25,083
+   * - T36x
+     - galop_ocu
+     - 96689de on P24's views, T35's scan database, gate copies at the top; trial, four threads
+     - global route; not kept
+     - -74.8
+     - -4,551
+     - -10.9 (estimate)
+     - 0
+     - n/a
+     - 14,808 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -729,7 +749,7 @@ T16h, T18), ``closure_p16_t19.rst`` (P16, T19, P17, P18, T20) and
 (T24, P21), ``closure_t25.rst`` (T25, P21's sign-off) and
 ``closure_t27.rst`` (T26, T27, T28, P22, T29), ``closure_p23.rst``
 (P23, T30), ``closure_t32.rst`` (T28s, T31, T32) and
-``rtl_mends_p24_t33.rst`` (P24, T33) and ``clock_slices_p26.rst`` (P25,
-P26, T35).
+``rtl_mends_p24_t33.rst`` (P24, T33), ``clock_slices_p26.rst`` (P25,
+P26, T35) and ``fill_stale_p27.rst`` (P27, P28, T36x).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.
