@@ -1,5 +1,5 @@
-P27, P28 and T36x: the stale mark of a late fill, and early registers on shared leaves
-======================================================================================
+P27, P28, T36x and T37x: the stale mark of a late fill, and early registers on shared leaves
+============================================================================================
 
 The partition wrote a fill for a page under change when the fill reached
 its north port one to five edges before the release. This record mends the
@@ -7,7 +7,8 @@ partition's stale mark and lays the partition out again from synthesis with
 every RTL mend (P27). P27's tree left two registers 74 ps early, so the
 clock tree stage gained a step for registers that a shared leaf leaves
 early, and P28 carries P27's scan database through it. The clock gate
-copies of P26 were also tried on the top's tree (T36x, not kept).
+copies of P26 were also tried on the top's tree (T36x, not kept), and the
+top was taken to global route on P28's pre-route views (T37x).
 
 A fill that arrives late in a change
 ------------------------------------
@@ -157,3 +158,29 @@ The top's clock stage with the step moved into the library was run again
 on T35's scan database at four threads, the thread count of T35. Every
 ``clock:`` line of its log equals T35's, so the move leaves the top's tree
 as it was.
+
+T37x: the top on P28's global route views (trial)
+-------------------------------------------------
+
+To see the top of this RTL on the new partition tree before the partition
+is routed, P28's global route database was written out as views
+(``VIEW_STAGE=global_route``) and the top was run from synthesis through
+global route on them, at four threads, with the flow of a63e73a. It is a
+trial: a top balanced to a partition's pre-route views misses its routed
+latency.
+
+::
+
+    clock: top registers at 916.3 ps on average, partition pins up to 451.3 ps, insertion 377.6 ps
+    worst slack max -82.4
+    tns max -2832.7
+    worst slack min -9.0
+
+The global route is without overflow. The setup figure equals T35's on
+P24's views (-82.5 ps), so the partition's views do not set it. The worst
+path runs from ``key_index[3]_reg`` into ``u_keys.table_entry[70]_reg``,
+the key table's write decode: its capture clock arrives 103 ps before its
+launch clock (892.4 ps against 995.8 ps), and two hold cells on the path
+add 281 ps. This is the top's register tree skew that stands in the
+pending list, now costing setup, and it is the first thing for the top's
+next run. The top was not routed.

@@ -731,6 +731,16 @@ preceded it where the run came before the commit.
      - 0
      - n/a
      - 14,808 own
+   * - T37x
+     - galop_ocu
+     - a63e73a on P28's global route views; trial, four threads
+     - global route; not routed
+     - -82.4
+     - -2,833
+     - -9.0 (estimate)
+     - 0
+     - n/a
+     - 14,808 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -750,6 +760,6 @@ T16h, T18), ``closure_p16_t19.rst`` (P16, T19, P17, P18, T20) and
 ``closure_t27.rst`` (T26, T27, T28, P22, T29), ``closure_p23.rst``
 (P23, T30), ``closure_t32.rst`` (T28s, T31, T32) and
 ``rtl_mends_p24_t33.rst`` (P24, T33), ``clock_slices_p26.rst`` (P25,
-P26, T35) and ``fill_stale_p27.rst`` (P27, P28, T36x).
+P26, T35) and ``fill_stale_p27.rst`` (P27, P28, T36x, T37x).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.
