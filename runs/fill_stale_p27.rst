@@ -91,6 +91,17 @@ is driven by the core clock mux in the scan database). Skew and insertion
 moved by 2.3 ps or less, while both TNS figures read worse, so gates with
 spread registers do not set the top's skew. The change is not kept.
 
+P26's sign-off
+--------------
+
+While P27 was routed, P26's functional variant was signed off from a
+separate work tree at 96689de on P26's build, as an early look at how
+sign-off takes the gate copies. It read SIGNOFF PASS with 28 checks (the
+lock was not compared there, since that work tree has no lock beside it):
+setup +5.5 ps at SS, hold +4.0 ps at FF, equivalence and LVS passed with
+the 74 copies. Its shift variant was not run, and its figures were not
+recorded, since P28 replaces it.
+
 P27: the partition from synthesis
 ---------------------------------
 
@@ -153,6 +164,12 @@ at eight threads:
      - +30.2, +14.5 ps
      - +11.8, +14.9 ps
      - +11.7, +15.0 ps
+
+P28's detailed route, started from its global route database at eight
+threads, reached 23 violations after its fifth iteration and was still in
+its stubborn-tile iterations when this record was written (P26 went from
+82 violations to 0 in the same iterations). Its routed clock figures,
+views, own checks and sign-off were not reached in this session.
 
 The top's clock stage with the step moved into the library was run again
 on T35's scan database at four threads, the thread count of T35. Every

@@ -721,6 +721,16 @@ preceded it where the run came before the commit.
      - 0
      - n/a
      - 25,083
+   * - P28
+     - ocu_part
+     - 4c2a07e with the flow of 19f1d42, from P27's scan database
+     - global route; detailed route not ended (23 violations after its fifth iteration)
+     - +11.7
+     - 0
+     - +15.0 (estimate)
+     - 0
+     - n/a
+     - 25,083
    * - T36x
      - galop_ocu
      - 96689de on P24's views, T35's scan database, gate copies at the top; trial, four threads

@@ -13,26 +13,22 @@ staggered shift groups.
 
 ![galop_ocu layout, T28 on release 1.0's RTL](runs/pictures/galop_ocu.png)
 
-The design is **not signed off**. The RTL of this commit mends four faults
+The design is **not signed off**. The RTL of this commit mends five faults
 of release 1.0: fill requests of the miss buffer leave oldest slot first, the
 register bridge is a four-phase handshake that no reset can make repeat or
 complete a transfer, an MBIST start written during the sweep after a
 core reset no longer leaves `STATUS[0]` at 0 (`runs/rtl_mends_p24_t33.rst`),
-and a start is passed on only while no run of that partition is pending, so
-`STATUS[0]` reads 0 through every run (`runs/clock_slices_p26.rst`). The
-partition's clock tree stage now copies clock gates whose registers spread
-across the block. P26, the partition built with it, is routed with no
-violation and its views are written, but it has not been signed off yet;
-the table keeps P24's partition figures until it is.
-This RTL has been laid out again from a clean build folder. The partition
-(P24) passes sign-off in the functional and the shift variant, but its own
-clock check misses (skew 100.5 ps against 60 ps, insertion up to 510.7 ps
-against 450 ps; P19 read 54.8 ps and 459.8 ps). The top (T33) reached global
-route only, with setup -106.0 ps at its stage estimate, the worst paths
-being the request valid inputs into the partitions, whose views carry the
-new partition tree. The top is not routed and not signed off on this RTL.
-Its figures in the table are those of T28, the layout of release 1.0's RTL,
-and are marked so; they are not figures of this RTL. Every miss stands in
+a start is passed on only while no run of that partition is pending, so
+`STATUS[0]` reads 0 through every run (`runs/clock_slices_p26.rst`), and a
+fill response for the page of an active change is marked stale whenever it
+arrives, so a fill that comes just before the release is never written
+(`runs/fill_stale_p27.rst`). The partition's clock tree stage copies clock
+gates whose registers spread across the block, and gives registers that a
+shared leaf leaves early a delay chain of their own. P28, the partition of this RTL and flow, read skew 46.4 ps and insertion 409.5 to 456.0 ps at global route on the own check's estimate; its detailed route was still running when this commit was made (23 violations after the fifth of its iterations), so it has no routed figures yet. The table
+keeps the figures of P24, the partition of the RTL before the last mend,
+built with the flow before the gate copies, until P28 is signed off. The top
+is not routed on this RTL: its figures in the table are those of T28, the
+layout of release 1.0's RTL, and are marked so. Every miss stands in
 `signoff/pending`. The runs are listed in `runs/runs.rst`, T26 to T28 are recorded in
 `runs/closure_t27.rst`, the trials P23 and T30 in `runs/closure_p23.rst`, the trials T28s, T31 and T32 in `runs/closure_t32.rst`, and earlier runs in the records that
 `runs/runs.rst` names.
@@ -41,7 +37,7 @@ and are marked so; they are not figures of this RTL. Every miss stands in
 |---|---|---|---|
 | throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s; the top's goal passes | T28 sign-off (release 1.0's RTL), top bench `+test=workload`; the top bench passes on this RTL (make check) |
 | hit latency | at most 7 cycles west to east | exactly 7 (RTL) | both benches' workload runs |
-| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +6.9 ps; top (release 1.0's RTL) +8.5 ps at `req_valid[7]` into `u_part7`; T33 -106.0 ps at its global route estimate, not routed | P24 sign-off; T28 sign-off; T33 |
+| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +6.9 ps; top (release 1.0's RTL) +8.5 ps at `req_valid[7]` into `u_part7`; T37x -82.4 ps at its global route estimate on P28's pre-route views, not routed | P24 sign-off; T28 sign-off; T37x |
 | hold at SS and FF | no negative slack in any mode | partition +6.2 ps (capture and shift at FF), +8.1 ps in func at FF; top (release 1.0's RTL) func +9.4 ps at SS, +12.6 ps at TT, +0.6 ps at FF; capture +20.7, +12.6 and +1.8 ps; in shift only the 852 ports of groups 1 to 3 miss (-641.5 ps at SS against the ideal clock edge, see Status) | P24 sign-off; T28 sign-off |
 | port skew | port registers within 41.7 ps of the mean | partition 31.2 ps at SS, passes; top (release 1.0's RTL) 29.1 ps in func at SS, 20.8 ps at TT, 16.0 ps at FF, passes in every mode | P24, T28 sign-off |
 | partition utilization and shape | 54%, about 2:1 | 56.8% routed, 172.21 x 86.94 um core (1.98); outline 15,536 um2 against 15,550 | P24, own check and sign-off goal |
@@ -51,7 +47,7 @@ and are marked so; they are not figures of this RTL. Every miss stands in
 | tracker entries | 16 to 48 | 40 | `runs/tracker_size.rst` |
 | SLVT share | at most 28% of cells | 0% at both levels | P24 and T28, own checks |
 | hold buffers | under 8% of cell area | partition 4.62% (3,571 buffers); top (release 1.0's RTL) 10.65% (4,397 cells, 444.81 um2, mostly HB4xp67 delay cells); the 233 port buffers that the ECO made HB2xp67 are counted as port buffers (as hold cells, 11.06%) | P24 and T28, own checks |
-| clock skew | 60 ps (plan) | partition 100.5 ps, misses, insertion 410.2 to 510.7 ps against 450 ps, latest `raw_word[235]_reg` (P19: 54.8 ps, 404.9 to 459.8 ps); top (release 1.0's RTL) 112.6 ps, insertion 831.2 to 943.8 ps | P24 and T28, own checks |
+| clock skew | 60 ps (plan) | partition 100.5 ps, misses, insertion 410.2 to 510.7 ps against 450 ps, latest `raw_word[235]_reg` (P19: 54.8 ps, 404.9 to 459.8 ps); P28 on this RTL 46.4 ps and 409.5 to 456.0 ps at global route on the placement estimate, not yet routed; top (release 1.0's RTL) 112.6 ps, insertion 831.2 to 943.8 ps | P24 and T28, own checks; P28 at global route |
 | static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.326%, VSS 0.400%, 28.33 mW; top (release 1.0's RTL) VDD 0.760%, VSS 0.726%, 238.4 mW; both pass | P24, T28 sign-off |
 | static IR, shift | as above | partition VDD 0.078%, VSS 0.088%, 10.23 mW; top (release 1.0's RTL) VDD 0.325%, VSS 0.352%, 88.5 mW; both pass | P24 and T28 sign-off, shift variant |
 | slew | 320 ps (Liberty) | partition 295.9 ps at SS, passes; top (release 1.0's RTL) 280.5 ps at SS, passes | P24, T28 sign-off |
@@ -82,13 +78,35 @@ The earlier mark, commit 5c41d1f with runs P11 and T12, is withdrawn.
 
 ## Status
 
-- The partition of this RTL signs off (P24, SIGNOFF PASS in both variants):
+- P28 (`runs/fill_stale_p27.rst`): the partition of this RTL from
+  synthesis, with the new step for registers on shared leaves. Its global
+  route reads setup +11.7 ps and hold +15.0 ps at the stage's estimate,
+  and the own clock check on that database reads skew 46.4 ps and
+  insertion 409.5 to 456.0 ps (P27 without the step: 82.5 ps, 368.9 to
+  451.4 ps). Its detailed route had not ended when this commit was made
+  (23 violations after the fifth iteration), so it has no routed, own-check
+  or sign-off figures; the partition's clock rows of `signoff/pending` keep
+  P24's figures. The partition bench (12 runs) and the top bench (13 runs)
+  pass on this RTL, and the landing checks pass (clean clone of 19f1d42
+  with an empty HOME, 34 min 32 s; the later commits change only
+  documents).
+- Trial T37x took the top of this RTL to global route on views of P28's
+  global route database: no overflow, setup -82.4 ps and hold -9.0 ps at
+  the stage's estimate, as T35 read on P24's views. The worst path is the
+  key table's write decode (`key_index[3]_reg` into
+  `u_keys.table_entry[70]_reg`), whose capture clock arrives 103 ps before
+  its launch clock, with two hold cells (281 ps) on it: the top's register
+  tree skew, which comes first in the top's next run. Trial T36x copied the
+  top's three clock gates with spread registers and moved the top's skew by
+  2.3 ps; it is not kept.
+- The partition of the RTL before the last mend signs off (P24, SIGNOFF PASS in both variants):
   setup +6.9 ps, hold +6.2 ps, slew 295.9 ps at SS. Its own clock check
   misses: skew 100.5 ps and insertion 410.2 to 510.7 ps, latest at the raw
   read registers (`raw_word[235]_reg`), where P19 read 54.8 ps and 459.8 ps
-  with the same flow. The cause has not been traced. The top's request
+  with the same flow. The cause, one clock gate driving registers along the
+  whole SRAM row, is traced in `runs/clock_slices_p26.rst`. The top's request
   valid inputs read -100.4 ps at T33's clock tree stage on P24's views, so
-  the partition's tree comes first in the next run. The chain map, the
+  the partition's tree came first (P26, P28). The chain map, the
   scan shift simulation of both levels (the top on T33's global route
   database), the partition's scan_en settling and the four-state check on
   both synthesized netlists pass; flat timing and the top's own timing,
@@ -99,7 +117,7 @@ The earlier mark, commit 5c41d1f with runs P11 and T12, is withdrawn.
   skew 43.4 ps and insertion 416.7 to 460.1 ps on the own check's estimate
   (P24's: 88.2 ps, 424.3 to 512.5 ps). On its final database with the
   flow's extraction the own clock check passes: skew 52.9 ps, insertion
-  379.2 to 432.1 ps. Its sign-off and other own checks have not been run. The trial T35 took this RTL's top on P24's views to
+  379.2 to 432.1 ps. Its functional sign-off passes (SIGNOFF PASS, 28 checks, setup +5.5 ps, hold +4.0 ps at FF); its shift variant and its other own checks were not run, since P28 replaces it. The trial T35 took this RTL's top on P24's views to
   global route: no overflow, setup -82.5 ps, hold -13.0 ps.
 - The top of this RTL (T33) stops at global route: no overflow, setup
   -106.0 ps (TNS -3,372.7 ps) and hold -16.9 ps at the stage's estimate.
