@@ -13,6 +13,8 @@ eco_timing_script = $(wildcard flow/$(1)/eco_timing.tcl)
 input_hold_script = $(wildcard flow/$(1)/input_hold.tcl)
 routed_stage = $(if $(call eco_script,$(1)),eco,route)
 
+ROUTE_THREADS ?= 12
+
 # $(call backend,BLOCK,LEVEL) defines the stages from the placed database to the hand-off views of one level.
 define backend
 scan-$(2): place-$(2) $(if $(filter top,$(2)),views-final-part)
@@ -29,9 +31,10 @@ global-route-$(2): clock-tree-$(2)
 	$$(call stage,$(1),global_route,build/$(1)/clock_tree.stamp $(call global_route_script,$(1)) $(call hold_script,$(1)) $(call input_hold_script,$(1))$(if $(call test_hold_script,$(1)), $(call test_hold_script,$(1)) constraints/$(1)/flow_test.sdc),global_route.odb,\
 	  $(if $(call test_hold_script,$(1)),{ $$(call flow_env,$(1)) GR_STEP=repair $$(OPENROAD) $(call global_route_script,$(1)) && $$(call flow_env,$(1)) $$(OPENROAD) $(call test_hold_script,$(1)) && $$(call flow_env,$(1)) GR_STEP=route $$(OPENROAD) $(call global_route_script,$(1)); },$$(call flow_env,$(1)) $$(OPENROAD) $(call global_route_script,$(1))))
 
+# Detailed routing has a thread count of its own. It is the longest stage, and its result does not depend on the count.
 route-$(2): global-route-$(2)
 	$$(call stage,$(1),route,build/$(1)/global_route.stamp flow/lib/detail_route.tcl,route.odb,\
-	  $$(call flow_env,$(1)) $$(OPENROAD) flow/lib/detail_route.tcl)
+	  BLOCK=$(1) BUILD=build/$(1) THREADS=$$(ROUTE_THREADS) openroad -exit -no_init -threads $$(ROUTE_THREADS) flow/lib/detail_route.tcl)
 
 eco-$(2): route-$(2)
 	$(if $(call eco_script,$(1)),$$(call stage,$(1),eco,build/$(1)/route.stamp $(call eco_script,$(1)) $(call eco_timing_script,$(1)),eco.odb,\
