@@ -560,7 +560,7 @@ copy drives an equal share of the registers, taken in order of x, from the
 register nearest the middle of its share. Left whole, such a gate starts its
 tree at one end of its registers. The gate of the raw read registers drove
 256 registers over 130 um and put them at 456.0 to 510.7 ps, where the 90th
-percentile of all registers was 465.7 ps (P24). The partition has 74 copies.
+percentile of all registers was 465.7 ps (P24). P29 has 82 copies.
 The builder leaves the registers behind clock gates 60 to 120 ps after the
 free ones (331.7 to 462.8 ps at SS on the placement
 estimate), which puts port registers outside the port window of 41.7 ps (5%
@@ -577,9 +577,14 @@ balancing. The builder leaves buffers on their Steiner points, some over the
 SRAMs, and the stage's closing legalization moved cells by up to 18.6 um
 after the balancing had measured them (P15). Legalized first, the routed
 tree held its registers within 63.5 ps, against 74.0 ps (trial P17), and
-within 54.8 ps in the clean run P19, at 404.9 to 459.8 ps from ``clk``. The
-latest leaves still sit above the 90th percentile that the balancing aims
-at, so the insertion misses its 450 ps.
+within 54.8 ps in the clean run P19, at 404.9 to 459.8 ps from ``clk``. A
+buffer that drives registers and, through further buffers, other registers
+is owed only what its latest leaf is owed, so the balancing cannot delay the
+registers that it drives itself. After the balancing, registers still two
+thirds of a step or more early get a delay chain of their own, one for each
+driver (two registers of P27 sat 36 ps below the rest without it). The
+routed tree of P29 held its registers within 43.7 ps, at 386.0 to 429.7 ps
+from ``clk``.
 
 The top builds its tree in steps, because the builder, left to itself,
 balanced the top's registers against the partitions' insertion delay on one

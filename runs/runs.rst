@@ -751,6 +751,26 @@ preceded it where the run came before the commit.
      - 0
      - n/a
      - 14,808 own
+   * - P29
+     - ocu_part
+     - 4c2a07e with the flow of 68e62bc, from synthesis, clean build; detailed route at twelve threads
+     - signed off (both variants)
+     - +6.6
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 25,083
+   * - T38x
+     - galop_ocu
+     - ade49d8 on P29's global route views; trial, three threads
+     - clock tree; not routed
+     - -31.2
+     - -637
+     - -66.3 (estimate, before the global route stage's repair)
+     - n/a
+     - n/a
+     - 14,808 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -770,6 +790,7 @@ T16h, T18), ``closure_p16_t19.rst`` (P16, T19, P17, P18, T20) and
 ``closure_t27.rst`` (T26, T27, T28, P22, T29), ``closure_p23.rst``
 (P23, T30), ``closure_t32.rst`` (T28s, T31, T32) and
 ``rtl_mends_p24_t33.rst`` (P24, T33), ``clock_slices_p26.rst`` (P25,
-P26, T35) and ``fill_stale_p27.rst`` (P27, P28, T36x, T37x).
+P26, T35), ``fill_stale_p27.rst`` (P27, P28, T36x, T37x) and
+``part_p29_t38x.rst`` (P29, T38x).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.
