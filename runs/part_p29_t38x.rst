@@ -177,3 +177,13 @@ stage read setup -31.2 ps, TNS -636.5 ps, and hold -66.3 ps before the
 global route stage's repair); T37x's
 miss at global route (-82.4 ps, key table) has the same cause. T38x was
 not routed, and no change to the top's clock stage was made.
+
+T39: the top on P29's final views, to global route
+--------------------------------------------------
+
+In the last hour ``make global-route-top`` ran at four threads on P29's
+final views, with the flow of 1de6c89. Global route has no overflow, and
+the stage read setup -58.1 ps (TNS -2,659.7 ps) and hold -21.0 ps (TNS
+-90.9 ps) at its estimate. The partition pins reach 433.2 ps and the top's
+registers 862.4 ps on average. Its paths, its clock check and its detailed
+route were not read or run.

@@ -771,6 +771,16 @@ preceded it where the run came before the commit.
      - n/a
      - n/a
      - 14,808 own
+   * - T39
+     - galop_ocu
+     - 1de6c89 on P29's final views, four threads, main build
+     - global route; not routed
+     - -58.1
+     - -2,660
+     - -21.0 (estimate)
+     - 0
+     - n/a
+     - 14,808 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
