@@ -15,30 +15,36 @@ routed_stage = $(if $(call eco_script,$(1)),eco,route)
 
 ROUTE_THREADS ?= 12
 
+# The top's stages up to global route read the partition's early views (PART_EARLY, in flow.mk).
+early_env_top = $(top_early_env)
+# The routed partition's abstract must equal the early one with which the top was placed and routed.
+abstract_check_top = { cmp -s $(PART_EARLY)/ocu_part.lef build/ocu_part/final/ocu_part.lef || { echo "eco: the abstract of the routed partition differs from its global route views"; diff $(PART_EARLY)/ocu_part.lef build/ocu_part/final/ocu_part.lef | head -20; exit 1; }; } &&
+
 # $(call backend,BLOCK,LEVEL) defines the stages from the placed database to the hand-off views of one level.
 define backend
-scan-$(2): place-$(2) $(if $(filter top,$(2)),views-final-part)
+scan-$(2): place-$(2)
 	$$(call stage,$(1),scan,build/$(1)/place.stamp $$(FLOW_LIB) flow/lib/scan_stitch.tcl flow/$(1)/scan.tcl constraints/$(1)/*.sdc,scan.odb,\
-	  $$(call flow_env,$(1)) $$(OPENROAD) flow/lib/scan_stitch.tcl)
+	  $$(call flow_env,$(1)) $$(early_env_$(2)) $$(OPENROAD) flow/lib/scan_stitch.tcl)
 
 clock-tree-$(2): scan-$(2)
 	$$(call stage,$(1),clock_tree,build/$(1)/scan.stamp $(call clock_script,$(1)) flow/lib/clock_balance.tcl $(call hold_script,$(1)),clock_tree.odb,\
-	  $$(call flow_env,$(1)) $$(OPENROAD) $(call clock_script,$(1)))
+	  $$(call flow_env,$(1)) $$(early_env_$(2)) $$(OPENROAD) $(call clock_script,$(1)))
 
 # With a test-mode hold script, the stage repairs in the functional constraints, then in the test constraints, and
 # then routes, each in a session of its own.
 global-route-$(2): clock-tree-$(2)
 	$$(call stage,$(1),global_route,build/$(1)/clock_tree.stamp $(call global_route_script,$(1)) $(call hold_script,$(1)) $(call input_hold_script,$(1))$(if $(call test_hold_script,$(1)), $(call test_hold_script,$(1)) constraints/$(1)/flow_test.sdc),global_route.odb,\
-	  $(if $(call test_hold_script,$(1)),{ $$(call flow_env,$(1)) GR_STEP=repair $$(OPENROAD) $(call global_route_script,$(1)) && $$(call flow_env,$(1)) $$(OPENROAD) $(call test_hold_script,$(1)) && $$(call flow_env,$(1)) GR_STEP=route $$(OPENROAD) $(call global_route_script,$(1)); },$$(call flow_env,$(1)) $$(OPENROAD) $(call global_route_script,$(1))))
+	  $(if $(call test_hold_script,$(1)),{ $$(call flow_env,$(1)) $$(early_env_$(2)) GR_STEP=repair $$(OPENROAD) $(call global_route_script,$(1)) && $$(call flow_env,$(1)) $$(early_env_$(2)) $$(OPENROAD) $(call test_hold_script,$(1)) && $$(call flow_env,$(1)) $$(early_env_$(2)) GR_STEP=route $$(OPENROAD) $(call global_route_script,$(1)); },$$(call flow_env,$(1)) $$(early_env_$(2)) $$(OPENROAD) $(call global_route_script,$(1))))
 
 # Detailed routing has a thread count of its own. It is the longest stage, and its result does not depend on the count.
 route-$(2): global-route-$(2)
 	$$(call stage,$(1),route,build/$(1)/global_route.stamp flow/lib/detail_route.tcl,route.odb,\
 	  BLOCK=$(1) BUILD=build/$(1) THREADS=$$(ROUTE_THREADS) openroad -exit -no_init -threads $$(ROUTE_THREADS) flow/lib/detail_route.tcl)
 
-eco-$(2): route-$(2)
-	$(if $(call eco_script,$(1)),$$(call stage,$(1),eco,build/$(1)/route.stamp $(call eco_script,$(1)) $(call eco_timing_script,$(1)),eco.odb,\
-	  for step in $(if $(call eco_timing_script,$(1)),pick timing apply,pick apply); do $$(call flow_env,$(1)) ECO_STEP=$$$$step $$(OPENROAD) $(call eco_script,$(1)) || exit 1; done))
+# The top's ECO is the first of its stages to read the routed partition: it checks the abstract and reads the views.
+eco-$(2): route-$(2) $(if $(filter top,$(2)),views-final-part)
+	$(if $(call eco_script,$(1)),$$(call stage,$(1),eco,build/$(1)/route.stamp $(call eco_script,$(1)) $(call eco_timing_script,$(1)) $(if $(filter top,$(2)),build/ocu_part/views_final.stamp),eco.odb,\
+	  $$(abstract_check_$(2)) for step in $(if $(call eco_timing_script,$(1)),pick timing apply,pick apply); do $$(call flow_env,$(1)) ECO_STEP=$$$$step $$(OPENROAD) $(call eco_script,$(1)) || exit 1; done))
 
 final-$(2): eco-$(2)
 	$$(call stage,$(1),final,build/$(1)/$(call routed_stage,$(1)).stamp $(call finish_script,$(1)),final/$(1).gds,\
@@ -52,6 +58,13 @@ views-final-$(2): final-$(2)
 
 .PHONY: scan-$(2) clock-tree-$(2) global-route-$(2) route-$(2) eco-$(2) final-$(2) views-final-$(2)
 endef
+
+# The partition's views of its global route database, with estimated wires, one session a corner (PART_EARLY).
+views-early-part: global-route-part
+	$(call stage,ocu_part,views_early,build/ocu_part/global_route.stamp flow/lib/views_final.tcl flow/ocu_part/abstract.tcl,views_global_route/ocu_part_TT.lib,\
+	  for corner in SS FF TT; do $(call flow_env,ocu_part) VIEW_STAGE=global_route CORNER=$$corner $(OPENROAD) flow/lib/views_final.tcl || exit 1; done)
+
+.PHONY: views-early-part
 
 $(eval $(call backend,ocu_part,part))
 $(eval $(call backend,galop_ocu,top))

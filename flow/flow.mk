@@ -16,9 +16,9 @@ TOP_SDC := constraints/galop_ocu/func.sdc constraints/galop_ocu/environment.sdc
 # STAGE RUNNER
 # A stage runs again when the content of its inputs changes, because the build folder outlives the checkout and file
 # dates mean nothing there. Each stamp holds the hash of the inputs, and the next stage hashes that stamp with its own
-# inputs. The thread count is left out of the hash.
+# inputs. The thread counts (FLOW_THREADS, and ROUTE_THREADS of detailed routing) are left out of the hash.
 # $(call stage,BLOCK,STAGE,INPUTS,OUTPUT,COMMAND)
-unthreaded = $(subst -threads $(FLOW_THREADS),,$(subst THREADS=$(FLOW_THREADS),,$(1)))
+unthreaded = $(subst -threads $(FLOW_THREADS),,$(subst THREADS=$(FLOW_THREADS),,$(subst -threads $(ROUTE_THREADS),,$(subst THREADS=$(ROUTE_THREADS),,$(1)))))
 define stage
 	@mkdir -p build/$(1)/logs
 	@set -o pipefail; \
@@ -65,22 +65,28 @@ synth-part-entries:
 	@grep -m1 "cells$$" build/ocu_part/entries$(ENTRIES)/reports/synth_stat.txt
 
 # TOP
+# The top is placed, clocked and globally routed on the views of the partition's global route database, so that it
+# starts while the partition is routed. Its detailed route stage first checks that the routed partition's abstract is
+# the same as the one it was placed with, and its ECO, finishing and hand-off read the routed partition's views.
+PART_EARLY := build/ocu_part/views_global_route
+top_early_env = PART_VIEWS=$(PART_EARLY)
+
 synth-top:
 	$(call stage,galop_ocu,synth,$(TOP_RTL) flow/synth.tcl flow/galop_ocu/setup.tcl,synth.v,\
 	  $(call flow_env,galop_ocu) PARAMETERS="" RTL_FILES="$(TOP_RTL)" yosys -c flow/synth.tcl)
 	@grep -m1 "cells$$" build/galop_ocu/reports/synth_stat.txt
 
-floorplan-top: synth-top views-final-part
-	$(call stage,galop_ocu,floorplan,build/galop_ocu/synth.stamp build/ocu_part/views_final.stamp $(FLOW_LIB) flow/lib/scan.tcl $(TOP_FLOORPLAN),floorplan.odb,\
-	  $(call flow_env,galop_ocu) $(OPENROAD) flow/galop_ocu/floorplan.tcl)
+floorplan-top: synth-top views-early-part
+	$(call stage,galop_ocu,floorplan,build/galop_ocu/synth.stamp build/ocu_part/views_early.stamp $(FLOW_LIB) flow/lib/scan.tcl $(TOP_FLOORPLAN),floorplan.odb,\
+	  $(call flow_env,galop_ocu) $(top_early_env) $(OPENROAD) flow/galop_ocu/floorplan.tcl)
 
 global-top: floorplan-top
 	$(call stage,galop_ocu,global,build/galop_ocu/floorplan.stamp flow/lib/global_place.tcl $(TOP_SDC),global.odb,\
-	  $(call flow_env,galop_ocu) $(OPENROAD) flow/lib/global_place.tcl)
+	  $(call flow_env,galop_ocu) $(top_early_env) $(OPENROAD) flow/lib/global_place.tcl)
 
 place-top: global-top
 	$(call stage,galop_ocu,place,build/galop_ocu/global.stamp flow/lib/place.tcl,place.odb,\
-	  $(call flow_env,galop_ocu) $(OPENROAD) flow/lib/place.tcl)
+	  $(call flow_env,galop_ocu) $(top_early_env) $(OPENROAD) flow/lib/place.tcl)
 	@grep -E "^(worst slack|tns|Design area)" build/galop_ocu/logs/place.log
 
 # CHECKS
