@@ -39,7 +39,7 @@ global-route-$(2): clock-tree-$(2)
 # Detailed routing has a thread count of its own. It is the longest stage, and its result does not depend on the count.
 route-$(2): global-route-$(2)
 	$$(call stage,$(1),route,build/$(1)/global_route.stamp flow/lib/detail_route.tcl,route.odb,\
-	  BLOCK=$(1) BUILD=build/$(1) THREADS=$$(ROUTE_THREADS) openroad -exit -no_init -threads $$(ROUTE_THREADS) flow/lib/detail_route.tcl)
+	  BLOCK=$(1) BUILD=build/$(1) THREADS=$$(ROUTE_THREADS) $(if $(filter top,$(2)),$$(early_env_$(2)) )openroad -exit -no_init -threads $$(ROUTE_THREADS) flow/lib/detail_route.tcl)
 
 # The top's ECO is the first of its stages to read the routed partition: it checks the abstract and reads the views.
 eco-$(2): route-$(2) $(if $(filter top,$(2)),views-final-part)
