@@ -17,8 +17,12 @@ ROUTE_THREADS ?= 12
 
 # The top's stages up to global route read the partition's early views (PART_EARLY, in flow.mk).
 early_env_top = $(top_early_env)
-# The routed partition's abstract must equal the early one with which the top was placed and routed.
-abstract_check_top = { cmp -s $(PART_EARLY)/ocu_part.lef build/ocu_part/final/ocu_part.lef || { echo "eco: the abstract of the routed partition differs from its global route views"; diff $(PART_EARLY)/ocu_part.lef build/ocu_part/final/ocu_part.lef | head -20; exit 1; }; } &&
+# The top was placed and routed with the partition's early abstract. The routed partition's abstract must have the
+# same pins, and no top wire may enter what it blocks and the early one did not (its obstructions reach further toward
+# the partition's edge, where its own wires run).
+abstract_check_top = BLOCK=galop_ocu BUILD=build/galop_ocu openroad -exit -no_init flow/galop_ocu/abstract_def.tcl && \
+  python3 flow/lib/abstract_check.py $(PART_EARLY)/ocu_part.lef build/ocu_part/final/ocu_part.lef build/galop_ocu/eco/route.def &&
+abstract_inputs_top = flow/galop_ocu/abstract_def.tcl flow/lib/abstract_check.py build/ocu_part/final/ocu_part.lef
 
 # $(call backend,BLOCK,LEVEL) defines the stages from the placed database to the hand-off views of one level.
 define backend
@@ -43,7 +47,7 @@ route-$(2): global-route-$(2)
 
 # The top's ECO is the first of its stages to read the routed partition: it checks the abstract and reads the views.
 eco-$(2): route-$(2) $(if $(filter top,$(2)),views-final-part)
-	$(if $(call eco_script,$(1)),$$(call stage,$(1),eco,build/$(1)/route.stamp $(call eco_script,$(1)) $(call eco_timing_script,$(1)) $(if $(filter top,$(2)),build/ocu_part/views_final.stamp),eco.odb,\
+	$(if $(call eco_script,$(1)),$$(call stage,$(1),eco,build/$(1)/route.stamp $(call eco_script,$(1)) $(call eco_timing_script,$(1)) $(if $(filter top,$(2)),build/ocu_part/views_final.stamp $$(abstract_inputs_top)),eco.odb,\
 	  $$(abstract_check_$(2)) for step in $(if $(call eco_timing_script,$(1)),pick timing apply,pick apply); do $$(call flow_env,$(1)) ECO_STEP=$$$$step $$(OPENROAD) $(call eco_script,$(1)) || exit 1; done))
 
 final-$(2): eco-$(2)

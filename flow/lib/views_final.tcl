@@ -65,4 +65,30 @@ if {$corner eq "SS"} {
         source flow/$design/abstract.tcl
     }
     write_abstract_lef -bloat_occupied_layers $final/$design.lef
+
+    # OBSTRUCTIONS OVER THE WHOLE OUTLINE
+    # The bloated obstruction of each layer is the bounding box of the block's shapes, which grows as the block is
+    # routed: at global route it started at the lowest rail (y = 1.057 um), routed at the lowest wire (0.133 um). A
+    # top placed on the early abstract drew an M6 strap of its grid through that strip, where the routed partition has
+    # M6 wires. Each obstruction is written over the whole outline, so the abstract is the same at every stage; no pin
+    # lies in the added strip.
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set outline [format "RECT  %s %s %s %s ;" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+        [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    set file [open $final/$design.lef]
+    set text [read $file]
+    close $file
+    set start [string first "\n  OBS\n" $text]
+    if {$start < 0} {
+        error "abstract: no OBS section in $final/$design.lef"
+    }
+    set end [string first "\n  END\n" $text $start]
+    set obs [string range $text $start $end]
+    set count [regsub -all {RECT\s+[-0-9.]+ [-0-9.]+ [-0-9.]+ [-0-9.]+ ;} $obs $outline obs]
+    set text [string replace $text $start $end $obs]
+    set file [open $final/$design.lef w]
+    puts -nonewline $file $text
+    close $file
+    puts "abstract: $count obstructions written as $outline"
 }
