@@ -781,6 +781,36 @@ preceded it where the run came before the commit.
      - 0
      - n/a
      - 14,808 own
+   * - P30
+     - ocu_part
+     - 4c2a07e with the flow of 87300c2, from synthesis, clean build; detailed route at ten threads
+     - signed off (both variants); repeats P29
+     - +6.6
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0, drc passes on its sampled windows
+     - 25,083
+   * - T40
+     - galop_ocu
+     - 4c50fc7 on P30's global route views (abstract from the lowest rail), five threads
+     - global route; dropped (its grid enters the routed partition's strip)
+     - -82.4
+     - -2,833
+     - -9.0 (estimate)
+     - 0
+     - n/a
+     - 14,808 own
+   * - T41
+     - galop_ocu
+     - 87300c2 on P30's global route views (abstract over the whole outline), five threads, detailed route at twelve
+     - global route; detailed route not finished
+     - -82.4
+     - -2,833
+     - -9.0 (estimate)
+     - 0
+     - n/a
+     - 14,808 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -800,7 +830,8 @@ T16h, T18), ``closure_p16_t19.rst`` (P16, T19, P17, P18, T20) and
 ``closure_t27.rst`` (T26, T27, T28, P22, T29), ``closure_p23.rst``
 (P23, T30), ``closure_t32.rst`` (T28s, T31, T32) and
 ``rtl_mends_p24_t33.rst`` (P24, T33), ``clock_slices_p26.rst`` (P25,
-P26, T35), ``fill_stale_p27.rst`` (P27, P28, T36x, T37x) and
-``part_p29_t38x.rst`` (P29, T38x).
+P26, T35), ``fill_stale_p27.rst`` (P27, P28, T36x, T37x),
+``part_p29_t38x.rst`` (P29, T38x, T39) and ``closure_p30_t41.rst`` (P30,
+T40, T41).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.

@@ -27,9 +27,12 @@ gates whose registers spread across the block, and gives registers that a
 shared leaf leaves early a delay chain of their own. P29, the partition of
 this RTL and flow from a clean build at 68e62bc, is signed off (SIGNOFF PASS in both
 variants) and meets the plan's clock skew again (43.7 ps, insertion 386.0
-to 429.7 ps, `runs/part_p29_t38x.rst`); the table gives its figures. The top
-is not routed on this RTL: its figures in the table are those of T28, the
-layout of release 1.0's RTL, and are marked so. Every miss stands in
+to 429.7 ps, `runs/part_p29_t38x.rst`); P30, laid out again from synthesis
+with the flow of this commit, repeats it figure for figure and is signed off
+too (`runs/closure_p30_t41.rst`); the table gives their figures. The top
+is not routed on this RTL: the last finished top layout is T28, of release
+1.0's RTL (e2982d3), whose figures the table gives and marks so. The top of
+this RTL (T41) reached global route on P30's early views. Every miss stands in
 `signoff/pending`. The runs are listed in `runs/runs.rst`, T26 to T28 are recorded in
 `runs/closure_t27.rst`, the trials P23 and T30 in `runs/closure_p23.rst`, the trials T28s, T31 and T32 in `runs/closure_t32.rst`, and earlier runs in the records that
 `runs/runs.rst` names.
@@ -38,25 +41,25 @@ layout of release 1.0's RTL, and are marked so. Every miss stands in
 |---|---|---|---|
 | throughput | 9.6 G checks/s (8 per core cycle) | 8.0 checks/cycle at 833.3 ps, 9.6 G checks/s; the top's goal passes | T28 sign-off (release 1.0's RTL), top bench `+test=workload`; the top bench passes on this RTL (make check) |
 | hit latency | at most 7 cycles west to east | exactly 7 (RTL) | both benches' workload runs |
-| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +6.6 ps; top (release 1.0's RTL) +8.5 ps at `req_valid[7]` into `u_part7`; T37x -82.4 ps at its global route estimate on P28's pre-route views, not routed | P29 sign-off; T28 sign-off; T37x |
-| hold at SS and FF | no negative slack in any mode | partition +7.9 ps at FF in every mode, +19.1 ps at TT, +24.1 ps at SS; top (release 1.0's RTL) func +9.4 ps at SS, +12.6 ps at TT, +0.6 ps at FF; capture +20.7, +12.6 and +1.8 ps; in shift only the 852 ports of groups 1 to 3 miss (-641.5 ps at SS against the ideal clock edge, see Status) | P29 sign-off; T28 sign-off |
-| port skew | port registers within 41.7 ps of the mean | partition 19.2 ps at SS, passes; top (release 1.0's RTL) 29.1 ps in func at SS, 20.8 ps at TT, 16.0 ps at FF, passes in every mode | P29, T28 sign-off |
-| partition utilization and shape | 54%, about 2:1 | 56.8% routed, 172.21 x 86.94 um core (1.98); outline 15,536 um2 against 15,550 | P29, own check and sign-off goal |
+| core clock, setup at SS, func | 833.3 ps, no negative slack | partition +6.6 ps; top (release 1.0's RTL) +8.5 ps at `req_valid[7]` into `u_part7`; T41 -82.4 ps at its global route estimate on P30's global route views (T37x read the same on P28's), not routed | P29 and P30 sign-off; T28 sign-off; T41 |
+| hold at SS and FF | no negative slack in any mode | partition +7.9 ps at FF in every mode, +19.1 ps at TT, +24.1 ps at SS; top (release 1.0's RTL) func +9.4 ps at SS, +12.6 ps at TT, +0.6 ps at FF; capture +20.7, +12.6 and +1.8 ps; in shift only the 852 ports of groups 1 to 3 miss (-641.5 ps at SS against the ideal clock edge, see Status) | P29 and P30 sign-off; T28 sign-off |
+| port skew | port registers within 41.7 ps of the mean | partition 19.2 ps at SS, passes; top (release 1.0's RTL) 29.1 ps in func at SS, 20.8 ps at TT, 16.0 ps at FF, passes in every mode | P29 and P30, T28 sign-off |
+| partition utilization and shape | 54%, about 2:1 | 56.8% routed, 172.21 x 86.94 um core (1.98); outline 15,536 um2 against 15,550 | P29 and P30, own check and sign-off goal |
 | top outline | at most 158,300 um2 | 158,242 um2, the spine held to the bound | T28 sign-off goal |
 | top channels | at most 12 um | 10.84 um | T28, own check |
-| cells | about 217,000 | 215,432 synthesized (8 x 25,079 + 14,800); P29 31,976 cells after the back end | P29 own check, T38x synthesis |
+| cells | about 217,000 | 215,432 synthesized (8 x 25,079 + 14,800); P29 31,976 cells after the back end | P29 and P30 own check, T38x synthesis |
 | tracker entries | 16 to 48 | 40 | `runs/tracker_size.rst` |
-| SLVT share | at most 28% of cells | 0% at both levels | P29 and T28, own checks |
-| hold buffers | under 8% of cell area | partition 4.04% (3,122 buffers); top (release 1.0's RTL) 10.65% (4,397 cells, 444.81 um2, mostly HB4xp67 delay cells); the 233 port buffers that the ECO made HB2xp67 are counted as port buffers (as hold cells, 11.06%) | P29 and T28, own checks |
-| clock skew | 60 ps (plan) | partition 43.7 ps, insertion 386.0 to 429.7 ps against 450 ps, both pass (release 1.0's P19: 54.8 ps, 404.9 to 459.8 ps); top (release 1.0's RTL) 112.6 ps, insertion 831.2 to 943.8 ps | P29 and T28, own checks |
-| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.428%, VSS 0.295%, 28.20 mW; top (release 1.0's RTL) VDD 0.760%, VSS 0.726%, 238.4 mW; both pass | P29, T28 sign-off |
-| static IR, shift | as above | partition VDD 0.090%, VSS 0.075%, 10.16 mW; top (release 1.0's RTL) VDD 0.325%, VSS 0.352%, 88.5 mW; both pass | P29 and T28 sign-off, shift variant |
-| slew | 320 ps (Liberty) | partition 302.0 ps at SS, passes; top (release 1.0's RTL) 280.5 ps at SS, passes | P29, T28 sign-off |
-| scan chains | balanced within each group, no chain crosses a group | partition chains of 1,995 and 1,996 flops, shift simulation passes on all four (P29's final database); top 32 chains of 2,655 and 2,656 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 (T33's global route database, scan stitched, not routed) | P29 and T33, own checks |
-| DRC and LVS | clean | partition drc passes on its sampled windows (36 of 162), lvs passes; top (release 1.0's RTL) drc passes on its sampled windows (323 of 1,615), lvs passes | P29, T28 sign-off |
-| RTL comparison | every register proved | partition passes; top (release 1.0's RTL) passes | P29, T28 sign-off |
+| SLVT share | at most 28% of cells | 0% at both levels | P29, P30 and T28, own checks |
+| hold buffers | under 8% of cell area | partition 4.04% (3,122 buffers); top (release 1.0's RTL) 10.65% (4,397 cells, 444.81 um2, mostly HB4xp67 delay cells); the 233 port buffers that the ECO made HB2xp67 are counted as port buffers (as hold cells, 11.06%) | P29, P30 and T28, own checks |
+| clock skew | 60 ps (plan) | partition 43.7 ps, insertion 386.0 to 429.7 ps against 450 ps, both pass (release 1.0's P19: 54.8 ps, 404.9 to 459.8 ps); top (release 1.0's RTL) 112.6 ps, insertion 831.2 to 943.8 ps | P29, P30 and T28, own checks |
+| static IR, functional | 3% per rail at 1.25x peak (0.6% partition, 1.8% top at peak) | partition VDD 0.428%, VSS 0.295%, 28.20 mW; top (release 1.0's RTL) VDD 0.760%, VSS 0.726%, 238.4 mW; both pass | P29 and P30, T28 sign-off |
+| static IR, shift | as above | partition VDD 0.090%, VSS 0.075%, 10.16 mW; top (release 1.0's RTL) VDD 0.325%, VSS 0.352%, 88.5 mW; both pass | P29, P30 and T28 sign-off, shift variant |
+| slew | 320 ps (Liberty) | partition 302.0 ps at SS, passes; top (release 1.0's RTL) 280.5 ps at SS, passes | P29 and P30, T28 sign-off |
+| scan chains | balanced within each group, no chain crosses a group | partition chains of 1,995 and 1,996 flops, shift simulation passes on all four (P29's final database); top 32 chains of 2,655 and 2,656 flops in group 0 and 1,995 and 1,996 in groups 1 to 3, shift simulation passes on all 32 (T41's global route database, scan stitched, not routed; T33's passed too) | P29, P30 and T41, own checks |
+| DRC and LVS | clean | partition drc passes on its sampled windows (36 of 162), lvs passes; top (release 1.0's RTL) drc passes on its sampled windows (323 of 1,615), lvs passes | P29 and P30, T28 sign-off |
+| RTL comparison | every register proved | partition passes; top (release 1.0's RTL) passes | P29 and P30, T28 sign-off |
 | flat timing | no negative slack in any mode at SS and FF | not run on this RTL (the top is not routed); release 1.0's RTL: setup -18.2 ps in func at SS (`req_valid[7]` into `u_part7`'s port clock gate), hold -5.6 ps (func FF) and -4.7 ps (capture FF), shift passes at SS (+32.7 ps) and FF (+4.5 ps) | T28 with P19, own check |
-| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks, shift variant 28); top not run on this RTL; release 1.0's RTL: top OPEN, 28 checks pass, slack open on the shift ports of groups 1 to 3 alone (the 'tool:' rows of `signoff/pending`) | P29, T28 |
+| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks, shift variant 28); top not run on this RTL; release 1.0's RTL: top OPEN, 28 checks pass, slack open on the shift ports of groups 1 to 3 alone (the 'tool:' rows of `signoff/pending`) | P29 and P30, T28 |
 
 ## Release 1.0
 
@@ -79,6 +82,26 @@ The earlier mark, commit 5c41d1f with runs P11 and T12, is withdrawn.
 
 ## Status
 
+- P30, T40 and T41 (`runs/closure_p30_t41.rst`): the top now starts on the
+  views of the partition's global route database (`make views-early-part`)
+  and reads the routed partition's views from its ECO on, which first runs
+  the abstract check: same pins, and no top wire where the routed abstract
+  blocks and the early one did not. T40, the first top on early views, drew
+  an M6 strap of its grid through a 0.924 um strip along the south edge of
+  `u_part5` and `u_part7` that the early abstract left open and the routed
+  partition's own M6 wires use; the check failed it on 169 shapes, and T40
+  was dropped. The partition's abstract now blocks M1 to M6 over its whole
+  outline, the same at every stage. P30, the partition from synthesis,
+  repeats P29 in every stage, every router count and every sign-off item,
+  and passes sign-off in both variants and every own check. The shift
+  variant's first run, at three jobs beside two other heavy runs, failed
+  the RTL comparison alone (50 RTL registers left without a partner, 200
+  next states read as different); run again alone it passed, as the
+  functional run of the same databases did. T41, the top of
+  this RTL on P30's early views, reached global route with no overflow,
+  setup -82.4 ps (TNS -2,832.7 ps) and hold -9.0 ps at the stage's estimate,
+  as T37x did on P28's views; its detailed route was started at twelve
+  threads and did not finish, so it has no ECO, sign-off or own checks.
 - P29 (`runs/part_p29_t38x.rst`): the partition of this RTL, laid out
   from synthesis at 68e62bc after P28's build was lost, repeats P28 stage
   for stage up to global route. Detailed routing now runs at twelve
@@ -236,8 +259,9 @@ never copied), `jq`, and for `make model` the Debian package `rumur`.
 | `make check` | the landing checks (CI's test command): sign-off of sources, benches and mutants at both levels, the bench of the register bridge alone, the partition flow through global placement with the flow's own checks, the floorplan check, and the early constraint checks of both levels |
 | `make model` | runs both protocol models (outside CI, about a minute) |
 | `make place-part`, `make place-top` | synthesis, floorplan and placement of each level |
+| `make views-early-part` | the partition's timing views and abstract from its global route database, on which the top is placed, clocked and routed while the partition is routed |
 | `make own-checks` | the project's own checks (scan shift, four-state, chains, targets, clock trees, flat timing, feed points); a miss passes only where `signoff/pending` lists it |
-| `make signoff` | every level from a clean checkout to GDS, sign-off of both levels with their figures recorded, the own checks, the IR maps and the pictures (hours: in P29 the partition's detailed route alone took 3.1 h at twelve threads) |
+| `make signoff` | every level from a clean checkout to GDS, sign-off of both levels with their figures recorded, the own checks, the IR maps and the pictures (hours: the partition's detailed route takes 3.1 h at twelve threads, and the top's stages up to its detailed route run beside it) |
 | `make handoff` | the hand-off from the signed-off build into `build/handoff`: ODB, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, timing and IR summaries, and a manifest |
 | `make integration-tables PART_RUN=P19 TOP_RUN=T28` | the outline, placement, pin and clock-insertion tables of `doc/integration_tables.rst`, from the build's final views |
 | `make scan-map` | the map of chains and groups, `doc/scan_map.rst`, from the chain tables of both scan stages |
