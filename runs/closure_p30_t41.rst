@@ -1,12 +1,12 @@
 P30, T40 and T41: the top on the partition's early views
 =======================================================
 
-The build folder of P29 was lost with its machine again, and a top run from
-its floorplan on the routed partition's views takes about five hours after
-the partition's own four, more than one working stretch of eight hours
-holds. The top therefore now starts on the views of the partition's global
-route database and reads the routed partition's views from its ECO on
-(4c50fc7, 0dc9bc1, 87300c2; ``doc/integration.rst``, Views). P30 is the
+The build folder of P29 was lost with its machine again. A top run from
+its floorplan on the routed partition's views takes about five hours, and
+it can only start after the partition's own four. The top therefore now
+starts on the views of the partition's global route database and reads
+the routed partition's views from its ECO on (4c50fc7, 0dc9bc1, 87300c2;
+Galop-OCU integration notes, Views). P30 is the
 partition of this RTL, laid out again from synthesis; T40 and T41 are the
 top on P30's early views.
 

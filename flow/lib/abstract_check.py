@@ -135,8 +135,33 @@ def read_def_shapes(path, macros):
             r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", components.group(1)):
         if master in macros:
             instances.append((name, master, (int(x) / dbu, int(y) / dbu), orient))
-    # A via is taken as a square of 0.1 um around its point on the layers below and above it, which covers the
-    # enclosures of the kit's vias from M1 to M7.
+    # Vias of the DEF's own VIAS section take their metal shapes from it (RECT lists, or a via rule's cut array with
+    # its enclosures); any other via, one of the technology's fixed vias, is taken as a square of 0.1 um around its
+    # point on the layers below and above it, which covers their enclosures from M1 to M7.
+    via_shapes = {}
+    vias = re.search(r"^VIAS \d+ ;\n(.*?)^END VIAS", text, re.S | re.M)
+    for line in (vias.group(1).split(";") if vias else []):
+        words = line.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        via = words[1]
+        rects = []
+        for layer, x0, y0, x1, y1 in re.findall(r"\+ RECT (M\d+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line):
+            rects.append((layer, (int(x0) / dbu, int(y0) / dbu, int(x1) / dbu, int(y1) / dbu)))
+        rule = re.search(r"\+ CUTSIZE (\d+) (\d+)\s+\+ LAYERS (\S+) \S+ (\S+)\s+\+ CUTSPACING (\d+) (\d+)\s+"
+                         r"\+ ENCLOSURE (\d+) (\d+) (\d+) (\d+)\s+\+ ROWCOL (\d+) (\d+)", line)
+        if rule:
+            cut_x, cut_y, bottom, top, space_x, space_y, bx, by, tx, ty, rows, cols = rule.groups()
+            if re.search(r"\+ (ORIGIN|OFFSET|PATTERN)", line):
+                fail_input(f"{path}: via {via} has an origin, offset or pattern, which is not handled")
+            width = int(cols) * int(cut_x) + (int(cols) - 1) * int(space_x)
+            height = int(rows) * int(cut_y) + (int(rows) - 1) * int(space_y)
+            for layer, ex, ey in ((bottom, int(bx), int(by)), (top, int(tx), int(ty))):
+                half_x, half_y = (width / 2 + ex) / dbu, (height / 2 + ey) / dbu
+                rects.append((layer, (-half_x, -half_y, half_x, half_y)))
+        if not rects:
+            fail_input(f"{path}: via {via} is not understood")
+        via_shapes[via] = rects
     shapes = []
     for section in ("SPECIALNETS", "NETS"):
         block = re.search(rf"^{section} \d+ ;\n(.*?)^END {section}", text, re.S | re.M)
@@ -178,12 +203,17 @@ def read_def_shapes(path, macros):
                         index += 7
                         continue
                     if token not in ("MASK",) and not re.fullmatch(r"-?\d+", token) and previous is not None:
-                        # a via name after a point: the via lies on this layer and the one above
-                        half = 0.05
-                        number = int(layer[1:]) if layer.startswith("M") else 0
-                        for via_layer in (layer, f"M{number + 1}"):
-                            shapes.append((name, via_layer, (previous[0] - half, previous[1] - half,
-                                                             previous[0] + half, previous[1] + half)))
+                        # a via name after a point
+                        if token in via_shapes:
+                            for via_layer, (vx0, vy0, vx1, vy1) in via_shapes[token]:
+                                shapes.append((name, via_layer, (previous[0] + vx0, previous[1] + vy0,
+                                                                 previous[0] + vx1, previous[1] + vy1)))
+                        else:
+                            half = 0.05
+                            number = int(layer[1:]) if layer.startswith("M") else 0
+                            for via_layer in (layer, f"M{number + 1}"):
+                                shapes.append((name, via_layer, (previous[0] - half, previous[1] - half,
+                                                                 previous[0] + half, previous[1] + half)))
                     index += 1
                 # Wires of regular nets carry no width in the DEF: the widest default signal width of M2 to M7
                 # (0.04 um) is taken.
