@@ -154,6 +154,17 @@ registers' arrive at about 888 ps, and the input hold repair put 105 to
 endpoints) and the walker request ports (8) lead the misses. This is the
 top register tree's spread, open since release 1.0 (T28: skew 112.6 ps).
 
+At the global route stage's own estimate (CUGR's routes), 127 of the 200
+endpoints that its report lists miss. The worst are T37x's: the key
+table's write decode (``key_index[3]_reg`` into
+``u_keys.table_entry[70]_reg``, -82.4 ps), then the walker ports
+(``walk_rsp_valid`` into ``walk_rsp_ready_reg``, -76.3 ps;
+``walk_req_ready`` into ``u_fill.out_valid[1]_reg``, -63.9 ps), inputs of
+the partitions (``flush_ack[7]`` into ``u_part7``, -54.2 ps;
+``req_valid[3]`` into ``u_part3``, -46.5 ps) and the register file's key
+read (``key_read_index[4]_reg`` into ``u_regs.read_data[12]_reg``,
+-51.7 ps).
+
 T41's detailed route was started at twelve threads and stopped unfinished,
 so T41 has no routed database, ECO, sign-off or own checks. T28 stays the
 last finished top layout.
