@@ -811,6 +811,26 @@ preceded it where the run came before the commit.
      - 0
      - n/a
      - 14,808 own
+   * - P31
+     - ocu_part
+     - 4c2a07e with the flow of d06b90d, from synthesis, clean build; detailed route at ten threads
+     - signed off (both variants); repeats P29 and P30
+     - +6.6
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0, drc passes on its sampled windows
+     - 25,083
+   * - T42
+     - galop_ocu
+     - d06b90d on P31's global route views, five threads, detailed route at seven; ECO on P31's routed views
+     - routed, ECO and views; whole sign-off FAIL on port skew and slew, open on the shift ports
+     - +9.8
+     - 0
+     - +0.6 (func SS), +4.0 (func FF), +4.0 (capture FF), -663.0 (shift ports)
+     - 0 (CUGR)
+     - 0, drc passes on its sampled windows
+     - 14,808 own
 
 Cell counts are the synthesized netlist before the scan swap, ties and
 repair. Area at P5: 4,220 um2 of standard cells and 2,809 um2 of SRAM in a
@@ -831,7 +851,7 @@ T16h, T18), ``closure_p16_t19.rst`` (P16, T19, P17, P18, T20) and
 (P23, T30), ``closure_t32.rst`` (T28s, T31, T32) and
 ``rtl_mends_p24_t33.rst`` (P24, T33), ``clock_slices_p26.rst`` (P25,
 P26, T35), ``fill_stale_p27.rst`` (P27, P28, T36x, T37x),
-``part_p29_t38x.rst`` (P29, T38x, T39) and ``closure_p30_t41.rst`` (P30,
-T40, T41).
+``part_p29_t38x.rst`` (P29, T38x, T39), ``closure_p30_t41.rst`` (P30,
+T40, T41) and ``closure_p31_t42.rst`` (P31, T42).
 From P7 on, slack is read with propagated clocks and, for P7, from the
 extracted layout by sign-off.

@@ -2,22 +2,22 @@ name,figure,value
 galop_ocu-func,bench_checks_per_cycle,8
 galop_ocu-func,bench_peak_from_ns,3027.6
 galop_ocu-func,bench_peak_to_ns,3358.7
-galop_ocu-func,bench_shift_from_ns,2374.4
-galop_ocu-func,bench_shift_to_ns,6374.4
-galop_ocu-func,cell_area_um2,4177.29
-galop_ocu-func,core_area_um2,156015
-galop_ocu-func,die_area_um2,158242
-galop_ocu-func,excepted_endpoints,256
+galop_ocu-func,bench_shift_from_ns,2389.4
+galop_ocu-func,bench_shift_to_ns,6389.4
+galop_ocu-func,cell_area_um2,4224.64
+galop_ocu-func,core_area_um2,156034
+galop_ocu-func,die_area_um2,158259
+galop_ocu-func,excepted_endpoints,258
 galop_ocu-func,exceptions,17
 galop_ocu-func,gchecks_per_s,9.60038
-galop_ocu-func,hold_slack_ns,-0.641468
+galop_ocu-func,hold_slack_ns,-0.662996
 galop_ocu-func,max_delays_ns,5.8333
 galop_ocu-func,period_ns,0.8333
-galop_ocu-func,power_mw,238.378
-galop_ocu-func,setup_slack_ns,0.008502
-galop_ocu-func,synth_cells,14773
-galop_ocu-func,timed_endpoints,42871
-galop_ocu-func,wire_length_um,436638
+galop_ocu-func,power_mw,236.735
+galop_ocu-func,setup_slack_ns,0.009811
+galop_ocu-func,synth_cells,14800
+galop_ocu-func,timed_endpoints,42934
+galop_ocu-func,wire_length_um,432750
 ocu_part-func,bench_checks_per_cycle,1
 ocu_part-func,bench_shift_from_ns,38.8
 ocu_part-func,bench_shift_to_ns,30038.8
